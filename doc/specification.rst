@@ -1,0 +1,227 @@
+Depth unit specification
+========================
+
+The depth unit is the depth test stage of the render back end. It takes up to
+eight 2x2 quads a cycle from the raster, evaluates the depth of every covered
+sample from the quad's plane equation at the programmed sample locations,
+tests it against a cached depth tile, writes the survivors back and returns a
+pass mask for each quad to the color ROP. A block is eight ``depth_slice``
+partitions and the shared top logic of ``depth_unit``. The core clock is
+1.1 GHz (909 ps), and the hit rate of 8 quads of 16 samples gives 128 samples
+a cycle, or 140.8 Gsamples/s.
+
+Ports, registers and the exact outcomes at the interfaces are in the interface
+document. This document gives the structure behind them.
+
+Top units
+---------
+
+================== ============================================================
+Unit               Function
+================== ============================================================
+quad_distributor   Eight lane input registers, the plane table (4 x 104 bits
+                   in flops), the plane attach mux, the quad credit counters
+                   that drive ``rast_ready``, and the quad sequence numbers
+sample_table       Master pattern table, 4 patterns x 16 samples x 8 bits.
+                   Loads the active pattern into every slice over one 16-bit
+                   bus in 8 cycles
+config_regs        DEPTH_CTRL, DEPTH_BASE, COMMAND, STATUS, the core side of
+                   the ring handshake, and the state-change sequencer
+ring_node          Ring packet decode and forward on ``ring_clk``, and the ring
+                   side of the handshake
+mask_merge         Eight mask lanes with a buffer each, output registers at
+                   the notch edges, mask credits to the slices
+l2_arbiter         Round-robin arbiter of the slices' requests onto the L2
+                   port, the 128-bit evict chain packed into 256-bit beats,
+                   the 256-bit fill broadcast, the L2 credit counter
+================== ============================================================
+
+Wrappers keep every technology cell behind a module: ``clock_gate`` (an
+integrated clock gate with test enable), ``sync_cell`` (two-flop synchronizer),
+``reset_sync`` (asynchronous assert, synchronized release) and ``bank_ram``
+(one ``fakeregfile_128x64``).
+
+Slice units
+-----------
+
+==================== ==========================================================
+Unit                 Function
+==================== ==========================================================
+slice_input          Input register, 8-entry quad FIFO, quad credit return
+tile_tags            8-entry fully associative tag store in flops: tile
+                     address, valid, dirty, nonuniform flag, plane-fit state,
+                     LRU order
+quad_base            Quad origin depth and the four pixel bases, two pipelined
+                     32 x 11 multipliers
+sample_lane          One per evaluated sample (``EVAL_LANES``): offset terms,
+                     40-bit sum, D24 and D32F conversion
+depth_bank           One SRAM bank with the compare, select, forward and read
+                     bypass of its two samples (8 per slice)
+miss_sequencer       Drain, victim choice, evict, fill, replay, flush and
+                     invalidate
+evict_encoder        Encoding choice and beat packing for the evict chain
+fill_decoder         Raw and base-delta words into the banks, plane headers
+                     into internal quads
+mask_output          Mask FIFO and mask credits
+==================== ==========================================================
+
+Bank b holds samples 2b and 2b+1 of every quad, at address {slot[2:0],
+quad[3:0]}, with sample 2b in bits [31:0]. A tile is 16 words in each of the
+8 banks, and the 8 slots fill the 128 words.
+
+Pipeline
+--------
+
+Cycle n is the nth clock period after the edge that accepted the quad.
+
+===== ====== ==================================================================
+Cycle Stage  Work
+===== ====== ==================================================================
+0     port   Quad accepted on ``rast_*``
+1     T1     West-edge input register, plane attach, 140-bit bus to the slice
+2     S0     Slice input register, FIFO write
+3     S1     Issue from the FIFO head: tag lookup, hit or miss, pattern offsets
+4-5   S2-S3  Quad origin and pixel bases
+6     S4     Sample offset terms, SRAM read address
+7     S5     40-bit sum, D24 or D32F conversion, SRAM read, read data and
+             bypass registered
+8     S6     Compare, select, forward. Result and pass bits registered
+9     S7     SRAM write from the result registers. The S6 pass register
+             drives the slice's mask pins
+10    M1     ``mask_merge`` output register drives ``rop_*``
+===== ====== ==================================================================
+
+The hit latency is therefore 10 cycles against the limit of 12. One spare
+cycle is kept for a repeater stage on the longest quad lanes, and one as
+margin. When the mask FIFO is not empty, the mask leaves from the FIFO in
+order and the latency grows by the time spent there.
+
+Compare and forward
+~~~~~~~~~~~~~~~~~~~
+
+The compare-and-forward loop is cycle S6. The old value of a sample is the
+registered read data, or the result register when the previous quad had the
+same slot and quad address (distance 1). The forward select is computed in S5
+from the two addresses and registered, so only a 2:1 mux sits ahead of the
+32-bit compare. A write reaches the array at the edge that ends S7, so the
+quads two and three behind it read stale data. Those distances are resolved
+into the read-data register from the result register (distance 2) and from one
+delayed copy of it (distance 3), youngest first. A read and a write to the
+same word at the same edge return the old data, and the design never relies on
+either value.
+
+Misses
+~~~~~~
+
+A miss stops issue with the quad at the FIFO head. The sequencer waits until
+every older quad has written back, then:
+
+1. chooses the victim (the lowest-numbered free slot, else the least recently
+   used),
+2. if the victim is dirty, evicts it: a first read pass over its 16 words
+   checks the deltas, and a second pass streams the chosen encoding,
+3. reads the header beat of the missing tile, then its data beats,
+4. writes raw and base-delta words straight into the banks, or rebuilds a
+   plane tile by issuing 16 internal quads through the lanes with the header's
+   plane and offsets, full coverage, the function ``always`` and writes on,
+5. issues the quad again.
+
+Internal quads produce no mask. The decoder never uses the local pattern copy
+for a plane tile. Flush runs step 2 for every dirty tile and marks it clean.
+Invalidate clears every valid bit.
+
+Plane-fit state
+~~~~~~~~~~~~~~~
+
+Each tile slot keeps the plane that wrote it (104 bits), a 16-bit mask of quads
+that this plane wrote entirely in one access, and a nonuniform flag. A fill
+clears all three. A quad that writes at least one sample records its plane if
+none is recorded. A quad with another plane that writes any sample clears the
+plane-fit state for good until the next fill. A quad that writes all 16
+samples with the recorded plane sets its bit in the mask. A write under a
+nonuniform pattern sets the nonuniform flag. Loading a pattern copy (word 0)
+clears the plane and the mask of every slot. The encoder chooses plane when
+the mask is full, the nonuniform flag is clear and the current pattern is
+uniform, and writes the current pattern's four offsets of pixel 0 into the
+header.
+
+Flow control
+------------
+
+Every valid/ready port is driven from a flop. Between the top and the slices,
+quads and masks use credits, so no pipeline stage stalls in the middle.
+
+The quad credit loop is 5 cycles: the counter in ``quad_distributor`` spends a
+credit when it accepts a quad (cycle 0), the quad reaches the FIFO in cycle 2
+and can issue in cycle 3, the freed entry's credit is registered in cycle 3 and
+reaches the distributor's counter at the end of cycle 4, where it can open
+``rast_ready`` for the next edge. One repeater stage in each direction adds 2
+cycles, so the FIFO has 8 entries and the lane keeps full rate with both
+stages. The same count sizes the mask loop: ``mask_merge`` keeps 8 entries a
+lane, and the slice's mask FIFO has 8 entries. A slice issues a quad only when
+the quads in flight after S1 plus the masks in its FIFO are fewer than 8.
+
+Every credit counter is zero after a reset. The sender of data raises a
+registered link-up signal in the second cycle after its own reset ends, and
+the receiver grants its initial credits, one a cycle, only after it sees that
+signal and its own reset has ended. The same rule holds on the L2 port, where
+``l2_link_up`` is the block's signal.
+
+State changes
+-------------
+
+``config_regs`` runs every state change. It holds the captured ring write,
+drops ``rast_ready`` and ``rast_plane_ready``, waits until every lane input
+register is empty and every slice reports ``idle`` with its quad credits all
+returned, and applies the write. It then runs flush and invalidate for a base
+or format change, and the pattern load for a change of the active pattern or a
+write to one of its table entries. ``rast_ready`` rises again when every slice
+reports ``pattern_loaded`` and every command has finished.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through ``reset_sync``.
+Inside the core domain the reset is synchronous. It is pipelined to the slices
+through two register stages, so every core flop can be a scan flop. The local
+reset forces the enable of every ``clock_gate`` whose group holds reset state,
+or that state would keep its old value through the reset.
+
+The ring domain has its own ``reset_sync``. The ring's copy of the core reset
+passes through a two-flop synchronizer on assertion as well as release before
+ring logic reads it, and the ring waits for the acknowledge to fall before it
+starts a request.
+
+Ring handshake
+~~~~~~~~~~~~~~
+
+The ring and the core meet through a four-phase request and acknowledge, each
+seen through a two-flop synchronizer. The ring holds address, data and write
+in flops that its reset does not clear, and changes them only when no request
+is pending and the acknowledge is low. The core captures a request into a
+holding register when it sees the request high, has applied the previous one
+and (after its own reset) has seen the request low once. For a read it captures
+the read data into a response register at the same edge. It then raises the
+acknowledge, and drops it when it sees the request low. The response register
+is read by the ring only while the synchronized acknowledge is high.
+
+Clocks, test and crossings
+--------------------------
+
+``clk`` enters on the south edge at the foot of the spine and is the only clock
+of the slices. ``ring_clk`` clocks only ``ring_node``. The only crossings are the
+ring handshake (request, acknowledge, and the held address, data and response
+words qualified by them) and the two resets.
+
+Every register group is clock-gated through ``clock_gate``, whose test enable
+is ``scan_en``. All flops but the reset synchronizers are scan flops. In ``func``
+mode ``scan_en`` and ``test_mode`` are 0 by case analysis. In ``shift`` mode
+``scan_en`` is 1 and both clocks run at 10 ns.
+
+Sizing
+------
+
+The lanes are designed lean so that the planned 16 fit. Trial synthesis counts
+the slice with ``EVAL_LANES`` = 16 and 8. Sixteen lanes are kept while that
+slice stays within the 52,000-cell bar and closes timing, because 8 lanes halve
+the rate and miss both throughput goals. The counts are in the runs record.
