@@ -171,8 +171,9 @@ Status  Name    Meaning
 3       BUSY    The node held another request. No effect, reads give 0
 ======= ======= ===============================================================
 
-Packets that arrive while ``ring_rst_n`` is asserted, or in the first ring
-cycle after it is released, are dropped.
+Packets that arrive while ``ring_rst_n`` is asserted, or in the first two ring
+cycles after it is released, are dropped, because the release passes through a
+two-flop synchronizer.
 
 Registers
 ---------
@@ -295,14 +296,21 @@ State changes
 -------------
 
 A write to DEPTH_CTRL, DEPTH_BASE, COMMAND or SAMPLE_PATTERN is a state change.
-``rast_ready`` and ``rast_plane_ready`` fall, the lanes and slices drain, and the
-write is applied. Then:
+``rast_ready`` and ``rast_plane_ready`` fall and the lanes and slices drain. Then,
+in this order:
 
-* DEPTH_BASE, or a change of ``format``: flush, then invalidate.
+* DEPTH_BASE, or a change of ``format``: flush, then invalidate, under the old
+  base and format, so the cached tiles go back to the buffer they came from.
+* COMMAND: the command runs.
+* The write is applied.
 * A change of ``pattern``, or a SAMPLE_PATTERN write to the active pattern:
   every slice reloads its local pattern copy and clears the plane-fit state of
   every cached tile.
-* COMMAND: the command runs.
+
+A write to STATUS is answered OK and has no effect. Reads are answered
+without a drain, but only after any held write has finished its state change.
+When a write changes both ``format`` and ``pattern``, the flush runs under the
+old pattern.
 
 ``rast_ready`` rises only when all of this is done and every slice reports its
 pattern copy complete. Quads accepted after the change use the new state.

@@ -171,11 +171,12 @@ State changes
 -------------
 
 ``config_regs`` runs every state change. It holds the captured ring write,
-drops ``rast_ready`` and ``rast_plane_ready``, waits until every lane input
-register is empty and every slice reports ``idle`` with its quad credits all
-returned, and applies the write. It then runs flush and invalidate for a base
-or format change, and the pattern load for a change of the active pattern or a
-write to one of its table entries. ``rast_ready`` rises again when every slice
+drops ``rast_ready`` and ``rast_plane_ready``, and waits until every lane input
+register is empty, every slice reports ``idle`` with its quad credits all
+returned, and the L2 arbiter is empty. It then runs flush and invalidate for a
+base or format change, still under the old values, runs a command, applies the
+write, and runs the pattern load for a change of the active pattern or a write
+to one of its table entries. ``rast_ready`` rises again when every slice
 reports ``pattern_loaded`` and every command has finished.
 
 Resets
@@ -197,8 +198,9 @@ Ring handshake
 
 The ring and the core meet through a four-phase request and acknowledge, each
 seen through a two-flop synchronizer. The ring holds address, data and write
-in flops that its reset does not clear, and changes them only when no request
-is pending and the acknowledge is low. The core captures a request into a
+in flops that its reset does not clear. It loads them when it takes a request,
+which is always while its request line is low, and raises the request only
+after it has seen the acknowledge low. The core captures a request into a
 holding register when it sees the request high, has applied the previous one
 and (after its own reset) has seen the request low once. For a read it captures
 the read data into a response register at the same edge. It then raises the

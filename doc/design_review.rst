@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who saw only the
+requirements and the plan. Each row below is a fault that a reviewer showed
+with a concrete case, the fix that the specification took (or the reason for
+none), and the test or run that covers it. Rows DR-1 to DR-13 are from the
+first review and R2-1 to R2-6 from the second. A row whose cover has not run
+yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A tile written entirely by one plane under uniform pattern 0 stays
+       dirty while the active pattern changes to uniform pattern 1. The
+       encoder writes plane format with pattern 1's offsets, and the refill
+       rebuilds it at the wrong sample positions.
+     - high
+     - Loading a pattern copy clears the plane-fit state of every cached
+       tile, and the decoder rebuilds a plane tile at the offsets carried in
+       its header.
+     - Bench run ``test=pattern`` and the pipeline model
+   * - DR-2
+     - Tiles of buffer A are cached when the base address changes to buffer
+       B. The next quad hits A's tile, and its eviction overwrites B's tile in
+       L2. A format change does the same.
+     - high
+     - A base or format write runs flush and then invalidate inside its
+       drain.
+     - Bench run ``test=state``
+   * - DR-3
+     - Private 64-bit L2 links would need about 1,000 wires in the 12 um
+       spine below the notch corner, against about 770 raw tracks.
+     - high
+     - One shared 256-bit fill broadcast, one shared 128-bit evict chain,
+       the lower rows' private wires over the columns, and a track budget for
+       every channel and strip.
+     - Top global route with the congestion report by region (not run yet)
+   * - DR-4
+     - The distributor leaves reset before the slice input registers, a
+       quad sent in the first ready cycle is dropped and its credit never
+       returns.
+     - high
+     - Credit counters restart at zero, the data sender raises a registered
+       link-up signal, and the receiver grants credits only after it.
+     - Bench run ``test=core_reset`` and the L2 exchange model
+   * - DR-5
+     - Tag valid and dirty bits behind a clock gate keep their values
+       through a synchronous reset, and the first quad hits a stale tile.
+     - high
+     - The local reset forces on the enable of every clock gate whose group
+       holds reset state.
+     - Bench run ``test=core_reset``, gate simulation from random starts, the
+       four-state simulation (not run yet)
+   * - DR-6
+     - After a pattern change a quad accepted in the first ready cycle
+       reaches S4 before the last pattern words arrive.
+     - high
+     - ``rast_ready`` stays low until every slice reports its copy complete.
+     - Bench run ``test=pattern``
+   * - DR-7
+     - The kit's SRAM Liberty carries its own power tables, so each macro
+       would count about 10 mW instead of 4 mW.
+     - high
+     - Sign-off reads a build-time copy of the SRAM view without power
+       groups and adds 4 mW, and the top grid is fed every 30 um on M9.
+     - The power and drop checks at both levels (not run yet)
+   * - DR-8
+     - A ring write is held in the core while the slices drain, the ring
+       resets and issues a second write, and the core's late acknowledge is
+       taken for the second one. Or the core applies a pending write after
+       its reset while the ring reports no effect.
+     - medium
+     - The core acknowledges on capture into a holding register that only
+       its reset clears, applies one at a time, and after its reset waits to
+       see the request low. The ring starts a request only after the
+       acknowledge has fallen.
+     - Bench run ``test=ring_reset`` and the crossings check
+   * - DR-9
+     - A repeater stage added on the east lanes after the slice is frozen
+       makes a 5-cycle credit loop run at 5/6 or 5/7 of full rate.
+     - medium
+     - The input FIFO and the mask buffers have 8 entries, enough for one
+       repeater stage in each direction.
+     - The credit loop derivation in the specification and the workload's
+       rate figure
+   * - DR-10
+     - The lane count is chosen by closeness to the size estimate and can
+       give up the required rate.
+     - medium
+     - Not adopted as written. Sixteen lanes are kept while the slice fits
+       its bar and closes timing.
+     - The trial synthesis record in the runs record, with both counts
+   * - DR-11
+     - The size check allows 1.5 times the bar, so a slice of 78,000 cells
+       would pass.
+     - medium
+     - Not adopted. The bar is twice the estimate because synthesis settings
+       move the count by half. The planned sizes are held by the placed-cell
+       figures in the README's table of targets.
+     - README table of targets
+   * - DR-12
+     - An ECO configuration that includes the base limits is held to the
+       base budgets, and nothing bounds its disturbance.
+     - medium
+     - Deferred. The ECO's own limits are locked before the ECO work starts.
+     - The ECO's sign-off run (not run yet)
+   * - DR-13
+     - A mask registered twice at the slice output makes 11 cycles of
+       latency.
+     - medium
+     - The S6 pass register drives the slice's mask pins, so the mask is on
+       ``rop_*`` in cycle 10.
+     - Bench run ``test=workload``, figure ``hit_latency_cycles``
+   * - R2-1
+     - Credits arriving while the other end of a link is still in reset are
+       lost, on the internal links and on the L2 port, whose reset release
+       order against the block changes from one reset to the next.
+     - high
+     - A registered link-up output from each data sender, the L2 port's
+       ``l2_link_up`` included. The receiver grants initial credits only after
+       it.
+     - Bench run ``test=core_reset`` with both release orders of the L2, and
+       the L2 exchange model
+   * - R2-2
+     - Rewriting the offsets of the active pattern leaves the local copies
+       stale, or reloads them but keeps plane-fit state, so a tile is
+       plane-encoded with the new offsets.
+     - high
+     - A write to any entry of the active pattern is a pattern change:
+       drain, reload every copy, clear all plane-fit state.
+     - Bench run ``test=pattern``
+   * - R2-3
+     - The 20 um notch-south strip cannot carry the ECO's L2 wires next to
+       the base design's 664 wires.
+     - high
+     - The ECO's L2 wires are in the base track budget and the notch-south
+       strip is widened, with the north strip resized to keep the notch a
+       fifth.
+     - The floorplan document's track budget and the top global route (not
+       run yet)
+   * - R2-4
+     - A ring reset clears the address and data of a write that the core is
+       about to capture, so the core applies zeros or a torn word.
+     - medium
+     - The ring's address, data and write flops have no reset. A ring reset
+       clears only the request.
+     - Bench run ``test=ring_reset``, with the reset asserted away from ring
+       clock edges
+   * - R2-5
+     - The ring samples its copy of the core reset, which is asserted
+       asynchronously, and can enter an illegal state.
+     - medium
+     - The copy passes through a two-flop synchronizer for assertion as well
+       as release.
+     - Bench run ``test=core_reset`` (status RESET) and the crossings check
+   * - R2-6
+     - The lane-count rule keeps 8 lanes for a slice that is over its size
+       estimate but well inside its bar, and halves the rate.
+     - medium
+     - The same as DR-10. Sixteen lanes are kept whenever they fit.
+     - The trial synthesis record, with both counts
