@@ -1,0 +1,269 @@
+Depth unit verification
+=======================
+
+The depth unit is verified at its block ports by one self-checking testbench,
+``tb/depth_unit_tb.sv``, against a bit-accurate Python reference model,
+``model/depth_model.py``. The model is written from the interface document and
+the specification alone. A generator, ``model/gen_cases.py``, drives the model
+through a program of quads, plane writes, register accesses and resets, and
+writes the program together with everything the bench must see into
+``tests/cases``. The bench replays the program on the RTL, or on a netlist, and
+compares.
+
+Running it
+----------
+
+You regenerate the cases and test the model with::
+
+    python3 model/gen_cases.py
+    python3 -m pytest model -q
+
+The generator is deterministic: every run has its own fixed seed, so the files
+change only when the model or a case changes. You build and run the bench from
+the project root with Verilator::
+
+    verilator --binary --timing -Wno-fatal -j 4 --top-module depth_unit_tb -o bench \
+        rtl/common/*.v rtl/slice/*.v rtl/top/*.v \
+        tb/models/fakeregfile_128x64.v tb/depth_unit_tb.sv
+    obj_dir/bench +test=workload +seed=1 +period_ns=0.909
+
+Each run prints its progress with the cycle number, one ``ERROR`` line for each
+failed check (the first twenty), a summary, ``FIGURE cycles N`` and finally
+``BENCH PASS`` or ``BENCH FAIL``. A failing run also raises ``$error``. The
+plusarg ``+trace`` prints every ring packet in and out. A watchdog ends a run
+that passes the cycle limit given in its program.
+
+Runs
+----
+
+The twelve runs together take about 100,000 core cycles and under 10 s of RTL
+simulation.
+
+================================ ===============================================================
+Plusargs                         What the run checks
+================================ ===============================================================
+``+test=workload +seed=1``       Sustained hits on all eight lanes with no back-pressure, after a
+                                 warm-up that fills eight tiles a lane. It prints
+                                 ``FIGURE hit_samples_per_cycle`` (16 samples for every quad
+                                 accepted over 300 cycles of the steady stream) and
+                                 ``FIGURE hit_latency_cycles`` (accept edge to ``rop_*`` transfer
+                                 edge of one hit on an idle block). It is the activity run for
+                                 power.
+``+test=encodings +seed=2``      Misses of every encoding: fills from raw, base-delta, plane,
+                                 encoding 3 and never-written slots, and evictions of dirty
+                                 victims as plane, base-delta and raw, clean victims, a miss on the
+                                 tile just evicted, COMMAND flush, invalidate and both with their
+                                 STATUS bits, and fill beats for an idle slice, which it must
+                                 ignore.
+``+test=same_tile +seed=3``      Back-to-back quads on one quad address and on two, three and four
+                                 alternating addresses at full rate, under every depth function
+                                 with writes on and off, in D24 and D32F, a plane write
+                                 accepted in the same cycle as a quad that uses its index, and
+                                 planes that cross 0 and 1 or wrap at 40 bits, so that both
+                                 conversions clamp.
+``+test=nonuniform +seed=4``     Evaluation at nonuniform sample patterns, no plane encoding for a
+                                 tile written under a nonuniform pattern, and a write to an entry
+                                 of the active pattern while tiles are plane-fit (drain, reload,
+                                 plane-fit cleared), against a write to an inactive pattern that
+                                 keeps it. Finally every slot of four slices is written under a
+                                 nonuniform pattern and rewritten under a uniform one, and none
+                                 may be plane-encoded.
+``+test=state +seed=5``          State changes between quads: depth function, write enable,
+                                 base, pattern and format, a flush and an inactive-pattern write
+                                 while quads keep arriving, reads during traffic, ERROR and BUSY
+                                 status, and ring packets with ``hop`` above 0 and responses
+                                 forwarded one ring cycle later while a read is outstanding.
+``+test=backpressure +seed=6``   Random ``rop_ready`` (60% low), ``rop_ready`` held low for 300
+                                 cycles, one L2 credit and gaps between fill beats.
+``+test=dr1 +seed=7``            Review case DR-1: tiles plane-fit under one uniform pattern, the
+                                 pattern changed while they are dirty, evicted by misses and by
+                                 COMMAND, refilled, and tested with EQUAL so that a wrong encoding
+                                 or a rebuild at the local pattern copy changes the masks. Then
+                                 every slot of every slice is refitted with a second plane after a
+                                 pattern change and must be plane-encoded.
+``+test=dr2 +seed=8``            Review case DR-2: dirty tiles, then a base change, a format
+                                 change and a base change back. The L2 image shows where each
+                                 flush wrote, and a plane tile flushed at the format change must
+                                 be rebuilt in D32F.
+``+test=dr4 +seed=9``            Review case DR-4: a core reset in mid-traffic with the L2 leaving
+                                 its reset 6 cycles before the block, one L2 credit, a quad on
+                                 every lane offered in the first cycle after the reset, and a ring
+                                 write in the first ring cycle after it.
+``+test=dr5 +seed=10``           Review case DR-5: a core reset while tiles are cached, with the
+                                 L2 leaving its reset 40 cycles after the block. The tiles are
+                                 used again after the reset at another base, so a stale tag
+                                 changes the masks.
+``+test=dr6 +seed=11``           Review case DR-6: pattern changes and active-entry writes, each
+                                 followed by quads that are offered while ``rast_ready`` is low,
+                                 so the first is accepted in the first ready cycle.
+``+test=dr8 +seed=12``           Review case DR-8: a ring reset alone in mid-traffic with a request
+                                 in the first and second ring cycles after it (both
+                                 dropped) and in the third (answered), a ring reset while a core write is held by a blocked
+                                 drain followed by a second write, a core reset during a ring
+                                 write and during a held write, and a write during a core reset
+                                 (status RESET). Every case is read back.
+================================ ===============================================================
+
+Checks
+------
+
+The bench checks these in every run:
+
+* Every mask of every lane, in order, with its sequence number, against the
+  model. ``rop_valid`` and ``rop_mask`` must not change while a mask waits for
+  ``rop_ready``.
+* Every ring response: ``resp``, ``hop`` of 0, ``write``, ``addr``, status, and
+  ``data`` (the write data for writes, the read data or 0 for reads). Every
+  forwarded packet must leave exactly one ring cycle after it entered.
+* The L2 port: no request without a credit, ``l2_req_len`` of 0 on writes and
+  ``l2_req_data`` of 0 on reads, and ``l2_link_up`` high within 12 cycles after
+  a core reset and low only during one.
+* The fills of every slice, in order: each read of a slot's header beat (beat 0)
+  starts a fill, and the slots must follow the model's misses, victim choice and
+  LRU order. ``l2_req_id`` names the slice, and slice i serves lane i.
+* During a core reset, from the second edge on, ``rast_ready``,
+  ``rast_plane_ready``, ``rop_valid``, ``l2_req_valid`` and ``l2_link_up`` are 0.
+  During a ring reset and in the cycle after it, ``ring_out_valid`` is 0.
+* After the final flush, every L2 beat that the model initialised or wrote
+  equals the model's, and the block wrote no other beat. After the last core
+  reset, no beat of a slot that was in use before it is written.
+
+A mask that arrives before a core reset must be a prefix of the model's stream
+for that phase. After the reset the bench checks the new phase completely, with
+sequence numbers from 0, on slots that the phase before never touched.
+
+Bench environment
+-----------------
+
+The bench drives inputs at the falling edge of ``clk`` and samples at the rising
+edge. ``clk`` has the period of ``+period_ns``; ``ring_clk`` runs at 10 ns with
+an offset.
+
+Raster
+  Each lane offers its quads in program order and holds a quad until it is
+  accepted. A plane write waits until every earlier quad with its index has been
+  accepted, and a later quad waits for every earlier plane write, so each quad
+  takes the plane that the program gave it.
+
+ROP
+  ``rop_ready`` is random for each lane and cycle at the run's busy percentage,
+  or held low on command.
+
+L2
+  A beat-addressed memory loaded from the run's initial image. Beats never
+  written read as 0. Requests enter a buffer and are applied in order after the
+  run's latency, one a cycle. A write is applied then; a read copies its beats at
+  that point and returns them in address order, reads in request order, with
+  random gaps. A credit is returned for each request taken out. The L2 shares the
+  core reset but leaves it at the run's offset from the block, and grants its
+  credits, one a cycle, only once it is out of reset and has seen ``l2_link_up``.
+
+Ring master
+  Sends requests with ``hop`` 0 and keeps one outstanding, except in the BUSY
+  check. A write to DEPTH_CTRL, DEPTH_BASE, COMMAND or SAMPLE_PATTERN first waits
+  until every earlier quad has been accepted and ``rast_plane_ready`` is high.
+  The quads after it are offered once ``rast_plane_ready`` falls, so they are
+  accepted after the change. STATUS is polled until ``busy`` is 0 after a
+  command, then compared.
+
+Case files
+----------
+
+Each run has five files in ``tests/cases``, read with ``$readmemh``. Each starts
+with a comment line. Entries are hexadecimal words, one a line.
+
+=========================== ====== =========================================================
+File                        Width  Contents
+=========================== ====== =========================================================
+``NAME_program.hex``        192    Settings, then the program, ending with END
+``NAME_masks.hex``          32     Expected masks in program order: [31:28] phase, [26:24]
+                                   lane, [21:0] mask word. ``ffffffff`` ends the list
+``NAME_fills.hex``          32     Expected fills in order: [31:28] phase, [26:24] slice,
+                                   [23:0] slot. ``ffffffff`` ends the list
+``NAME_l2_initial.hex``     288    [287:286] kind, [285:256] beat address, [255:0] beat.
+                                   Kind 3 ends the list
+``NAME_l2_final.hex``       288    As above. Kind 0 is a beat that must match, kind 1 a slot
+                                   (the address of its beat 0) that is not compared
+=========================== ====== =========================================================
+
+A program entry is [191:184] operation, [183:176] a, [175:160] b, [159:128] c and
+[127:0] data.
+
+=================== ===================================================================
+Operation           Fields
+=================== ===================================================================
+01 settings         b L2 credits, c cycle limit, data [15:0] L2 latency, [23:16] ROP busy
+                    percent, [31:24] fill gap percent, [47:32] L2 reset offset (signed)
+02 quad             a lane, b[0] latency tag, data [39:0] quad word
+03 plane write      a index, data [103:0] plane word
+04 plane with quad  a index, b lane, data plane word. The next entry is the quad accepted
+                    in the same cycle
+05 ring write       a flags, b address, c data, data [1:0] status. Flags: 01 state change,
+                    02 release on response, 04 OK or RESET allowed, 08 do not wait, 10
+                    response may be lost, 20 no barrier
+06 ring read        a flags, b address, c data, data [1:0] status, [63:32] data if the last
+                    write with flag 04 returned OK. Flags: 01 use that data, 04 OK or RESET
+                    allowed, 08 wait for the response
+07 poll STATUS      c expected STATUS once ``busy`` is 0
+08 wait idle        Every quad answered, ring and L2 idle
+09 delay            c cycles
+0A core reset       c cycles before the reset is asserted
+0B release          data [15:0] L2 release offset (signed). The quads that follow are
+                    offered in the first cycle after the release
+0C ring reset       c cycles before, b ring cycles asserted, a[0] send a write of data to
+                    0x01F in the first and second ring cycles after it. A ring access
+                    that follows is sent in the third
+0D ROP hold         a 1 hold, 0 release, c cycles after which the hold ends
+0E measure          c quads to skip, b window in cycles
+0F ring forward     b packets forwarded back to back after a read of c (expected data)
+10 spurious fill    a slice, b beats, sent once that lane is idle
+12 BUSY pair        a read of b (expected c) and, one ring cycle later, a write of data
+                    [31:0] to data [43:32], which must be answered BUSY
+13 note             data is 16 characters printed as progress
+00 end              Wait idle and compare the L2 image
+=================== ===================================================================
+
+Expected results
+----------------
+
+The generator builds each run by calling the model in program order: every
+quad, plane write and register write is applied to the model when it is added to
+the program, and the mask, read data and status that the model returns, and the
+fills it makes, are written as the expectation. The bench's raster rules above make the order in
+which the block accepts quads agree with that order on every lane and against
+every plane write and state change. A core reset restarts the model, excludes
+from the final comparison every slot that the model touched before it, and
+starts a new phase. The final L2 image is the model's memory after the final
+flush. The generator checks its own cases too: it stops if a slot gets initial
+content after the model used it, or if a review case does not produce the
+encoding it is built for.
+
+``model/test_depth_model.py`` checks the model against values worked by hand
+from the documents: D24 and D32F conversion, plane evaluation with its rounding
+and 40-bit wrap, the depth functions, each encoding's round trip and its limits,
+plane-fit, sequence numbers, LRU and reset.
+
+Readings of the documents
+-------------------------
+
+Where the documents leave a choice, the model takes the following one.
+
+* A flush caused by a DEPTH_BASE write writes the cached tiles to the old base,
+  since they belong to the old buffer. A format change flushes in the old
+  format's state.
+* A plane-fit state cleared by a second plane stays cleared until the next fill,
+  even over a pattern load. The quads that rebuild a plane tile are part of its
+  fill and record nothing.
+* DEPTH_CTRL reloads the pattern only when its ``pattern`` field changes.
+  No case changes ``pattern`` and ``format`` in one write.
+* A write response carries the write data whatever its status.
+* STATUS is compared only after a COMMAND, so the done bits of the flush that a
+  base or format change runs are not checked.
+
+What the bench does not cover
+-----------------------------
+
+Scan shifting, clock gating in test mode and four-state behaviour are covered
+elsewhere. A quad accepted in the very cycle that a register write is captured
+is not produced, because the bench holds quads before a state change. Writes
+to STATUS and COMMAND writes with neither bit set are not made.

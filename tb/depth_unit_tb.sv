@@ -1,0 +1,1583 @@
+// Depth unit testbench
+`timescale 1ns/1ps
+
+module depth_unit_tb;
+
+  localparam int LANES = 8;
+  localparam int PROGRAM_DEPTH = 16384;
+  localparam int MASK_DEPTH = 16384;
+  localparam int LANE_MASKS = 2048;
+  localparam int FILL_RECORDS = 4096;
+  localparam int LANE_FILLS = 1024;
+  localparam int IMAGE_DEPTH = 16384;
+  localparam int FIFO_DEPTH = 4096;
+  localparam int PLANE_DEPTH = 256;
+  localparam int L2_QUEUE_DEPTH = 64;
+  localparam int FILL_DEPTH = 1024;
+  localparam int RING_QUEUE_DEPTH = 64;
+  localparam int ERROR_LIMIT = 20;
+
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_CONFIG = 8'h01;
+  localparam logic [7:0] OP_QUAD = 8'h02;
+  localparam logic [7:0] OP_PLANE = 8'h03;
+  localparam logic [7:0] OP_PLANE_WITH_QUAD = 8'h04;
+  localparam logic [7:0] OP_RING_WRITE = 8'h05;
+  localparam logic [7:0] OP_RING_READ = 8'h06;
+  localparam logic [7:0] OP_POLL_STATUS = 8'h07;
+  localparam logic [7:0] OP_WAIT_IDLE = 8'h08;
+  localparam logic [7:0] OP_DELAY = 8'h09;
+  localparam logic [7:0] OP_RESET_ASSERT = 8'h0A;
+  localparam logic [7:0] OP_RESET_RELEASE = 8'h0B;
+  localparam logic [7:0] OP_RING_RESET = 8'h0C;
+  localparam logic [7:0] OP_ROP_HOLD = 8'h0D;
+  localparam logic [7:0] OP_MEASURE = 8'h0E;
+  localparam logic [7:0] OP_RING_FORWARD = 8'h0F;
+  localparam logic [7:0] OP_SPURIOUS_FILL = 8'h10;
+  localparam logic [7:0] OP_RING_BUSY = 8'h12;
+  localparam logic [7:0] OP_PRINT = 8'h13;
+
+  localparam logic [7:0] WRITE_STATE = 8'h01;
+  localparam logic [7:0] WRITE_ON_RESPONSE = 8'h02;
+  localparam logic [7:0] WRITE_ANY_STATUS = 8'h04;
+  localparam logic [7:0] WRITE_NO_WAIT = 8'h08;
+  localparam logic [7:0] WRITE_MAY_LOSE = 8'h10;
+  localparam logic [7:0] WRITE_NO_BARRIER = 8'h20;
+  localparam logic [7:0] READ_CONSISTENT = 8'h01;
+  localparam logic [7:0] READ_ANY_STATUS = 8'h04;
+  localparam logic [7:0] READ_WAIT = 8'h08;
+
+  localparam int STATUS_OK = 0;
+  localparam int STATUS_RESET = 1;
+  localparam int STATUS_BUSY = 3;
+  localparam int STATUS_LOST = 4;
+
+  localparam int KIND_WRITE = 0;
+  localparam int KIND_READ = 1;
+  localparam int KIND_POLL = 2;
+  localparam int KIND_BUSY = 3;
+  localparam int KIND_FORWARD = 4;
+
+  localparam logic [11:0] ADDRESS_STATUS = 12'h003;
+  localparam logic [11:0] ADDRESS_DROPPED = 12'h01F;
+
+  // Block ports
+  logic clk;
+  logic rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic scan_en;
+  logic test_mode;
+  logic [38:0] scan_in;
+  wire [38:0] scan_out;
+  logic [7:0] rast_valid;
+  wire [7:0] rast_ready;
+  logic [319:0] rast_quad;
+  logic rast_plane_valid;
+  wire rast_plane_ready;
+  logic [1:0] rast_plane_index;
+  logic [103:0] rast_plane_data;
+  wire [7:0] rop_valid;
+  logic [7:0] rop_ready;
+  wire [175:0] rop_mask;
+  wire l2_link_up;
+  wire l2_req_valid;
+  wire l2_req_write;
+  wire [29:0] l2_req_addr;
+  wire [5:0] l2_req_len;
+  wire [2:0] l2_req_id;
+  wire [255:0] l2_req_data;
+  logic l2_req_credit;
+  logic l2_fill_valid;
+  logic [2:0] l2_fill_id;
+  logic [255:0] l2_fill_data;
+  logic ring_in_valid;
+  logic ring_in_resp;
+  logic ring_in_write;
+  logic [3:0] ring_in_hop;
+  logic [11:0] ring_in_addr;
+  logic [31:0] ring_in_data;
+  logic [1:0] ring_in_status;
+  wire ring_out_valid;
+  wire ring_out_resp;
+  wire ring_out_write;
+  wire [3:0] ring_out_hop;
+  wire [11:0] ring_out_addr;
+  wire [31:0] ring_out_data;
+  wire [1:0] ring_out_status;
+
+  depth_unit dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .rast_valid(rast_valid),
+    .rast_ready(rast_ready),
+    .rast_quad(rast_quad),
+    .rast_plane_valid(rast_plane_valid),
+    .rast_plane_ready(rast_plane_ready),
+    .rast_plane_index(rast_plane_index),
+    .rast_plane_data(rast_plane_data),
+    .rop_valid(rop_valid),
+    .rop_ready(rop_ready),
+    .rop_mask(rop_mask),
+    .l2_link_up(l2_link_up),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_write(l2_req_write),
+    .l2_req_addr(l2_req_addr),
+    .l2_req_len(l2_req_len),
+    .l2_req_id(l2_req_id),
+    .l2_req_data(l2_req_data),
+    .l2_req_credit(l2_req_credit),
+    .l2_fill_valid(l2_fill_valid),
+    .l2_fill_id(l2_fill_id),
+    .l2_fill_data(l2_fill_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_resp(ring_in_resp),
+    .ring_in_write(ring_in_write),
+    .ring_in_hop(ring_in_hop),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_in_status(ring_in_status),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_resp(ring_out_resp),
+    .ring_out_write(ring_out_write),
+    .ring_out_hop(ring_out_hop),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data),
+    .ring_out_status(ring_out_status)
+  );
+
+  // Run settings
+  string test_name;
+  real period_ns;
+  int unsigned seed;
+  int l2_credits;
+  int l2_latency;
+  int rop_busy_percent;
+  int fill_gap_percent;
+  int l2_reset_offset;
+  int max_cycles;
+  bit trace;
+
+  // Case files
+  logic [191:0] program_memory [0:PROGRAM_DEPTH-1];
+  logic [31:0] mask_memory [0:MASK_DEPTH-1];
+  logic [31:0] fill_memory [0:FILL_RECORDS-1];
+  logic [287:0] initial_image [0:IMAGE_DEPTH-1];
+  logic [287:0] final_image [0:IMAGE_DEPTH-1];
+
+  // Expected masks per lane
+  logic [25:0] expected_mask [LANES][LANE_MASKS];
+  int expected_count [LANES];
+  int expected_index [LANES];
+  logic [27:0] expected_fill [LANES][LANE_FILLS];
+  int expected_fill_count [LANES];
+  int expected_fill_index [LANES];
+  int phase;
+
+  // Bookkeeping
+  int cycle;
+  int errors;
+  bit finished;
+  int reset_edges;
+  int cycles_since_release;
+  bit link_seen;
+  int accepted [LANES];
+  int received [LANES];
+  int accepted_total;
+  int checked_total;
+  int accept_cycle [LANES][FIFO_DEPTH];
+  bit accept_tag [LANES][FIFO_DEPTH];
+  int latency_minimum;
+  int latency_maximum;
+  bit rop_stalled [LANES];
+  logic [21:0] rop_stalled_mask [LANES];
+
+  // Raster lanes and plane writes
+  logic [57:0] lane_fifo [LANES][FIFO_DEPTH];
+  int lane_head [LANES];
+  int lane_tail [LANES];
+  bit lane_taken [LANES];
+  logic [125:0] plane_fifo [PLANE_DEPTH];
+  int plane_head;
+  int plane_tail;
+  bit plane_taken;
+  int planes_pushed;
+  int planes_done;
+  int pushed_index [4];
+  int accepted_index [4];
+
+  // Reset requests to the core-side driver
+  bit reset_assert_request;
+  bit reset_release_request;
+  bit l2_release_request;
+  int l2_release_countdown;
+  bit rop_hold;
+  int rop_hold_left;
+
+  // L2 memory model
+  logic [255:0] l2_memory [logic [29:0]];
+  bit l2_written [logic [29:0]];
+  bit l2_written_since_reset [logic [29:0]];
+  bit l2_active;
+  bit l2_link_seen;
+  bit l2_initial_granted;
+  int l2_credit_pending;
+  int l2_granted;
+  int l2_used;
+  logic [29:0] l2_queue_address [L2_QUEUE_DEPTH];
+  logic l2_queue_write [L2_QUEUE_DEPTH];
+  logic [5:0] l2_queue_length [L2_QUEUE_DEPTH];
+  logic [2:0] l2_queue_id [L2_QUEUE_DEPTH];
+  logic [255:0] l2_queue_data [L2_QUEUE_DEPTH];
+  int l2_queue_time [L2_QUEUE_DEPTH];
+  int l2_queue_head;
+  int l2_queue_tail;
+  logic [2:0] fill_id_queue [FILL_DEPTH];
+  logic [255:0] fill_data_queue [FILL_DEPTH];
+  int fill_head;
+  int fill_tail;
+  int spurious_lane;
+  int spurious_left;
+  int l2_reads;
+  int l2_writes;
+
+  // Ring master
+  int ring_op_kind [RING_QUEUE_DEPTH];
+  logic [7:0] ring_op_flags [RING_QUEUE_DEPTH];
+  logic [11:0] ring_op_address [RING_QUEUE_DEPTH];
+  logic [31:0] ring_op_data [RING_QUEUE_DEPTH];
+  logic [31:0] ring_op_alternate [RING_QUEUE_DEPTH];
+  int ring_op_status [RING_QUEUE_DEPTH];
+  int ring_op_count [RING_QUEUE_DEPTH];
+  logic [11:0] ring_op_address2 [RING_QUEUE_DEPTH];
+  logic [31:0] ring_op_data2 [RING_QUEUE_DEPTH];
+  int ring_op_head;
+  int ring_op_tail;
+  int ring_done;
+  bit ring_waiting;
+  int ring_wait_cycles;
+  int ring_cycle;
+  int current_kind;
+  logic [7:0] current_flags;
+  logic [11:0] current_address;
+  logic [31:0] current_expect;
+  int current_result;
+  int pending_count;
+  bit pending_valid [2];
+  logic pending_write [2];
+  logic [11:0] pending_address [2];
+  logic [31:0] pending_data [2];
+  int pending_status [2];
+  bit pending_any [2];
+  int forward_left;
+  bit forward_expected [4];
+  logic [51:0] forward_packet [4];
+  bit poll_resend;
+  bit busy_second;
+  logic [11:0] busy_address;
+  logic [31:0] busy_data;
+  int last_uncertain_status;
+  int ring_last_status;
+  bit ring_hold;
+  bit ring_reset_request;
+  bit ring_reset_busy;
+  int ring_release_edge;
+  int ring_reset_cycles;
+  int ring_reset_left;
+  int ring_reset_edges;
+  bit ring_reset_dropped;
+  logic [31:0] ring_reset_data;
+  int ring_operations;
+
+  // Random streams
+  logic [31:0] rop_random;
+  logic [31:0] fill_random;
+  logic [31:0] ring_random;
+
+  function automatic logic [31:0] step_random(logic [31:0] state);
+    logic [31:0] next;
+    next = state ^ (state << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  function automatic logic [255:0] l2_read(logic [29:0] address);
+    if (l2_memory.exists(address)) begin
+      return l2_memory[address];
+    end
+    return '0;
+  endfunction
+
+  // Verdict
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    $display("[%0d] summary: %0d quads accepted, %0d masks checked, %0d L2 reads, %0d L2 writes, %0d ring operations",
+             cycle, accepted_total, checked_total, l2_reads, l2_writes, ring_operations);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $error("depth unit bench failed with %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  task automatic report_error(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT) begin
+      $display("[%0d] ERROR %s", cycle, message);
+    end
+    if (errors >= ERROR_LIMIT) begin
+      finish_run();
+    end
+  endtask
+
+  // Clocks
+
+  /* verilator lint_off ZERODLY */
+  initial begin
+    clk = 0;
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+  /* verilator lint_on ZERODLY */
+
+  initial begin
+    ring_clk = 0;
+    #3.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // Start-up
+
+  task automatic initialise();
+    rst_n = 0;
+    ring_rst_n = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    rast_valid = '0;
+    rast_quad = '0;
+    rast_plane_valid = 0;
+    rast_plane_index = '0;
+    rast_plane_data = '0;
+    rop_ready = '0;
+    l2_req_credit = 0;
+    l2_fill_valid = 0;
+    l2_fill_id = '0;
+    l2_fill_data = '0;
+    ring_in_valid = 0;
+    ring_in_resp = 0;
+    ring_in_write = 0;
+    ring_in_hop = '0;
+    ring_in_addr = '0;
+    ring_in_data = '0;
+    ring_in_status = '0;
+
+    cycle = 0;
+    errors = 0;
+    finished = 0;
+    reset_edges = 0;
+    cycles_since_release = 0;
+    link_seen = 0;
+    phase = 0;
+    accepted_total = 0;
+    checked_total = 0;
+    latency_minimum = 1 << 30;
+    latency_maximum = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      accepted[lane] = 0;
+      received[lane] = 0;
+      expected_count[lane] = 0;
+      expected_index[lane] = 0;
+      expected_fill_count[lane] = 0;
+      expected_fill_index[lane] = 0;
+      lane_head[lane] = 0;
+      lane_tail[lane] = 0;
+      lane_taken[lane] = 0;
+      rop_stalled[lane] = 0;
+      rop_stalled_mask[lane] = '0;
+    end
+    plane_head = 0;
+    plane_tail = 0;
+    plane_taken = 0;
+    planes_pushed = 0;
+    planes_done = 0;
+    for (int index = 0; index < 4; index++) begin
+      pushed_index[index] = 0;
+      accepted_index[index] = 0;
+    end
+    reset_assert_request = 0;
+    reset_release_request = 0;
+    l2_release_request = 0;
+    l2_release_countdown = -1;
+    rop_hold = 0;
+    rop_hold_left = 0;
+
+    l2_active = 0;
+    l2_link_seen = 0;
+    l2_initial_granted = 0;
+    l2_credit_pending = 0;
+    l2_granted = 0;
+    l2_used = 0;
+    l2_queue_head = 0;
+    l2_queue_tail = 0;
+    fill_head = 0;
+    fill_tail = 0;
+    spurious_lane = 0;
+    spurious_left = 0;
+    l2_reads = 0;
+    l2_writes = 0;
+
+    ring_op_head = 0;
+    ring_op_tail = 0;
+    ring_done = 0;
+    ring_waiting = 0;
+    ring_wait_cycles = 0;
+    ring_cycle = 0;
+    current_kind = 0;
+    current_flags = '0;
+    current_address = '0;
+    current_expect = '0;
+    current_result = 0;
+    pending_count = 0;
+    for (int i = 0; i < 2; i++) begin
+      pending_valid[i] = 0;
+    end
+    forward_left = 0;
+    for (int i = 0; i < 4; i++) begin
+      forward_expected[i] = 0;
+    end
+    poll_resend = 0;
+    busy_second = 0;
+    last_uncertain_status = STATUS_RESET;
+    ring_last_status = STATUS_OK;
+    ring_hold = 0;
+    ring_reset_request = 0;
+    ring_reset_busy = 1;
+    ring_release_edge = 0;
+    ring_reset_cycles = 3;
+    ring_reset_left = 3;
+    ring_reset_edges = 0;
+    ring_reset_dropped = 0;
+    ring_reset_data = '0;
+    ring_operations = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    rop_random = 32'h9E3779B9 ^ seed;
+    fill_random = 32'h7F4A7C15 ^ (seed << 3);
+    ring_random = 32'h2545F491 ^ (seed << 7);
+  endtask
+
+  // Core-side monitor: transfers, mask checks, reset checks and the L2 request side
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (!finished && cycle > max_cycles && max_cycles > 0) begin
+      report_error($sformatf("watchdog: run %s passed %0d cycles", test_name, max_cycles));
+      finish_run();
+    end
+
+    if (rst_n) begin
+      cycles_since_release++;
+      sample_raster();
+      sample_masks();
+      if (l2_link_up) begin
+        link_seen = 1;
+      end else if (link_seen) begin
+        report_error("l2_link_up fell outside a core reset");
+        link_seen = 0;
+      end
+      if (!link_seen && cycles_since_release == 12) begin
+        report_error("l2_link_up did not rise after the core reset");
+      end
+    end else begin
+      reset_edges++;
+      if (reset_edges >= 2) begin
+        if (rast_ready != 0 || rast_plane_ready || rop_valid != 0 || l2_req_valid || l2_link_up) begin
+          report_error($sformatf("outputs not held low in core reset: rast_ready %b plane_ready %b rop_valid %b l2_req_valid %b l2_link_up %b",
+                                 rast_ready, rast_plane_ready, rop_valid, l2_req_valid, l2_link_up));
+        end
+      end
+    end
+
+    sample_l2();
+  end
+
+  task automatic sample_raster();
+    logic [57:0] entry;
+    bit quad_with_plane;
+    quad_with_plane = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rast_valid[lane] && rast_ready[lane]) begin
+        entry = lane_fifo[lane][lane_head[lane] % FIFO_DEPTH];
+        lane_head[lane]++;
+        lane_taken[lane] = 1;
+        accept_cycle[lane][accepted[lane] % FIFO_DEPTH] = cycle;
+        accept_tag[lane][accepted[lane] % FIFO_DEPTH] = entry[56];
+        accepted[lane]++;
+        accepted_total++;
+        accepted_index[entry[37:36]]++;
+        if (entry[57]) begin
+          quad_with_plane = 1;
+        end
+      end
+    end
+    if (rast_plane_valid && rast_plane_ready) begin
+      if (plane_fifo[plane_head % PLANE_DEPTH][125] && !quad_with_plane) begin
+        report_error("bench: plane write and its quad were not accepted together");
+      end
+      plane_head++;
+      plane_taken = 1;
+      planes_done++;
+    end else if (quad_with_plane) begin
+      report_error("bench: quad accepted without its plane write");
+    end
+  endtask
+
+  task automatic sample_masks();
+    logic [21:0] mask;
+    logic [25:0] expected;
+    int index;
+    int latency;
+    for (int lane = 0; lane < LANES; lane++) begin
+      mask = rop_mask[22 * lane +: 22];
+      if (rop_stalled[lane] && (!rop_valid[lane] || mask != rop_stalled_mask[lane])) begin
+        report_error($sformatf("lane %0d: rop_valid or rop_mask changed before the transfer", lane));
+      end
+      rop_stalled[lane] = rop_valid[lane] && !rop_ready[lane];
+      rop_stalled_mask[lane] = mask;
+      if (rop_valid[lane] && rop_ready[lane]) begin
+        index = expected_index[lane];
+        expected = index < expected_count[lane] ? expected_mask[lane][index] : '1;
+        if (index >= expected_count[lane] || int'(expected[25:22]) != phase) begin
+          report_error($sformatf("lane %0d: unexpected mask %06x after %0d masks of phase %0d", lane, mask, received[lane], phase));
+        end else if (expected[21:0] != mask) begin
+          report_error($sformatf("MISMATCH run %s lane %0d mask %0d of phase %0d: expected sequence %0d pass %04x, got sequence %0d pass %04x",
+                                 test_name, lane, received[lane], phase, expected[21:16], expected[15:0], mask[21:16], mask[15:0]));
+        end
+        if (received[lane] < accepted[lane]) begin
+          latency = cycle - accept_cycle[lane][received[lane] % FIFO_DEPTH];
+          if (latency < latency_minimum) begin
+            latency_minimum = latency;
+          end
+          if (latency > latency_maximum) begin
+            latency_maximum = latency;
+          end
+          if (accept_tag[lane][received[lane] % FIFO_DEPTH]) begin
+            $display("FIGURE hit_latency_cycles %0d", latency);
+          end
+        end else begin
+          report_error($sformatf("lane %0d: mask before its quad was accepted", lane));
+        end
+        expected_index[lane]++;
+        received[lane]++;
+        checked_total++;
+      end
+    end
+  endtask
+
+  task automatic sample_l2();
+    if (l2_req_valid) begin
+      if (!rst_n && reset_edges < 2) begin
+        // A request in the edge that asserts the reset is dropped with the reset.
+      end else if (!l2_active || l2_granted - l2_used <= 0) begin
+        report_error($sformatf("L2 request without a credit: granted %0d, used %0d", l2_granted, l2_used));
+      end else if (l2_queue_tail - l2_queue_head >= L2_QUEUE_DEPTH) begin
+        report_error("bench: L2 queue overflow");
+      end else begin
+        l2_used++;
+        l2_queue_address[l2_queue_tail % L2_QUEUE_DEPTH] = l2_req_addr;
+        l2_queue_write[l2_queue_tail % L2_QUEUE_DEPTH] = l2_req_write;
+        l2_queue_length[l2_queue_tail % L2_QUEUE_DEPTH] = l2_req_len;
+        l2_queue_id[l2_queue_tail % L2_QUEUE_DEPTH] = l2_req_id;
+        l2_queue_data[l2_queue_tail % L2_QUEUE_DEPTH] = l2_req_data;
+        l2_queue_time[l2_queue_tail % L2_QUEUE_DEPTH] = cycle;
+        l2_queue_tail++;
+        if (l2_req_write && l2_req_len != 0) begin
+          report_error($sformatf("L2 write with l2_req_len %0d", l2_req_len));
+        end
+        if (!l2_req_write && l2_req_data != 0) begin
+          report_error("L2 read with nonzero l2_req_data");
+        end
+        if (!l2_req_write && l2_req_addr[5:0] == 0) begin
+          check_fill(int'(l2_req_id), l2_req_addr[29:6]);
+        end
+      end
+    end
+
+    if (!l2_active) begin
+      return;
+    end
+    if (l2_link_up) begin
+      l2_link_seen = 1;
+    end
+    if (l2_req_credit) begin
+      l2_granted++;
+    end
+
+    // Take one request out of the buffer
+    if (l2_queue_head != l2_queue_tail && cycle - l2_queue_time[l2_queue_head % L2_QUEUE_DEPTH] >= l2_latency) begin
+      int slot;
+      slot = l2_queue_head % L2_QUEUE_DEPTH;
+      if (l2_queue_write[slot]) begin
+        l2_memory[l2_queue_address[slot]] = l2_queue_data[slot];
+        l2_written[l2_queue_address[slot]] = 1;
+        l2_written_since_reset[l2_queue_address[slot]] = 1;
+        l2_writes++;
+      end else begin
+        for (int beat = 0; beat <= int'(l2_queue_length[slot]); beat++) begin
+          fill_id_queue[fill_tail % FILL_DEPTH] = l2_queue_id[slot];
+          fill_data_queue[fill_tail % FILL_DEPTH] = l2_read(l2_queue_address[slot] + 30'(beat));
+          fill_tail++;
+        end
+        l2_reads++;
+      end
+      l2_queue_head++;
+      l2_credit_pending++;
+    end
+  endtask
+
+  // A read of a slot's header beat starts the fill of that tile, in the model's order for each slice
+  task automatic check_fill(int slice, logic [23:0] slot);
+    int index;
+    logic [27:0] expected;
+    index = expected_fill_index[slice];
+    expected = index < expected_fill_count[slice] ? expected_fill[slice][index] : '1;
+    if (index >= expected_fill_count[slice] || int'(expected[27:24]) != phase) begin
+      report_error($sformatf("slice %0d: fill of slot %06x that the model does not make, after %0d fills", slice, slot, index));
+    end else if (expected[23:0] != slot) begin
+      report_error($sformatf("MISMATCH run %s slice %0d fill %0d: expected slot %06x, got slot %06x", test_name, slice, index,
+                             expected[23:0], slot));
+    end
+    expected_fill_index[slice]++;
+  endtask
+
+  // Core-side driver: raster lanes, plane writes, ROP ready, L2 credits and fills, resets
+
+  always @(negedge clk) begin
+    if (reset_assert_request) begin
+      reset_assert_request = 0;
+      assert_core_reset();
+    end
+    if (l2_release_request) begin
+      l2_release_request = 0;
+      l2_active = 1;
+    end
+    if (reset_release_request) begin
+      reset_release_request = 0;
+      rst_n = 1;
+      cycles_since_release = 0;
+      link_seen = 0;
+    end
+    if (rst_n && l2_release_countdown >= 0) begin
+      if (l2_release_countdown == 0) begin
+        l2_active = 1;
+      end
+      l2_release_countdown--;
+    end
+
+    if (!rst_n) begin
+      rast_valid = '0;
+      rast_plane_valid = 0;
+      rop_ready = '0;
+    end else begin
+      drive_raster();
+      drive_rop();
+    end
+    drive_l2();
+  end
+
+  task automatic assert_core_reset();
+    rst_n = 0;
+    reset_edges = 0;
+    rast_valid = '0;
+    rast_plane_valid = 0;
+    rop_ready = '0;
+    $display("[%0d] core reset: masks received in phase %0d per lane %0d %0d %0d %0d %0d %0d %0d %0d", cycle, phase,
+             received[0], received[1], received[2], received[3], received[4], received[5], received[6], received[7]);
+    phase++;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_head[lane] = lane_tail[lane];
+      lane_taken[lane] = 0;
+      accepted[lane] = 0;
+      received[lane] = 0;
+      rop_stalled[lane] = 0;
+      while (expected_index[lane] < expected_count[lane] && int'(expected_mask[lane][expected_index[lane]][25:22]) < phase) begin
+        expected_index[lane]++;
+      end
+      while (expected_fill_index[lane] < expected_fill_count[lane]
+             && int'(expected_fill[lane][expected_fill_index[lane]][27:24]) < phase) begin
+        expected_fill_index[lane]++;
+      end
+    end
+    plane_head = plane_tail;
+    plane_taken = 0;
+    planes_done = 0;
+    for (int index = 0; index < 4; index++) begin
+      accepted_index[index] = 0;
+    end
+    rop_hold = 0;
+    rop_hold_left = 0;
+
+    l2_active = 0;
+    l2_link_seen = 0;
+    l2_initial_granted = 0;
+    l2_credit_pending = 0;
+    l2_granted = 0;
+    l2_used = 0;
+    l2_written_since_reset.delete();
+    l2_queue_head = l2_queue_tail;
+    fill_head = fill_tail;
+    spurious_left = 0;
+    l2_release_countdown = -1;
+    l2_req_credit = 0;
+    l2_fill_valid = 0;
+  endtask
+
+  task automatic drive_raster();
+    logic [57:0] entry;
+    logic [125:0] plane;
+    int lane;
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_taken[i]) begin
+        lane_taken[i] = 0;
+        rast_valid[i] = 0;
+      end
+      if (!rast_valid[i] && lane_head[i] != lane_tail[i]) begin
+        entry = lane_fifo[i][lane_head[i] % FIFO_DEPTH];
+        if (!entry[57] && planes_done >= int'(entry[55:40])) begin
+          rast_valid[i] = 1;
+          rast_quad[40 * i +: 40] = entry[39:0];
+        end
+      end
+    end
+
+    if (plane_taken) begin
+      plane_taken = 0;
+      rast_plane_valid = 0;
+    end
+    if (!rast_plane_valid && plane_head != plane_tail) begin
+      plane = plane_fifo[plane_head % PLANE_DEPTH];
+      if (accepted_index[plane[105:104]] >= int'(plane[121:106])) begin
+        if (!plane[125]) begin
+          rast_plane_valid = 1;
+          rast_plane_index = plane[105:104];
+          rast_plane_data = plane[103:0];
+        end else begin
+          // Offer the plane write and its quad in one cycle in which both are ready
+          lane = int'(plane[124:122]);
+          if (!rast_valid[lane] && lane_head[lane] != lane_tail[lane] && rast_ready[lane] && rast_plane_ready) begin
+            entry = lane_fifo[lane][lane_head[lane] % FIFO_DEPTH];
+            if (entry[57]) begin
+              rast_plane_valid = 1;
+              rast_plane_index = plane[105:104];
+              rast_plane_data = plane[103:0];
+              rast_valid[lane] = 1;
+              rast_quad[40 * lane +: 40] = entry[39:0];
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic drive_rop();
+    if (rop_hold) begin
+      rop_ready = '0;
+      if (rop_hold_left > 0) begin
+        rop_hold_left--;
+        if (rop_hold_left == 0) begin
+          rop_hold = 0;
+          $display("[%0d] rop_ready released", cycle);
+        end
+      end
+      return;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      rop_random = step_random(rop_random);
+      rop_ready[lane] = int'(rop_random % 100) >= rop_busy_percent;
+    end
+  endtask
+
+  task automatic drive_l2();
+    l2_req_credit = 0;
+    l2_fill_valid = 0;
+    if (!l2_active) begin
+      return;
+    end
+    if (!l2_initial_granted && l2_link_seen) begin
+      l2_initial_granted = 1;
+      l2_credit_pending += l2_credits;
+    end
+    if (l2_credit_pending > 0) begin
+      l2_req_credit = 1;
+      l2_credit_pending--;
+    end
+    fill_random = step_random(fill_random);
+    if (fill_head != fill_tail) begin
+      if (int'(fill_random % 100) >= fill_gap_percent) begin
+        l2_fill_valid = 1;
+        l2_fill_id = fill_id_queue[fill_head % FILL_DEPTH];
+        l2_fill_data = fill_data_queue[fill_head % FILL_DEPTH];
+        fill_head++;
+      end
+    end else if (spurious_left > 0) begin
+      l2_fill_valid = 1;
+      l2_fill_id = 3'(spurious_lane);
+      l2_fill_data = {8{fill_random}};
+      spurious_left--;
+    end
+  endtask
+
+  // Ring master
+
+  always @(posedge ring_clk) begin
+    int slot;
+    ring_cycle++;
+    if (trace) begin
+      if (ring_in_valid) begin
+        $display("[%0d] ring %0d in : resp %b write %b hop %0d addr %03x data %08x status %0d rst %b", cycle, ring_cycle,
+                 ring_in_resp, ring_in_write, ring_in_hop, ring_in_addr, ring_in_data, ring_in_status, ring_rst_n);
+      end
+      if (ring_out_valid) begin
+        $display("[%0d] ring %0d out: resp %b write %b hop %0d addr %03x data %08x status %0d rst %b", cycle, ring_cycle,
+                 ring_out_resp, ring_out_write, ring_out_hop, ring_out_addr, ring_out_data, ring_out_status, ring_rst_n);
+      end
+    end
+    slot = ring_cycle % 4;
+    if (!ring_rst_n || ring_release_edge != 0) begin
+      ring_reset_edges++;
+      if (ring_reset_edges >= 2 && ring_out_valid) begin
+        report_error("ring_out_valid during the ring reset or the cycle after it");
+      end
+      forward_expected[slot] = 0;
+    end else begin
+      ring_reset_edges = 0;
+      if (forward_expected[slot]) begin
+        forward_expected[slot] = 0;
+        if (!ring_out_valid || {ring_out_resp, ring_out_write, ring_out_hop, ring_out_addr, ring_out_data, ring_out_status} != forward_packet[slot]) begin
+          report_error($sformatf("ring packet not forwarded one cycle later: expected %013x, got valid %b packet %013x", forward_packet[slot],
+                                 ring_out_valid, {ring_out_resp, ring_out_write, ring_out_hop, ring_out_addr, ring_out_data, ring_out_status}));
+        end
+      end else if (ring_out_valid) begin
+        ring_response();
+      end
+      // Count only cycles in which no state change or core reset can hold the access
+      if (ring_waiting && rst_n && rast_plane_ready) begin
+        ring_wait_cycles++;
+        if (ring_wait_cycles == 200) begin
+          report_error($sformatf("no ring response to the access of %03x within 200 idle ring cycles", current_address));
+          abort_ring_operation(0);
+        end
+      end
+    end
+  end
+
+  task automatic ring_response();
+    int match;
+    logic [31:0] expected;
+    match = -1;
+    if (!ring_out_resp || ring_out_hop != 0) begin
+      report_error($sformatf("unexpected ring packet: resp %b hop %0d addr %03x", ring_out_resp, ring_out_hop, ring_out_addr));
+      return;
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (pending_valid[i] && pending_write[i] == ring_out_write && pending_address[i] == ring_out_addr) begin
+        match = i;
+      end
+    end
+    if (match < 0) begin
+      report_error($sformatf("unexpected ring response: write %b addr %03x data %08x status %0d", ring_out_write, ring_out_addr, ring_out_data, ring_out_status));
+      return;
+    end
+    pending_valid[match] = 0;
+    pending_count--;
+    current_result = int'(ring_out_status);
+
+    if (int'(ring_out_status) != pending_status[match] && !(pending_any[match] && int'(ring_out_status) == STATUS_RESET)) begin
+      report_error($sformatf("ring %s of %03x: expected status %0d, got %0d", ring_out_write ? "write" : "read", ring_out_addr,
+                             pending_status[match], ring_out_status));
+    end
+
+    if (current_kind == KIND_POLL && !ring_out_write) begin
+      if (ring_out_status == 0 && ring_out_data[0]) begin
+        poll_resend = 1;
+      end else if (ring_out_data != pending_data[match]) begin
+        report_error($sformatf("STATUS after the command: expected %08x, got %08x", pending_data[match], ring_out_data));
+      end
+    end else begin
+      expected = ring_out_write || ring_out_status == 0 ? pending_data[match] : 32'h0;
+      if (ring_out_data != expected) begin
+        report_error($sformatf("ring %s of %03x with status %0d: expected data %08x, got %08x", ring_out_write ? "write" : "read",
+                               ring_out_addr, ring_out_status, expected, ring_out_data));
+      end
+    end
+
+    if (pending_count == 0 && !poll_resend && !busy_second && forward_left == 0) begin
+      complete_ring_operation(current_result);
+    end
+  endtask
+
+  task automatic complete_ring_operation(int status);
+    ring_waiting = 0;
+    ring_last_status = status;
+    if (current_kind == KIND_WRITE && (current_flags & WRITE_ANY_STATUS) != 0) begin
+      last_uncertain_status = status;
+    end
+    ring_done++;
+  endtask
+
+  always @(negedge ring_clk) begin
+    ring_in_valid = 0;
+    if (ring_reset_request) begin
+      ring_reset_request = 0;
+      ring_rst_n = 0;
+      ring_reset_left = ring_reset_cycles;
+      ring_reset_busy = 1;
+      abort_ring_operation(1);
+    end else if (!ring_rst_n) begin
+      ring_reset_left--;
+      if (ring_reset_left <= 0) begin
+        ring_rst_n = 1;
+        ring_release_edge = 2;
+        if (ring_reset_dropped) begin
+          // This request arrives in the first ring cycle after the release, so the node must drop it.
+          send_packet(0, 1, 4'd0, ADDRESS_DROPPED, ring_reset_data, 2'd0);
+        end
+      end
+    end else if (ring_release_edge == 2) begin
+      ring_release_edge = 1;
+      if (ring_reset_dropped) begin
+        // Send it again in the second cycle, which the node must drop as well.
+        send_packet(0, 1, 4'd0, ADDRESS_DROPPED, ring_reset_data, 2'd0);
+        ring_reset_dropped = 0;
+      end
+    end else if (ring_release_edge == 1) begin
+      ring_release_edge = 0;
+      ring_reset_busy = 0;
+      ring_hold = 0;
+      ring_step();
+    end else begin
+      ring_step();
+    end
+  end
+
+  task automatic send_packet(logic resp, logic write, logic [3:0] hop, logic [11:0] address, logic [31:0] data, logic [1:0] status);
+    ring_in_valid = 1;
+    ring_in_resp = resp;
+    ring_in_write = write;
+    ring_in_hop = hop;
+    ring_in_addr = address;
+    ring_in_data = data;
+    ring_in_status = status;
+  endtask
+
+  task automatic abort_ring_operation(bit in_reset);
+    forward_left = 0;
+    busy_second = 0;
+    poll_resend = 0;
+    for (int i = 0; i < 4; i++) begin
+      forward_expected[i] = 0;
+    end
+    if (ring_waiting) begin
+      if (!in_reset) begin
+        $display("[%0d] access of %03x abandoned", cycle, current_address);
+      end else if ((current_flags & WRITE_MAY_LOSE) != 0 && current_kind == KIND_WRITE) begin
+        $display("[%0d] ring reset: response to the write of %03x lost", cycle, current_address);
+      end else begin
+        report_error($sformatf("ring reset cut off the access of %03x", current_address));
+      end
+      for (int i = 0; i < 2; i++) begin
+        pending_valid[i] = 0;
+      end
+      pending_count = 0;
+      complete_ring_operation(STATUS_LOST);
+    end
+  endtask
+
+  task automatic expect_response(int i, logic write, logic [11:0] address, logic [31:0] data, int status, bit any);
+    pending_valid[i] = 1;
+    pending_write[i] = write;
+    pending_address[i] = address;
+    pending_data[i] = data;
+    pending_status[i] = status;
+    pending_any[i] = any;
+    pending_count++;
+  endtask
+
+  task automatic ring_step();
+    int slot;
+    int op;
+    logic [51:0] packet;
+    logic [31:0] expected;
+    if (forward_left > 0) begin
+      ring_random = step_random(ring_random);
+      packet[51] = ring_random[0];
+      packet[50] = ring_random[1];
+      packet[49:46] = packet[51] ? ring_random[5:2] : 4'(1 + int'(ring_random[5:2]) % 15);
+      packet[45:34] = ring_random[17:6];
+      ring_random = step_random(ring_random);
+      packet[33:2] = ring_random;
+      packet[1:0] = packet[51] ? ring_random[9:8] : 2'd0;
+      send_packet(packet[51], packet[50], packet[49:46], packet[45:34], packet[33:2], packet[1:0]);
+      if (!packet[51]) begin
+        packet[49:46] = packet[49:46] - 4'd1;
+      end
+      slot = (ring_cycle + 2) % 4;
+      forward_expected[slot] = 1;
+      forward_packet[slot] = packet;
+      forward_left--;
+      if (forward_left == 0 && pending_count == 0) begin
+        complete_ring_operation(current_result);
+      end
+      return;
+    end
+    if (busy_second) begin
+      busy_second = 0;
+      send_packet(0, 1, 4'd0, busy_address, busy_data, 2'd0);
+      return;
+    end
+    if (poll_resend) begin
+      poll_resend = 0;
+      expect_response(0, 0, ADDRESS_STATUS, current_expect, STATUS_OK, 0);
+      send_packet(0, 0, 4'd0, ADDRESS_STATUS, 32'h0, 2'd0);
+      return;
+    end
+    if (ring_waiting || ring_hold || ring_op_head == ring_op_tail) begin
+      return;
+    end
+
+    // Start the next access
+    op = ring_op_head % RING_QUEUE_DEPTH;
+    ring_op_head++;
+    ring_operations++;
+    ring_waiting = 1;
+    ring_wait_cycles = 0;
+    current_kind = ring_op_kind[op];
+    current_flags = ring_op_flags[op];
+    current_address = ring_op_address[op];
+    current_result = STATUS_OK;
+    case (current_kind)
+      KIND_WRITE: begin
+        expect_response(0, 1, current_address, ring_op_data[op], ring_op_status[op], (current_flags & WRITE_ANY_STATUS) != 0);
+        send_packet(0, 1, 4'd0, current_address, ring_op_data[op], 2'd0);
+      end
+      KIND_READ: begin
+        expected = ring_op_data[op];
+        if ((current_flags & READ_CONSISTENT) != 0 && last_uncertain_status == STATUS_OK) begin
+          expected = ring_op_alternate[op];
+        end
+        expect_response(0, 0, current_address, expected, ring_op_status[op], (current_flags & READ_ANY_STATUS) != 0);
+        send_packet(0, 0, 4'd0, current_address, 32'h0, 2'd0);
+      end
+      KIND_POLL: begin
+        current_expect = ring_op_data[op];
+        expect_response(0, 0, ADDRESS_STATUS, current_expect, STATUS_OK, 0);
+        send_packet(0, 0, 4'd0, ADDRESS_STATUS, 32'h0, 2'd0);
+      end
+      KIND_BUSY: begin
+        expect_response(0, 0, current_address, ring_op_data[op], STATUS_OK, 0);
+        expect_response(1, 1, ring_op_address2[op], ring_op_data2[op], STATUS_BUSY, 0);
+        send_packet(0, 0, 4'd0, current_address, 32'h0, 2'd0);
+        busy_second = 1;
+        busy_address = ring_op_address2[op];
+        busy_data = ring_op_data2[op];
+      end
+      default: begin
+        expect_response(0, 0, current_address, ring_op_data[op], STATUS_OK, 0);
+        send_packet(0, 0, 4'd0, current_address, 32'h0, 2'd0);
+        forward_left = ring_op_count[op];
+      end
+    endcase
+  endtask
+
+  // Case program
+
+  int pc;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit lanes_sent();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_head[lane] != lane_tail[lane] || rast_valid[lane]) begin
+        return 0;
+      end
+    end
+    return plane_head == plane_tail && !rast_plane_valid;
+  endfunction
+
+  function automatic bit lanes_answered();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (received[lane] != accepted[lane]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit ring_idle();
+    return ring_op_head == ring_op_tail && !ring_waiting && !ring_reset_busy;
+  endfunction
+
+  function automatic bit l2_idle();
+    return l2_queue_head == l2_queue_tail && fill_head == fill_tail && l2_credit_pending == 0 && spurious_left == 0;
+  endfunction
+
+  task automatic barrier();
+    int stable;
+    while (!lanes_sent() || !ring_idle()) begin
+      @(negedge clk);
+    end
+    stable = 0;
+    while (stable < 2) begin
+      @(negedge clk);
+      stable = rast_plane_ready ? stable + 1 : 0;
+    end
+  endtask
+
+  task automatic wait_idle();
+    barrier();
+    while (!lanes_answered() || !l2_idle() || !lanes_sent() || !ring_idle()) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic push_quad(int lane, logic [39:0] word, bit tag, bit with_plane);
+    while (lane_tail[lane] - lane_head[lane] >= FIFO_DEPTH) begin
+      @(negedge clk);
+    end
+    lane_fifo[lane][lane_tail[lane] % FIFO_DEPTH] = {with_plane, tag, 16'(planes_pushed), word};
+    lane_tail[lane]++;
+    pushed_index[word[37:36]]++;
+  endtask
+
+  task automatic push_plane(logic [1:0] index, logic [103:0] data, bit with_quad, int lane);
+    while (plane_tail - plane_head >= PLANE_DEPTH) begin
+      @(negedge clk);
+    end
+    plane_fifo[plane_tail % PLANE_DEPTH] = {with_quad, 3'(lane), 16'(pushed_index[index]), index, data};
+    plane_tail++;
+    planes_pushed++;
+  endtask
+
+  function automatic int ring_enqueue(int kind, logic [7:0] flags, logic [11:0] address, logic [31:0] data,
+                                      logic [31:0] alternate, int status, int count, logic [11:0] address2, logic [31:0] data2);
+    int slot;
+    slot = ring_op_tail % RING_QUEUE_DEPTH;
+    ring_op_kind[slot] = kind;
+    ring_op_flags[slot] = flags;
+    ring_op_address[slot] = address;
+    ring_op_data[slot] = data;
+    ring_op_alternate[slot] = alternate;
+    ring_op_status[slot] = status;
+    ring_op_count[slot] = count;
+    ring_op_address2[slot] = address2;
+    ring_op_data2[slot] = data2;
+    ring_op_tail++;
+    return ring_op_tail;
+  endfunction
+
+  task automatic wait_ring(int ticket);
+    while (ring_done < ticket) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic make_room_in_ring_queue();
+    while (ring_op_tail - ring_op_head >= RING_QUEUE_DEPTH) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Issue a ring access and return its ticket, or 0 when the caller must not wait
+  task automatic issue_ring_access(logic [191:0] entry, output int ticket, output bit blocking);
+    logic [7:0] flags;
+    flags = entry[183:176];
+    make_room_in_ring_queue();
+    blocking = 0;
+    case (entry[191:184])
+      OP_RING_WRITE: begin
+        if ((flags & WRITE_STATE) != 0 && (flags & WRITE_NO_BARRIER) == 0) begin
+          barrier();
+        end
+        ticket = ring_enqueue(KIND_WRITE, flags, entry[171:160], entry[159:128], '0, int'(entry[1:0]), 0, '0, '0);
+        blocking = (flags & WRITE_NO_WAIT) == 0;
+      end
+      OP_RING_READ: begin
+        ticket = ring_enqueue(KIND_READ, flags, entry[171:160], entry[159:128], entry[95:64], int'(entry[1:0]), 0, '0, '0);
+        blocking = (flags & READ_WAIT) != 0;
+      end
+      default: begin
+        ticket = 0;
+      end
+    endcase
+  endtask
+
+  task automatic finish_ring_write(logic [191:0] entry, int ticket);
+    logic [7:0] flags;
+    int waited;
+    flags = entry[183:176];
+    if ((flags & WRITE_STATE) != 0 && (flags & WRITE_ON_RESPONSE) == 0) begin
+      // Release the quads that follow once the drain has begun, so the first one is offered in the first ready cycle
+      waited = 0;
+      while (rast_plane_ready) begin
+        @(negedge clk);
+        waited++;
+        if (ring_done >= ticket && rast_plane_ready) begin
+          if (ring_last_status == STATUS_OK) begin
+            report_error($sformatf("state change write of %03x answered without rast_plane_ready falling", entry[171:160]));
+          end
+          return;
+        end
+        if (waited == 20000) begin
+          report_error($sformatf("rast_plane_ready did not fall after the write of %03x", entry[171:160]));
+          return;
+        end
+      end
+    end else begin
+      wait_ring(ticket);
+    end
+  endtask
+
+  task automatic ring_access(logic [191:0] entry);
+    int ticket;
+    bit blocking;
+    issue_ring_access(entry, ticket, blocking);
+    if (!blocking) begin
+      return;
+    end
+    if (entry[191:184] == OP_RING_WRITE) begin
+      finish_ring_write(entry, ticket);
+    end else begin
+      wait_ring(ticket);
+    end
+  endtask
+
+  task automatic core_reset_assert(int delay);
+    wait_cycles(delay);
+    reset_assert_request = 1;
+    while (rst_n) begin
+      @(negedge clk);
+    end
+    planes_pushed = 0;
+    for (int index = 0; index < 4; index++) begin
+      pushed_index[index] = 0;
+    end
+  endtask
+
+  task automatic core_reset_release(int offset);
+    logic [191:0] entry;
+    // Queue the quads that follow, so they are offered in the first cycle after the reset
+    entry = program_memory[pc];
+    while (entry[191:184] == OP_QUAD) begin
+      push_quad(int'(entry[178:176]), entry[39:0], entry[160], 0);
+      pc++;
+      entry = program_memory[pc];
+    end
+    if (offset < 0) begin
+      l2_release_request = 1;
+      wait_cycles(-offset);
+    end else begin
+      l2_release_countdown = offset;
+    end
+    reset_release_request = 1;
+    while (!rst_n) begin
+      @(negedge clk);
+    end
+    $display("[%0d] core reset released, L2 reset released %0d cycles %s", cycle, offset < 0 ? -offset : offset, offset < 0 ? "before" : "after");
+  endtask
+
+  task automatic ring_reset(logic [191:0] entry);
+    logic [191:0] next;
+    int ticket;
+    bit blocking;
+    wait_cycles(int'(entry[159:128]));
+    while (ring_op_head != ring_op_tail || (ring_waiting && (current_flags & WRITE_MAY_LOSE) == 0)) begin
+      @(negedge clk);
+    end
+    // Hold the access that follows until the node takes packets again, then send it in that very cycle
+    ring_hold = 1;
+    next = program_memory[pc];
+    blocking = 0;
+    ticket = 0;
+    if (next[191:184] == OP_RING_WRITE || next[191:184] == OP_RING_READ) begin
+      pc++;
+      issue_ring_access(next, ticket, blocking);
+    end
+    ring_reset_cycles = int'(entry[175:160]);
+    ring_reset_dropped = entry[176];
+    ring_reset_data = entry[31:0];
+    ring_reset_request = 1;
+    $display("[%0d] ring reset for %0d ring cycles", cycle, ring_reset_cycles);
+    while (ring_reset_request || ring_reset_busy) begin
+      @(negedge clk);
+    end
+    $display("[%0d] ring reset released", cycle);
+    if (blocking) begin
+      if (next[191:184] == OP_RING_WRITE) begin
+        finish_ring_write(next, ticket);
+      end else begin
+        wait_ring(ticket);
+      end
+    end
+  endtask
+
+  task automatic measure(int skip, int window);
+    int start;
+    int first;
+    int count;
+    real rate;
+    start = accepted_total;
+    while (accepted_total - start < skip) begin
+      @(negedge clk);
+    end
+    first = accepted_total;
+    wait_cycles(window);
+    count = accepted_total - first;
+    rate = 16.0 * count / window;
+    $display("[%0d] %0d quads accepted in %0d cycles", cycle, count, window);
+    $display("FIGURE hit_samples_per_cycle %0.2f", rate);
+  endtask
+
+  task automatic spurious_fill(int lane, int count);
+    while (lane_head[lane] != lane_tail[lane] || rast_valid[lane] || received[lane] != accepted[lane]) begin
+      @(negedge clk);
+    end
+    spurious_lane = lane;
+    spurious_left = count;
+    while (spurious_left > 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic load_case();
+    string prefix;
+    logic [31:0] word;
+    logic [287:0] entry;
+    int lane;
+    int count;
+    prefix = {"tests/cases/", test_name};
+    $readmemh({prefix, "_program.hex"}, program_memory);
+    $readmemh({prefix, "_masks.hex"}, mask_memory);
+    $readmemh({prefix, "_fills.hex"}, fill_memory);
+    $readmemh({prefix, "_l2_initial.hex"}, initial_image);
+    $readmemh({prefix, "_l2_final.hex"}, final_image);
+
+    if (program_memory[0][191:184] != OP_CONFIG) begin
+      report_error($sformatf("%s_program.hex does not start with its settings", prefix));
+      finish_run();
+    end
+    l2_credits = int'(program_memory[0][175:160]);
+    max_cycles = int'(program_memory[0][159:128]);
+    l2_latency = int'(program_memory[0][15:0]);
+    rop_busy_percent = int'(program_memory[0][23:16]);
+    fill_gap_percent = int'(program_memory[0][31:24]);
+    l2_reset_offset = int'($signed(program_memory[0][47:32]));
+    void'($value$plusargs("l2_credits=%d", l2_credits));
+    void'($value$plusargs("l2_latency=%d", l2_latency));
+    void'($value$plusargs("rop_busy=%d", rop_busy_percent));
+
+    count = 0;
+    for (int i = 0; i < MASK_DEPTH; i++) begin
+      word = mask_memory[i];
+      if (word == 32'hFFFFFFFF) begin
+        break;
+      end
+      lane = int'(word[26:24]);
+      expected_mask[lane][expected_count[lane]] = {word[31:28], word[21:0]};
+      expected_count[lane]++;
+      count++;
+    end
+
+    for (int i = 0; i < FILL_RECORDS; i++) begin
+      word = fill_memory[i];
+      if (word == 32'hFFFFFFFF) begin
+        break;
+      end
+      lane = int'(word[26:24]);
+      expected_fill[lane][expected_fill_count[lane]] = {word[31:28], word[23:0]};
+      expected_fill_count[lane]++;
+    end
+
+    for (int i = 0; i < IMAGE_DEPTH; i++) begin
+      entry = initial_image[i];
+      if (entry[287:286] == 2'd3) begin
+        break;
+      end
+      l2_memory[entry[285:256]] = entry[255:0];
+    end
+    $display("run %s: %0d masks to check, L2 credits %0d, L2 latency %0d, rop busy %0d%%, fill gaps %0d%%, seed %0d",
+             test_name, count, l2_credits, l2_latency, rop_busy_percent, fill_gap_percent, seed);
+  endtask
+
+  task automatic check_image();
+    bit excluded [logic [23:0]];
+    logic [255:0] expected [logic [29:0]];
+    logic [287:0] entry;
+    logic [255:0] actual;
+    int compared;
+    int mismatches;
+    compared = 0;
+    mismatches = 0;
+    for (int i = 0; i < IMAGE_DEPTH; i++) begin
+      entry = final_image[i];
+      if (entry[287:286] == 2'd3) begin
+        break;
+      end
+      if (entry[287:286] == 2'd1) begin
+        excluded[entry[285:262]] = 1;
+      end else begin
+        expected[entry[285:256]] = entry[255:0];
+      end
+    end
+    foreach (expected[address]) begin
+      actual = l2_read(address);
+      compared++;
+      if (actual != expected[address]) begin
+        mismatches++;
+        report_error($sformatf("MISMATCH run %s L2 beat %08x (slot %06x beat %0d): expected %064x, got %064x", test_name,
+                               address, address[29:6], address[5:0], expected[address], actual));
+      end
+    end
+    foreach (l2_written_since_reset[address]) begin
+      if (excluded.exists(address[29:6])) begin
+        mismatches++;
+        report_error($sformatf("L2 write to beat %08x after the last core reset, in slot %06x that was in use before it", address, address[29:6]));
+      end
+    end
+    foreach (l2_written[address]) begin
+      if (!excluded.exists(address[29:6]) && !expected.exists(address)) begin
+        mismatches++;
+        report_error($sformatf("L2 write to beat %08x (slot %06x beat %0d), which the model never writes", address, address[29:6], address[5:0]));
+      end
+    end
+    $display("[%0d] L2 image: %0d beats compared, %0d slots excluded, %0d mismatches", cycle, compared, excluded.num(), mismatches);
+  endtask
+
+  task automatic end_run();
+    wait_idle();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (expected_index[lane] != expected_count[lane]) begin
+        report_error($sformatf("lane %0d: %0d masks never arrived", lane, expected_count[lane] - expected_index[lane]));
+      end
+      if (expected_fill_index[lane] != expected_fill_count[lane]) begin
+        report_error($sformatf("slice %0d: %0d fills of the model never happened", lane, expected_fill_count[lane] - expected_fill_index[lane]));
+      end
+    end
+    check_image();
+    if (latency_maximum > 0) begin
+      $display("[%0d] mask latency from %0d to %0d cycles", cycle, latency_minimum, latency_maximum);
+    end
+    finish_run();
+  endtask
+
+  initial begin : feeder
+    logic [191:0] entry;
+    logic [191:0] next;
+    logic [127:0] text;
+    initialise();
+    load_case();
+
+    // Leave the power-on reset: the ring first, then the core with the L2 at its offset
+    while (ring_reset_busy) begin
+      @(negedge clk);
+    end
+    wait_cycles(10);
+    pc = 1;
+    core_reset_release(l2_reset_offset);
+
+    forever begin
+      entry = program_memory[pc];
+      pc++;
+      case (entry[191:184])
+        OP_QUAD: begin
+          push_quad(int'(entry[178:176]), entry[39:0], entry[160], 0);
+        end
+        OP_PLANE: begin
+          push_plane(entry[177:176], entry[103:0], 0, 0);
+        end
+        OP_PLANE_WITH_QUAD: begin
+          next = program_memory[pc];
+          pc++;
+          push_plane(entry[177:176], entry[103:0], 1, int'(entry[162:160]));
+          push_quad(int'(entry[162:160]), next[39:0], 0, 1);
+        end
+        OP_RING_WRITE, OP_RING_READ: begin
+          ring_access(entry);
+        end
+        OP_POLL_STATUS: begin
+          make_room_in_ring_queue();
+          wait_ring(ring_enqueue(KIND_POLL, '0, ADDRESS_STATUS, entry[159:128], '0, STATUS_OK, 0, '0, '0));
+        end
+        OP_RING_FORWARD: begin
+          make_room_in_ring_queue();
+          wait_ring(ring_enqueue(KIND_FORWARD, '0, entry[139:128], entry[31:0], '0, STATUS_OK, int'(entry[175:160]), '0, '0));
+        end
+        OP_RING_BUSY: begin
+          make_room_in_ring_queue();
+          wait_ring(ring_enqueue(KIND_BUSY, '0, entry[171:160], entry[159:128], '0, STATUS_OK, 0, entry[43:32], entry[31:0]));
+        end
+        OP_WAIT_IDLE: begin
+          wait_idle();
+        end
+        OP_DELAY: begin
+          wait_cycles(int'(entry[159:128]));
+        end
+        OP_RESET_ASSERT: begin
+          core_reset_assert(int'(entry[159:128]));
+        end
+        OP_RESET_RELEASE: begin
+          core_reset_release(int'($signed(entry[15:0])));
+        end
+        OP_RING_RESET: begin
+          ring_reset(entry);
+        end
+        OP_ROP_HOLD: begin
+          rop_hold = entry[176];
+          rop_hold_left = int'(entry[159:128]);
+          $display("[%0d] rop_ready %s", cycle, entry[176] ? "held low" : "released");
+        end
+        OP_MEASURE: begin
+          measure(int'(entry[159:128]), int'(entry[175:160]));
+        end
+        OP_SPURIOUS_FILL: begin
+          spurious_fill(int'(entry[178:176]), int'(entry[175:160]));
+        end
+        OP_PRINT: begin
+          text = entry[127:0];
+          $display("[%0d] %s", cycle, text);
+        end
+        OP_END: begin
+          end_run();
+        end
+        default: begin
+          report_error($sformatf("bad program entry %0d: %048x", pc - 1, entry));
+          finish_run();
+        end
+      endcase
+    end
+  end
+
+endmodule
