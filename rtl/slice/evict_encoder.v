@@ -1,0 +1,123 @@
+// Tile evict encoder
+module evict_encoder (
+    input          clk,
+    input          rst_n,
+    input          scan_en,
+    input  [511:0] quad_data,
+    input          capture_base,
+    input          clear_fits,
+    input          check_group,
+    input  [1:0]   part,
+    output         all_fit,
+    input          send_half,
+    input          send_header,
+    input  [1:0]   encoding,
+    input  [103:0] plane,
+    input  [31:0]  offsets,
+    input          evict_credit,
+    output         credit_available,
+    output reg     evict_valid,
+    output [127:0] evict_data
+);
+
+    localparam ENCODING_DELTA = 2'd1;
+    localparam ENCODING_PLANE = 2'd2;
+
+    reg  [31:0]  base;
+    reg          fits;
+    reg  [6:0]   credits;
+    reg  [127:0] evict_half;
+    wire [7:0]   sample_fits;
+    wire [127:0] delta_half;
+    wire         base_clock;
+    wire         fit_clock;
+    wire         credit_clock;
+    wire         half_clock;
+
+    // Base sample
+    clock_gate base_gate (
+        .clk         (clk),
+        .enable      (capture_base),
+        .test_enable (scan_en),
+        .gated_clk   (base_clock)
+    );
+
+    always @(posedge base_clock) begin
+        base <= quad_data[31:0];
+    end
+
+    // Deltas of eight samples, 0 to 7 or 8 to 15
+    wire [255:0] group = part[0] ? quad_data[511:256] : quad_data[255:0];
+
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : sample
+            wire [32:0] difference = {1'b0, group[32 * k +: 32]} - {1'b0, base};
+
+            assign sample_fits[k] = (difference[32:15] == 18'h3FFFF) | (difference[32:15] == 18'h00000);
+            assign delta_half[16 * k +: 16] = difference[15:0];
+        end
+    endgenerate
+
+    wire group_fits = sample_fits == 8'hFF;
+
+    assign all_fit = fits & (!check_group | group_fits);
+
+    // Fit flag over the first pass
+    clock_gate fit_gate (
+        .clk         (clk),
+        .enable      (clear_fits | check_group),
+        .test_enable (scan_en),
+        .gated_clk   (fit_clock)
+    );
+
+    always @(posedge fit_clock) begin
+        fits <= clear_fits | all_fit;
+    end
+
+    // Header beat
+    wire [255:0] plane_header = {80'd0, offsets, plane[103:72], plane[71:40], plane[39:0], 38'd0, ENCODING_PLANE};
+    wire [255:0] delta_header = {192'd0, base, 30'd0, ENCODING_DELTA};
+    wire [255:0] header = (encoding == ENCODING_PLANE) ? plane_header : ((encoding == ENCODING_DELTA) ? delta_header : 256'd0);
+    wire [127:0] header_half = part[0] ? header[255:128] : header[127:0];
+
+    // Raw halves hold samples 4p to 4p+3
+    wire [127:0] raw_half = quad_data[128 * part +: 128];
+    wire [127:0] data_half = (encoding == ENCODING_DELTA) ? delta_half : raw_half;
+
+    // Credits from the arbiter
+    clock_gate credit_gate (
+        .clk         (clk),
+        .enable      (!rst_n | evict_credit | send_half | evict_valid),
+        .test_enable (scan_en),
+        .gated_clk   (credit_clock)
+    );
+
+    always @(posedge credit_clock) begin
+        if (!rst_n) begin
+            credits <= 7'd0;
+            evict_valid <= 1'b0;
+        end else begin
+            credits <= credits + {6'd0, evict_credit} - {6'd0, send_half};
+            evict_valid <= send_half;
+        end
+    end
+
+    assign credit_available = credits != 7'd0;
+
+    // Evict output register
+    clock_gate half_gate (
+        .clk         (clk),
+        .enable      (send_half),
+        .test_enable (scan_en),
+        .gated_clk   (half_clock)
+    );
+
+    always @(posedge half_clock) begin
+        evict_half <= send_header ? header_half : data_half;
+    end
+
+    // Drive zeros when idle, because the chain ORs every slice
+    assign evict_data = evict_half & {128{evict_valid}};
+
+endmodule
