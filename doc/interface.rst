@@ -129,6 +129,11 @@ second cycle after the reset ends. The L2 grants its initial credits only after
 it has seen ``l2_link_up`` high and its own reset has ended, so no credit is lost
 whichever side leaves reset first.
 
+The credit rule needs the block and the L2 to be in reset together for at
+least one cycle, so ``rst_n`` must stay low for at least 8 cycles of ``clk``.
+Each slice has at most one read outstanding, and the arbiter grants nothing
+while a write burst still has halves to come.
+
 The L2 applies requests in the order they arrive. A read returns exactly
 ``l2_req_len + 1`` beats, in address order, on ``l2_fill_*``. Beats of one read
 are never interleaved with beats of another, and reads return in request order.

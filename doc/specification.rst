@@ -134,16 +134,28 @@ Plane-fit state
 ~~~~~~~~~~~~~~~
 
 Each tile slot keeps the plane that wrote it (104 bits), a 16-bit mask of quads
-that this plane wrote entirely in one access, and a nonuniform flag. A fill
-clears all three. A quad that writes at least one sample records its plane if
-none is recorded. A quad with another plane that writes any sample clears the
-plane-fit state for good until the next fill. A quad that writes all 16
-samples with the recorded plane sets its bit in the mask. A write under a
-nonuniform pattern sets the nonuniform flag. Loading a pattern copy (word 0)
-clears the plane and the mask of every slot. The encoder chooses plane when
-the mask is full, the nonuniform flag is clear and the current pattern is
-uniform, and writes the current pattern's four offsets of pixel 0 into the
-header.
+that this plane wrote entirely in one access, a broken flag and a nonuniform
+flag. A fill clears all four. A quad that writes at least one sample records
+its plane if none is recorded. A quad with another plane that writes any
+sample sets the broken flag, which stays set until the next fill. A quad that
+writes all 16 samples with the recorded plane sets its bit in the mask unless
+the flag is set. A write under a nonuniform pattern sets the nonuniform flag.
+Loading a pattern copy (word 0) clears the recorded plane and the mask of every
+slot, but not the broken flag. The encoder chooses plane when the mask is full,
+the nonuniform flag is clear and the current pattern is uniform, and writes the
+current pattern's four offsets of pixel 0 into the header.
+
+The internal quads of a plane rebuild belong to the fill. They leave the
+plane-fit state and the dirty bit alone, because a tile rebuilt under one
+pattern and refilled under another would otherwise count as fitted with
+offsets that it was never written at. The nonuniform flag is implied by the
+other rules, since every pattern load clears the mask, and is kept as a
+second guard.
+
+Forward and bypass distances count cycles, not quads, so a bubble between two
+quads counts. Internal quads take part in the forward and the bypasses. A drain
+is complete only when S2 to S7 are empty, the quad in S7 included, because the
+first evict read may start in the next cycle.
 
 Flow control
 ------------

@@ -1,0 +1,265 @@
+Depth unit floorplan
+====================
+
+The block is an L: a west leg of five slice rows and a south leg of three,
+with the northeast fifth of the bounding box left to the color ROP's
+compression cache. The ``depth_slice`` partition is hardened once and placed
+eight times. This document derives the sizes from the synthesized cell
+counts and gives the track budget of every channel and strip, the clocking
+and the power grid. The scripts that build it are in ``flow/scripts``, and
+``scripts/check_floorplan.tcl`` holds the placed design to it.
+
+Slice
+-----
+
+Cell count
+~~~~~~~~~~
+
+The first synthesis of the slice (Yosys through ORFS, slow corner, empty
+adder map, ``-noabc``, LVT, RVT and SLVT) gave these counts:
+
+=============== ========== ============== =================================
+``EVAL_LANES``  Cells      Cell area      Of which
+=============== ========== ============== =================================
+16              73,263     9,068 um2      37,856 in the 16 sample lanes,
+                                          6,873 flops, 5,034 buffers
+8               56,391     7,126 um2      6,394 flops
+=============== ========== ============== =================================
+
+Cell area excludes the eight SRAM banks. Both counts are above the
+specification's 52,000-cell bar, so the lane count does not decide the bar.
+Sixteen lanes are kept, because eight halve the rate. The count is 2.8 times
+the planned 26,000, mostly in the sample lanes (2,366 cells each), and this
+is listed as a miss until the lanes are made leaner.
+
+Core size
+~~~~~~~~~
+
+The utilization target of 54% counts cells, tap cells and macros over the
+core, and it is held on the placed design, because placement adds buffers.
+The scan swap replaces each ``DFFHQNx1`` (0.292 um2) by ``SDFHx1``
+(0.365 um2), which adds 501 um2, and the tap cells add about 100 um2. The
+first placement of a core sized for 54% at the floorplan added 1,466 um2 of
+buffers and sized-up cells (15%) and reached 60.8% (runs record 002). The
+core is therefore sized for the placed cells.
+
+============================= ===========
+Item                          Area
+============================= ===========
+Synthesized cells             9,068 um2
+Scan flops, added             501 um2
+Tap cells                     100 um2
+Placement buffers and sizing  1,466 um2
+SRAM banks, 8 x 8.36 x 33.6   2,247 um2
+Total                         13,382 um2
+Core at 54%                   24,783 um2
+============================= ===========
+
+The height is fixed by the bank rows: two rows of banks 33.6 um high, flush
+with the north and south edges, and a central band of 38 um between them.
+That is 105.2 um, rounded up to 390 placement rows (105.30 um). The width
+is then 24,783 / 105.30 = 235.36 um, and 235.386 um (4,359 sites) is used.
+The die adds 1.08 um on every side for the pins, so the slice is
+237.546 x 107.46 um.
+
+Banks and channels
+~~~~~~~~~~~~~~~~~~
+
+Bank b holds samples 2b and 2b+1, and its two lanes and its compare logic sit
+beside it. In each row two pairs of banks face each other across a bank
+channel of 36 um. The SRAM pins are M4 stubs on the macro's west edge, so
+the west bank of each pair is mirrored about the y axis (``MY``) and the east
+bank is not (``R0``). No bank is rotated.
+
+============================= ===================================================
+Region                        Size and contents
+============================= ===================================================
+South row                     Banks 0 and 1 (west pair), 2 and 3 (east pair)
+North row                     Banks 4 and 5 (west pair), 6 and 7 (east pair)
+Bank channel (4)              36.0 x 33.6 um: lanes, compare, select, forward
+Central band                  38.1 um high, full width: input FIFO, tags,
+                              quad base, miss sequencer, codecs, mask output
+West, middle and east margins 43.32 um each, beside the bank rows
+Keep-out around each bank     1.5 um in x and 1.08 um in y
+============================= ===================================================
+
+The width left over beyond the two pairs (235.39 - 2 x 52.72 = 129.95 um)
+is split equally into the west margin, the gap between the pairs and the
+east margin, so that each channel has placement area on its open side.
+
+Pins
+~~~~
+
+The quad input (``quad_*``) is on the west edge, level with the central
+band. Every other signal pin (clock, reset, L2, evict, fill, mask, pattern,
+configuration and scan) is on the east edge, which faces the spine in both
+columns of the top. Pins are on M4 and are ordered by the pin placer. The
+slice routes signals on M2 to M6.
+
+Power
+~~~~~
+
+M1 and M2 follow the rows. M5 straps (0.12 um, 5.4 um pitch) run north to
+south and M6 straps (0.288 um, 5.4 um pitch) run east to west. The M6
+straps are the slice's supply pins, which the top reaches from M7. Over each
+bank, M5 straps at a 2.7 um pitch cross the bank's M4 supply rails.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+Every size below is in um, from the slice's 237.546 x 107.46.
+
+=================== ========== ===================================================
+Region              Size       Contents
+=================== ========== ===================================================
+West strip          15.98      ``quad_distributor``, raster pins
+West column         237.546    Slices W0 (south, ``slice_0``) to W4 (``slice_4``),
+                               unmirrored
+Spine               11.99      Clock trunk, mask and L2 wiring, ``mask_merge``,
+                               ``l2_arbiter`` at the notch's inner corner
+East column         237.546    Slices E0 (``slice_5``) to E2 (``slice_7``),
+                               mirrored about the y axis
+East strip          11.99      Quad buses of the east lanes, the planned L2 pins
+South strip         12         ``ring_node``, ``config_regs``, ``sample_table``,
+                               clock, reset, ring and scan pins
+Row channels        10         Between slice rows, four on the west, two on the east
+Notch-south strip   42         Above E2: mask pins of E2 and the planned L2 route
+North strip         85.70      Above W4: L2 pin buffers and spare area
+=================== ========== ===================================================
+
+The strips of 16 and 12 um become 15.98 and 11.99 um because the slices
+stand on the placement sites (0.054 um), so that the mirrored copies keep
+their tracks. The width is 15.984 + 2 x 237.546 + 11.988 + 11.988 =
+515.052 um (9,538 sites). The notch starts at the east column's west edge,
+x = 265.518 um, so it is 249.534 um wide. Its south edge is at
+12 + 3 x 107.46 + 2 x 10 + 42 = 396.38 um, rounded to the rows at
+396.36 um. For the notch to be a fifth of the bounding box of height H:
+
+   249.534 x (H - 396.36) = 0.2 x 515.052 x H, so H = 675.0 um
+
+which is 2,500 rows. The west column ends at 12 + 5 x 107.46 + 4 x 10 =
+589.30 um, so the north strip is 85.70 um. The notch is 0.2000 of the
+bounding box of 515.052 x 675.0 um (0.348 mm2), and the block is 0.278 mm2.
+
+The widened notch-south strip (42 um instead of the plan's 20) carries the
+planned revision's L2 route, 256 bits in and 256 out from the notch's
+inner corner to the east edge. Widening it moved the notch's south edge up
+by 22 um, and the north strip grew from the plan's 60 um to 85.7 um to keep
+the notch at a fifth.
+
+ORFS takes the L directly: ``DIE_AREA`` and ``CORE_AREA`` are the six
+corners of the outline, and the rows are cut at the notch. No blockage is
+needed. The pin placer does not handle an L, so ``flow/scripts/top_pins.tcl``
+places every pin itself, including those on the notch's inner edges.
+
+The channels between slices are the spine (11.99 um) and the row channels
+(10 um), all at 12 um or less.
+
+Pins
+~~~~
+
+=================================== ======================= ===================
+Ports                               Edge                    Layer
+=================================== ======================= ===================
+``rast_*``                          West, each lane level   M4
+                                    with its slice row
+``rop_*`` lanes 0 to 4              Notch, west edge        M4
+``rop_*`` lanes 5 to 7              Notch, south edge       M5
+``l2_*``                            North                   M5
+``clk``                             South, foot of the      M5
+                                    spine
+``ring_*``, ``rst_n``, ``scan_*``,  South                   M5
+``test_mode``
+=================================== ======================= ===================
+
+Track budget
+~~~~~~~~~~~~
+
+The top routes signals on M2 to M7. Over a slice it has only M7, which runs
+north to south, so every east-west wire of the top runs in a channel or a
+strip. The raw tracks per um of width are 25.9 on M2, 27.8 on M3, 20.8 on
+M4 and M5, and 15.6 on M6 and M7, or 64.2 north to south and 62.3 east to
+west. Where cells stand, half of M2 and M3 is taken by their pins. Usable
+tracks are 75% of the rest, less the M7 power straps (10% of M7). Each
+region must stay under 60% of its usable tracks at global route.
+
+============================ ===== ===== ===== ====== ====== ==== ==================================
+Region                       Width Dir.  Raw   Usable Demand Use  Main demand
+============================ ===== ===== ===== ====== ====== ==== ==================================
+Spine, below the notch       12    N-S   770   440    200    45%  Clock trunk, evict chain gates,
+                                                                  private wires of row 2
+Row channel, west column     10    E-W   623   370    160    43%  One east lane's quad bus (142),
+                                                                  credits
+Row channel, east column     10    E-W   623   370    70     19%  Private wires of the east slice
+South strip                  12    E-W   748   444    250    56%  Quad bus of lane 5 (142), ring
+                                                                  and scan (110)
+East strip                   12    N-S   770   440    150    34%  One east lane's quad bus at a
+                                                                  time
+Notch-south strip            42    E-W   2,617 1,555  590    38%  Planned L2 route (512), E2's mask
+                                                                  and credits
+North strip                  85.7  E-W   5,339 3,170  560    18%  L2 port, 559 pins
+West strip                   16    N-S   1,027 604    250    41%  Plane broadcast to the lanes,
+                                                                  credits
+M7 over a west slice         237.5 N-S   3,705 2,500  420    17%  Fill broadcast (256), evict chain
+                                                                  (128), rows 0 and 1 private wires
+============================ ===== ===== ===== ====== ====== ==== ==================================
+
+The fill broadcast and the evict chain, with the private wires of rows 0
+and 1, run on M7 over the columns beside the spine, reached through the
+row channels, and rejoin at the W2/W3 channel and the notch-south strip, so
+the spine itself keeps about 200 wires. Each east lane's quad bus takes its
+own channel to the east strip (lane 5 the south strip, lane 6 the row 0/1
+channel, lane 7 the row 1/2 channel), so the east strip carries one bus at
+any height. The south strip is the closest to the limit, at 56%. The
+figures are estimates until global route measures them, which this phase
+has not run.
+
+Clocking
+--------
+
+``clk`` enters on the south edge at the foot of the spine and is the only
+clock of the slices. The top's tree runs up the spine and balances the top's
+registers against the slice clock pins' insertion delay from the slice
+views, for 100 ps of skew across the hierarchy. ``ring_clk`` enters beside it
+and clocks only ``ring_node`` in the south strip. Every register group is
+behind a ``clock_gate``, which synthesis maps to ``ICGx1_ASAP7_75t_R`` with
+``scan_en`` on its test enable.
+
+Scan
+----
+
+Every flop but the reset synchronizers' is swapped for ``SDFHx1`` to
+``SDFHx3`` after floorplanning (``flow/scripts/scan_swap.tcl``), and the
+chains are stitched by location after the first global placement
+(``flow/scripts/scan_stitch.tcl``), in a serpentine over 10 um rows. A
+slice has four chains of about 1,720 flops. The top has six core chains and
+one ring chain, and passes chains 0 to 31 through the slices. The second
+stage of each synchronizer follows its first in the chain.
+
+Power grid and drop
+-------------------
+
+The static drop limit of 3% of 0.63 V (18.9 mV) is split as 1.0% inside a
+slice and 2.0% at the top. A slice draws about 32 mW for its eight SRAM
+banks (the specification's 4 mW each) and an estimated 30 mW of logic,
+about 100 mA at 0.63 V.
+
+============== ========== ============ ============ ==============================
+Level          Layer      Width        Pitch        Role
+============== ========== ============ ============ ==============================
+Slice          M1, M2     0.018 um     0.54 um      Rails
+Slice          M5         0.12 um      5.4 um       Straps, and 2.7 um over banks
+Slice          M6         0.288 um     5.4 um       Straps, supply pins
+Top            M1, M2     0.018 um     0.54 um      Rails in the strips
+Top            M7         0.544 um     10.8 um      Straps, down to slice M6 pins
+Top            M8         1.6 um       30 um        Straps
+Top            M9         1.6 um       30 um        Straps, fed every 30 um
+============== ========== ============ ============ ==============================
+
+Chip integration must feed the M9 straps at one point every 30 um in each
+direction for each rail. The vias from M6 to M7 and from M2 up to M7 use a
+cut pitch of 0.078 um, and those from M8 to M9 0.114 um, to meet the via
+spacing rules. The drop has not been analysed yet.
