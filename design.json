@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "flow/sdc/depth_unit.func.sdc",
-      "flow/sdc/depth_unit.shift.sdc"
+      "flow/sdc/depth_unit.func.sdc"
     ]
   },
   "goal": {

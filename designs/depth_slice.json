@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/slice/config.mk",
     "sdc": [
-      "flow/sdc/depth_slice.func.sdc",
-      "flow/sdc/depth_slice.shift.sdc"
+      "flow/sdc/depth_slice.func.sdc"
     ]
   },
   "goal": {

@@ -68,10 +68,12 @@ Ports                          Clock    ``-max``   Limit        Reason
 ``rop_*`` outputs and inputs   clk      436 ps     364 ps       The same for the color ROP, at 436 ps
 ``l2_*``                       clk      455 ps     455 ps       The L2 port's budget
 ``ring_in_*``, ``ring_out_*``  ring_clk 4 ns       4 ns         Register ring
-``scan_in[37:0]``,             clk      4 ns       4 ns         Scan chains of the slices and the top core
-``scan_out[37:0]``
-``scan_in[38]``,               ring_clk 4 ns       4 ns         Scan chain of the ring node
-``scan_out[38]``
+Scan ports, chains 0 to 37     clk      4 ns       4 ns         Slices and top core, in ``shift``. In
+                                                                ``func`` they take a nominal 100 ps,
+                                                                because the slices' timing views time their
+                                                                scan pins at the core clock, and a chain may
+                                                                end far from the south edge
+Scan ports, chain 38           ring_clk 4 ns       4 ns         Ring node
 ============================== ======== ========== ============ =================================================
 
 A port delay states how much of the cycle the neighbour takes, so a larger
@@ -125,7 +127,10 @@ all ports (``shift``)                                      in, out   4 ns      6
 
 The top times these paths itself against the slice's timing views, so the
 split binds the slice's own closure, and the top's slack shows whether its
-share holds.
+share holds. The views are written by ``flow/scripts/slice_views.tcl``, one
+corner a session, with the clock port driven ideally. Until the slice has a
+clock tree, the views leave out its clock tree path, so the top times the
+slice against the same ideal clock as its own registers.
 
 Exceptions
 ----------

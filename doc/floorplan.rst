@@ -150,9 +150,11 @@ inner corner to the east edge. Widening it moved the notch's south edge up
 by 22 um, and the north strip grew from the plan's 60 um to 85.7 um to keep
 the notch at a fifth.
 
-ORFS takes the L directly: ``DIE_AREA`` and ``CORE_AREA`` are the six
-corners of the outline, and the rows are cut at the notch. No blockage is
-needed. The pin placer does not handle an L, so ``flow/scripts/top_pins.tcl``
+ORFS takes the L directly: ``DIE_AREA`` is the six corners of the outline,
+``CORE_AREA`` the same L 1.08 um inside it, and the rows are cut at the
+notch. No blockage is needed. The core is kept off the die edge so that no
+rail or strap of the grid reaches the edge and becomes a supply pin (runs
+record 006). The pin placer does not handle an L, so ``flow/scripts/top_pins.tcl``
 places every pin itself, including those on the notch's inner edges.
 
 The channels between slices are the spine (11.99 um) and the row channels
@@ -235,9 +237,11 @@ Every flop but the reset synchronizers' is swapped for ``SDFHx1`` to
 ``SDFHx3`` after floorplanning (``flow/scripts/scan_swap.tcl``), and the
 chains are stitched by location after the first global placement
 (``flow/scripts/scan_stitch.tcl``), in a serpentine over 10 um rows. A
-slice has four chains of about 1,720 flops. The top has six core chains and
-one ring chain, and passes chains 0 to 31 through the slices. The second
-stage of each synchronizer follows its first in the chain.
+slice has four chains of 1,716 to 1,719 flops. The top has six core chains
+of 561 to 564 flops and one ring chain of 107, and passes chains 0 to 31
+through the slices. The second stage of each synchronizer follows its first
+in the chain, so that no chain ends on a first stage. ``SDFHx1`` has only an
+inverted output, so a chain may invert data.
 
 Power grid and drop
 -------------------

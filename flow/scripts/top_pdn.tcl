@@ -1,0 +1,28 @@
+# Depth unit power grid
+
+# Supply nets, slices included
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid: rails up to M7 straps, M8 and M9 above. Chip integration feeds the M9 straps every 30 um for each rail.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 30.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 30.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+# Space the stacked cuts up to M7, because pdngen's default V6 arrays break the deck's spacing
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# Space the V8 cuts, because the default array breaks the layout checks
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Slice grid: M7 straps down to the slices' M6 supply pins
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells depth_slice -halo {1.0 1.08 1.0 1.08}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
+# Space the V6 cuts onto the slice pins, for the same spacing rule
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}

@@ -1,0 +1,74 @@
+# Depth unit, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Register ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Hold the scan enable high, because this mode only shifts the chains
+set_case_analysis 1 [get_ports scan_en]
+# Hold test mode on, as the tester does for the whole shift
+set_case_analysis 1 [get_ports test_mode]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets from the mean clock arrival at the registers
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Functional ports at the shift clock
+set_input_delay {*}$core -max 4000 [get_ports {rast_valid* rast_quad* rast_plane_valid rast_plane_index* rast_plane_data* rop_ready* l2_req_credit l2_fill_*}]
+set_input_delay {*}$core -min 0 [get_ports {rast_valid* rast_quad* rast_plane_valid rast_plane_index* rast_plane_data* rop_ready* l2_req_credit l2_fill_*}]
+set_output_delay {*}$core -max 4000 [get_ports {rast_ready* rast_plane_ready rop_valid* rop_mask* l2_link_up l2_req_valid l2_req_write l2_req_addr* l2_req_len* l2_req_id* l2_req_data*}]
+set_output_delay {*}$core -min 0 [get_ports {rast_ready* rast_plane_ready rop_valid* rop_mask* l2_link_up l2_req_valid l2_req_write l2_req_addr* l2_req_len* l2_req_id* l2_req_data*}]
+
+# Register ring
+set_input_delay {*}$ring -max 4000 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 4000 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# Scan chains of the slices and the top core, 0 to 37
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 38} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set_input_delay {*}$core -max 4000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# Scan chain of the ring node, 38
+set_input_delay {*}$ring -max 4000 [get_ports {scan_in[38]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[38]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[38]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[38]}]
+
+# Bound the ring handshake crossings by one core period, because their synchronizers need no more and a blanket cut would hide a missing one
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Skip hold on the crossings, because the synchronizers sample them at an unrelated edge
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Bound the asynchronous reset assertion by one core period, because reset_sync releases it synchronously
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Skip hold on the asynchronous resets, because no clock launches them
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -1,0 +1,38 @@
+# Depth slice partition
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = depth_slice
+export DESIGN_NICKNAME = depth_slice
+
+# Sources and constraints
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/slice/*.v)) $(COMMON_RTL)
+export SDC_FILE = $(PROJECT)/flow/sdc/depth_slice.flow.sdc
+export FUNC_SDC = $(PROJECT)/flow/sdc/depth_slice.func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# SRAM banks
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+SLOW_MACRO_LIBS = $(SRAM_LIB)
+FAST_MACRO_LIBS = $(SRAM_LIB)
+TYP_MACRO_LIBS = $(SRAM_LIB)
+
+# Floorplan: 54% of the core, SRAM rows on the north and south edges
+export DIE_AREA = 0 0 237.546 107.46
+export CORE_AREA = 1.08 1.08 236.466 106.38
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/scripts/slice_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(PROJECT)/flow/scripts/slice_pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/scripts/slice_pins.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Scan chains of the slice
+export SCAN_CORE_CHAINS = 0 1 2 3

@@ -1,0 +1,45 @@
+# Depth unit block
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = depth_unit
+export DESIGN_NICKNAME = depth_unit
+
+# Sources and constraints; the slice is a hardened block here
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/top/*.v)) $(COMMON_RTL)
+export SDC_FILE = $(PROJECT)/flow/sdc/depth_unit.flow.sdc
+export FUNC_SDC = $(PROJECT)/flow/sdc/depth_unit.func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Slice views, one corner a file
+SLICE_VARIANT ?= $(FLOW_VARIANT)
+SLICE_VIEWS = $(PROJECT)/build/flow/slice/results/asap7/depth_slice/$(SLICE_VARIANT)
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/depth_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/depth_slice_slow.lib
+SLOW_MACRO_LIBS = $(SLICE_VIEWS)/depth_slice_slow.lib
+FAST_MACRO_LIBS = $(SLICE_VIEWS)/depth_slice_fast.lib
+TYP_MACRO_LIBS = $(SLICE_VIEWS)/depth_slice_typ.lib
+
+# Floorplan: an L outline, the notch cut out of the die itself
+export TOP_OUTLINE = 0 0 515.052 0 515.052 396.36 265.518 396.36 265.518 675.0 0 675.0
+export DIE_AREA = $(TOP_OUTLINE)
+# Keep the core 1.08 um inside the die, so that no rail or strap of the grid reaches the die edge and becomes a pin
+export CORE_AREA = 1.08 1.08 513.972 1.08 513.972 395.28 264.438 395.28 264.438 673.92 1.08 673.92
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/scripts/top_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(PROJECT)/flow/scripts/top_pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/scripts/top_pins.tcl
+
+# Routing layers: signals up to M7, M8 and M9 carry power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement. The routability mode is off, because its congestion estimate over the slices kept reverting the top's placement (runs record 005).
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Scan chains of the top: six core chains and the ring chain
+export SCAN_CORE_CHAINS = 32 33 34 35 36 37
+export SCAN_RING_CHAIN = 38
+export SCAN_RING_INSTANCES = ring[./]*
