@@ -120,14 +120,16 @@ l2_fill_id     in    3      Slice that requested the read
 l2_fill_data   in    256    Fill beat
 ============== ===== ====== ===================================================
 
-The request side is credit based. The block sends a request only while it
-holds a credit, and each request uses one. The L2 returns a credit by a
-one-cycle pulse on ``l2_req_credit`` for each request that it has taken out of
-its buffer. The block's counter holds up to 15 credits. The counter is zero
-after a core reset. ``l2_link_up`` is 0 during a core reset and rises in the
-second cycle after the reset ends. The L2 grants its initial credits only after
-it has seen ``l2_link_up`` high and its own reset has ended, so no credit is lost
-whichever side leaves reset first.
+The request side is credit based. The block sends a request only while it holds
+a credit, and each request uses one. The L2 returns a credit by a one-cycle
+pulse on ``l2_req_credit`` for each request that it has taken out of its
+buffer. The block registers the pulse at the port, so the credit counts from
+the cycle after the pulse and the credit loop is one cycle longer than the
+wires. The L2's request buffer must cover that cycle. The block's counter holds
+up to 15 credits. The counter is zero after a core reset. ``l2_link_up`` is 0
+during a core reset and rises in the second cycle after the reset ends. The L2
+grants its initial credits only after it has seen ``l2_link_up`` high and its
+own reset has ended, so no credit is lost whichever side leaves reset first.
 
 The credit rule needs the block and the L2 to be in reset together for at
 least one cycle, so ``rst_n`` must stay low for at least 8 cycles of ``clk``.

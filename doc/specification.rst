@@ -21,7 +21,8 @@ Unit               Function
 ================== ============================================================
 quad_distributor   Eight lane input registers, the plane table (4 x 104 bits
                    in flops), the plane attach mux, the quad credit counters
-                   that drive ``rast_ready``, and the quad sequence numbers
+                   that drive ``rast_ready``, the repeater stage of lanes 5
+                   to 7, and the quad sequence numbers
 sample_table       Master pattern table, 4 patterns x 16 samples x 8 bits.
                    Loads the active pattern into every slice over one 16-bit
                    bus in 8 cycles
@@ -31,8 +32,10 @@ ring_node          Ring packet decode and forward on ``ring_clk``, and the ring
                    side of the handshake
 mask_merge         Eight mask lanes with a buffer each, output registers at
                    the notch edges, mask credits to the slices
-l2_arbiter         Round-robin arbiter of the slices' requests onto the L2
-                   port, the 128-bit evict chain packed into 256-bit beats,
+l2_arbiter         Request registers and a round-robin arbiter of the
+                   slices' requests onto the L2 port, the 128-bit evict chain
+                   with a register stage beside rows 0 and 1 and one beside
+                   rows 2 to 4, packed into 256-bit beats in the next cycle,
                    the 256-bit fill broadcast, the L2 credit counter
 ================== ============================================================
 
@@ -79,6 +82,8 @@ Cycle Stage  Work
 ===== ====== ==================================================================
 0     port   Quad accepted on ``rast_*``
 1     T1     West-edge input register, plane attach, 140-bit bus to the slice
+(2)   R      Lanes 5 to 7 only: repeater register, bus to the slice. Every
+             later stage of these lanes is one cycle later
 2     S0     Slice input register, FIFO write
 3     S1     Issue from the FIFO head: tag lookup, hit or miss, pattern offsets
 4-5   S2-S3  Quad origin and pixel bases
@@ -91,10 +96,12 @@ Cycle Stage  Work
 10    M1     ``mask_merge`` output register drives ``rop_*``
 ===== ====== ==================================================================
 
-The hit latency is therefore 10 cycles against the limit of 12. One spare
-cycle is kept for a repeater stage on the longest quad lanes, and one as
-margin. When the mask FIFO is not empty, the mask leaves from the FIFO in
-order and the latency grows by the time spent there.
+The hit latency is therefore 10 cycles on lanes 0 to 4 and 11 cycles on
+lanes 5 to 7, against the limit of 12. Lanes 5 to 7 feed the east column
+(slices E0 to E2), about 540 um of quad bus from the west strip, so they use
+the spare cycle for the repeater stage. One cycle is kept as margin. When the
+mask FIFO is not empty, the mask leaves from the FIFO in order and the latency
+grows by the time spent there.
 
 Compare and forward
 ~~~~~~~~~~~~~~~~~~~
@@ -169,9 +176,21 @@ and can issue in cycle 3, the freed entry's credit is registered in cycle 3 and
 reaches the distributor's counter at the end of cycle 4, where it can open
 ``rast_ready`` for the next edge. One repeater stage in each direction adds 2
 cycles, so the FIFO has 8 entries and the lane keeps full rate with both
-stages. The same count sizes the mask loop: ``mask_merge`` keeps 8 entries a
-lane, and the slice's mask FIFO has 8 entries. A slice issues a quad only when
-the quads in flight after S1 plus the masks in its FIFO are fewer than 8.
+stages. Lanes 5 to 7 have both stages, on the quad bus and on the credit
+return, and a loop of 7 cycles. The same count sizes the mask loop:
+``mask_merge`` keeps 8 entries a lane, and the slice's mask FIFO has 8
+entries. A slice issues a quad only when the quads in flight after S1 plus the
+masks in its FIFO are fewer than 8.
+
+The lane input register captures ``rast_quad`` and ``rast_valid & rast_ready``
+with no logic ahead of it, so the counter learns of an accept one cycle late.
+A ready lane therefore keeps one credit back for the quad that may be accepted
+at the coming edge. While the raster keeps a lane busy this costs no rate.
+
+``l2_req_credit`` is registered at the port before the L2 credit counter, so a
+returned credit can be spent one cycle after its pulse at the earliest. The L2
+credit loop is one cycle longer than its wires, which the L2's request buffer
+absorbs.
 
 Every credit counter is zero after a reset. The sender of data raises a
 registered link-up signal in the second cycle after its own reset ends, and
@@ -190,6 +209,12 @@ base or format change, still under the old values, runs a command, applies the
 write, and runs the pattern load for a change of the active pattern or a write
 to one of its table entries. ``rast_ready`` rises again when every slice
 reports ``pattern_loaded`` and every command has finished.
+
+The accept enable passes a register beside each lane and the plane port, so
+``rast_ready`` and ``rast_plane_ready`` fall and rise at the same edge. The
+settings, command pulses and pattern words pass one register stage beside the
+slice rows (one for rows 0 to 2, one for rows 3 and 4). The sequencer's waits
+count one cycle for each of these stages.
 
 Resets
 ------

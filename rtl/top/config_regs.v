@@ -39,12 +39,13 @@ module config_regs (
     localparam [2:0] FINISH = 3'd5;
     localparam [2:0] LOAD = 3'd6;
 
-    // Each wait also covers the quiet and loaded registers below. A drain
-    // waits for the ready flops to fall, a command for the two cycles before
-    // idle is valid, and a load for the two cycles after pattern word 7.
-    localparam [3:0] DRAIN_WAIT = 4'd3;
-    localparam [3:0] COMMAND_WAIT = 4'd4;
-    localparam [3:0] LOAD_WAIT = 4'd11;
+    // Each wait also covers the quiet and loaded registers below, and the
+    // register stage between here and the lanes or the slices. A drain waits
+    // for the ready flops to fall, a command for the two cycles before idle
+    // is valid, and a load for the two cycles after pattern word 7.
+    localparam [3:0] DRAIN_WAIT = 4'd4;
+    localparam [3:0] COMMAND_WAIT = 4'd5;
+    localparam [3:0] LOAD_WAIT = 4'd12;
 
     reg  [2:0]  state;
     reg  [3:0]  wait_count;

@@ -53,7 +53,7 @@ module depth_unit (
     wire           core_reset_n;
     wire           accept_enable;
     wire           lanes_idle;
-    wire           quad_link_up;
+    wire [7:0]     quad_link_up;
     wire [7:0]     quad_valid;
     wire [1119:0]  quad_data;
     wire [7:0]     quad_credit;
@@ -79,6 +79,15 @@ module depth_unit (
     wire [2:0]     pattern_word;
     wire [15:0]    pattern_data;
     wire [7:0]     pattern_loaded;
+    wire [5:0]     group_func;
+    wire [1:0]     group_write;
+    wire [1:0]     group_format;
+    wire [47:0]    group_base;
+    wire [1:0]     group_flush;
+    wire [1:0]     group_invalidate;
+    wire [1:0]     group_pattern_valid;
+    wire [5:0]     group_pattern_word;
+    wire [31:0]    group_pattern_data;
     wire [7:0]     request_valid;
     wire [7:0]     request_write;
     wire [239:0]   request_address;
@@ -186,6 +195,93 @@ module depth_unit (
         .pattern_data(pattern_data)
     );
 
+    // Settings, commands and pattern words pass a register stage beside
+    // the slice rows, one for rows 0 to 2 and one for rows 3 and 4
+    genvar group;
+    generate
+        for (group = 0; group < 2; group = group + 1) begin : broadcast
+            wire        control_clock;
+            wire        settings_clock;
+            wire        pattern_clock;
+            reg         closed;
+            reg         flush;
+            reg         invalidate;
+            reg         valid;
+            reg  [2:0]  func;
+            reg         write_enable;
+            reg         format;
+            reg  [23:0] base;
+            reg  [2:0]  word;
+            reg  [15:0] data;
+
+            clock_gate control_gate (
+                .clk(clk),
+                .enable(!core_reset_n | (closed == accept_enable) | cmd_flush | cmd_invalidate | flush | invalidate | pattern_valid | valid),
+                .test_enable(scan_en),
+                .gated_clk(control_clock)
+            );
+
+            always @(posedge control_clock) begin
+                if (!core_reset_n) begin
+                    closed <= 1'b1;
+                    flush <= 1'b0;
+                    invalidate <= 1'b0;
+                    valid <= 1'b0;
+                end else begin
+                    closed <= !accept_enable;
+                    flush <= cmd_flush;
+                    invalidate <= cmd_invalidate;
+                    valid <= pattern_valid;
+                end
+            end
+
+            // Follow the settings while the raster is held off. They change
+            // only then, and the copy takes one more edge after it reopens.
+            clock_gate settings_gate (
+                .clk(clk),
+                .enable(!core_reset_n | closed),
+                .test_enable(scan_en),
+                .gated_clk(settings_clock)
+            );
+
+            always @(posedge settings_clock) begin
+                if (!core_reset_n) begin
+                    func <= 3'd0;
+                    write_enable <= 1'b0;
+                    format <= 1'b0;
+                    base <= 24'd0;
+                end else begin
+                    func <= cfg_func;
+                    write_enable <= cfg_write;
+                    format <= cfg_format;
+                    base <= cfg_base;
+                end
+            end
+
+            clock_gate pattern_gate (
+                .clk(clk),
+                .enable(pattern_valid),
+                .test_enable(scan_en),
+                .gated_clk(pattern_clock)
+            );
+
+            always @(posedge pattern_clock) begin
+                word <= pattern_word;
+                data <= pattern_data;
+            end
+
+            assign group_func[3 * group +: 3] = func;
+            assign group_write[group] = write_enable;
+            assign group_format[group] = format;
+            assign group_base[24 * group +: 24] = base;
+            assign group_flush[group] = flush;
+            assign group_invalidate[group] = invalidate;
+            assign group_pattern_valid[group] = valid;
+            assign group_pattern_word[3 * group +: 3] = word;
+            assign group_pattern_data[16 * group +: 16] = data;
+        end
+    endgenerate
+
     // Register ring
     ring_node ring (
         .ring_clk(ring_clk),
@@ -268,7 +364,7 @@ module depth_unit (
         .scan_in(scan_in[3:0]),
         .scan_out(scan_out[3:0]),
         .slice_id(3'd0),
-        .quad_link_up(quad_link_up),
+        .quad_link_up(quad_link_up[0]),
         .quad_valid(quad_valid[0]),
         .quad_data(quad_data[139:0]),
         .quad_credit(quad_credit[0]),
@@ -276,16 +372,16 @@ module depth_unit (
         .mask_valid(mask_valid[0]),
         .mask_pass(mask_pass[15:0]),
         .mask_credit(mask_credit[0]),
-        .cfg_func(cfg_func),
-        .cfg_write(cfg_write),
-        .cfg_format(cfg_format),
-        .cfg_base(cfg_base),
-        .pattern_valid(pattern_valid),
-        .pattern_word(pattern_word),
-        .pattern_data(pattern_data),
+        .cfg_func(group_func[2:0]),
+        .cfg_write(group_write[0]),
+        .cfg_format(group_format[0]),
+        .cfg_base(group_base[23:0]),
+        .pattern_valid(group_pattern_valid[0]),
+        .pattern_word(group_pattern_word[2:0]),
+        .pattern_data(group_pattern_data[15:0]),
         .pattern_loaded(pattern_loaded[0]),
-        .cmd_flush(cmd_flush),
-        .cmd_invalidate(cmd_invalidate),
+        .cmd_flush(group_flush[0]),
+        .cmd_invalidate(group_invalidate[0]),
         .idle(slice_idle[0]),
         .l2_req_valid(request_valid[0]),
         .l2_req_write(request_write[0]),
@@ -308,7 +404,7 @@ module depth_unit (
         .scan_in(scan_in[7:4]),
         .scan_out(scan_out[7:4]),
         .slice_id(3'd1),
-        .quad_link_up(quad_link_up),
+        .quad_link_up(quad_link_up[1]),
         .quad_valid(quad_valid[1]),
         .quad_data(quad_data[279:140]),
         .quad_credit(quad_credit[1]),
@@ -316,16 +412,16 @@ module depth_unit (
         .mask_valid(mask_valid[1]),
         .mask_pass(mask_pass[31:16]),
         .mask_credit(mask_credit[1]),
-        .cfg_func(cfg_func),
-        .cfg_write(cfg_write),
-        .cfg_format(cfg_format),
-        .cfg_base(cfg_base),
-        .pattern_valid(pattern_valid),
-        .pattern_word(pattern_word),
-        .pattern_data(pattern_data),
+        .cfg_func(group_func[2:0]),
+        .cfg_write(group_write[0]),
+        .cfg_format(group_format[0]),
+        .cfg_base(group_base[23:0]),
+        .pattern_valid(group_pattern_valid[0]),
+        .pattern_word(group_pattern_word[2:0]),
+        .pattern_data(group_pattern_data[15:0]),
         .pattern_loaded(pattern_loaded[1]),
-        .cmd_flush(cmd_flush),
-        .cmd_invalidate(cmd_invalidate),
+        .cmd_flush(group_flush[0]),
+        .cmd_invalidate(group_invalidate[0]),
         .idle(slice_idle[1]),
         .l2_req_valid(request_valid[1]),
         .l2_req_write(request_write[1]),
@@ -348,7 +444,7 @@ module depth_unit (
         .scan_in(scan_in[11:8]),
         .scan_out(scan_out[11:8]),
         .slice_id(3'd2),
-        .quad_link_up(quad_link_up),
+        .quad_link_up(quad_link_up[2]),
         .quad_valid(quad_valid[2]),
         .quad_data(quad_data[419:280]),
         .quad_credit(quad_credit[2]),
@@ -356,16 +452,16 @@ module depth_unit (
         .mask_valid(mask_valid[2]),
         .mask_pass(mask_pass[47:32]),
         .mask_credit(mask_credit[2]),
-        .cfg_func(cfg_func),
-        .cfg_write(cfg_write),
-        .cfg_format(cfg_format),
-        .cfg_base(cfg_base),
-        .pattern_valid(pattern_valid),
-        .pattern_word(pattern_word),
-        .pattern_data(pattern_data),
+        .cfg_func(group_func[2:0]),
+        .cfg_write(group_write[0]),
+        .cfg_format(group_format[0]),
+        .cfg_base(group_base[23:0]),
+        .pattern_valid(group_pattern_valid[0]),
+        .pattern_word(group_pattern_word[2:0]),
+        .pattern_data(group_pattern_data[15:0]),
         .pattern_loaded(pattern_loaded[2]),
-        .cmd_flush(cmd_flush),
-        .cmd_invalidate(cmd_invalidate),
+        .cmd_flush(group_flush[0]),
+        .cmd_invalidate(group_invalidate[0]),
         .idle(slice_idle[2]),
         .l2_req_valid(request_valid[2]),
         .l2_req_write(request_write[2]),
@@ -388,7 +484,7 @@ module depth_unit (
         .scan_in(scan_in[15:12]),
         .scan_out(scan_out[15:12]),
         .slice_id(3'd3),
-        .quad_link_up(quad_link_up),
+        .quad_link_up(quad_link_up[3]),
         .quad_valid(quad_valid[3]),
         .quad_data(quad_data[559:420]),
         .quad_credit(quad_credit[3]),
@@ -396,16 +492,16 @@ module depth_unit (
         .mask_valid(mask_valid[3]),
         .mask_pass(mask_pass[63:48]),
         .mask_credit(mask_credit[3]),
-        .cfg_func(cfg_func),
-        .cfg_write(cfg_write),
-        .cfg_format(cfg_format),
-        .cfg_base(cfg_base),
-        .pattern_valid(pattern_valid),
-        .pattern_word(pattern_word),
-        .pattern_data(pattern_data),
+        .cfg_func(group_func[5:3]),
+        .cfg_write(group_write[1]),
+        .cfg_format(group_format[1]),
+        .cfg_base(group_base[47:24]),
+        .pattern_valid(group_pattern_valid[1]),
+        .pattern_word(group_pattern_word[5:3]),
+        .pattern_data(group_pattern_data[31:16]),
         .pattern_loaded(pattern_loaded[3]),
-        .cmd_flush(cmd_flush),
-        .cmd_invalidate(cmd_invalidate),
+        .cmd_flush(group_flush[1]),
+        .cmd_invalidate(group_invalidate[1]),
         .idle(slice_idle[3]),
         .l2_req_valid(request_valid[3]),
         .l2_req_write(request_write[3]),
@@ -428,7 +524,7 @@ module depth_unit (
         .scan_in(scan_in[19:16]),
         .scan_out(scan_out[19:16]),
         .slice_id(3'd4),
-        .quad_link_up(quad_link_up),
+        .quad_link_up(quad_link_up[4]),
         .quad_valid(quad_valid[4]),
         .quad_data(quad_data[699:560]),
         .quad_credit(quad_credit[4]),
@@ -436,16 +532,16 @@ module depth_unit (
         .mask_valid(mask_valid[4]),
         .mask_pass(mask_pass[79:64]),
         .mask_credit(mask_credit[4]),
-        .cfg_func(cfg_func),
-        .cfg_write(cfg_write),
-        .cfg_format(cfg_format),
-        .cfg_base(cfg_base),
-        .pattern_valid(pattern_valid),
-        .pattern_word(pattern_word),
-        .pattern_data(pattern_data),
+        .cfg_func(group_func[5:3]),
+        .cfg_write(group_write[1]),
+        .cfg_format(group_format[1]),
+        .cfg_base(group_base[47:24]),
+        .pattern_valid(group_pattern_valid[1]),
+        .pattern_word(group_pattern_word[5:3]),
+        .pattern_data(group_pattern_data[31:16]),
         .pattern_loaded(pattern_loaded[4]),
-        .cmd_flush(cmd_flush),
-        .cmd_invalidate(cmd_invalidate),
+        .cmd_flush(group_flush[1]),
+        .cmd_invalidate(group_invalidate[1]),
         .idle(slice_idle[4]),
         .l2_req_valid(request_valid[4]),
         .l2_req_write(request_write[4]),
@@ -468,7 +564,7 @@ module depth_unit (
         .scan_in(scan_in[23:20]),
         .scan_out(scan_out[23:20]),
         .slice_id(3'd5),
-        .quad_link_up(quad_link_up),
+        .quad_link_up(quad_link_up[5]),
         .quad_valid(quad_valid[5]),
         .quad_data(quad_data[839:700]),
         .quad_credit(quad_credit[5]),
@@ -476,16 +572,16 @@ module depth_unit (
         .mask_valid(mask_valid[5]),
         .mask_pass(mask_pass[95:80]),
         .mask_credit(mask_credit[5]),
-        .cfg_func(cfg_func),
-        .cfg_write(cfg_write),
-        .cfg_format(cfg_format),
-        .cfg_base(cfg_base),
-        .pattern_valid(pattern_valid),
-        .pattern_word(pattern_word),
-        .pattern_data(pattern_data),
+        .cfg_func(group_func[2:0]),
+        .cfg_write(group_write[0]),
+        .cfg_format(group_format[0]),
+        .cfg_base(group_base[23:0]),
+        .pattern_valid(group_pattern_valid[0]),
+        .pattern_word(group_pattern_word[2:0]),
+        .pattern_data(group_pattern_data[15:0]),
         .pattern_loaded(pattern_loaded[5]),
-        .cmd_flush(cmd_flush),
-        .cmd_invalidate(cmd_invalidate),
+        .cmd_flush(group_flush[0]),
+        .cmd_invalidate(group_invalidate[0]),
         .idle(slice_idle[5]),
         .l2_req_valid(request_valid[5]),
         .l2_req_write(request_write[5]),
@@ -508,7 +604,7 @@ module depth_unit (
         .scan_in(scan_in[27:24]),
         .scan_out(scan_out[27:24]),
         .slice_id(3'd6),
-        .quad_link_up(quad_link_up),
+        .quad_link_up(quad_link_up[6]),
         .quad_valid(quad_valid[6]),
         .quad_data(quad_data[979:840]),
         .quad_credit(quad_credit[6]),
@@ -516,16 +612,16 @@ module depth_unit (
         .mask_valid(mask_valid[6]),
         .mask_pass(mask_pass[111:96]),
         .mask_credit(mask_credit[6]),
-        .cfg_func(cfg_func),
-        .cfg_write(cfg_write),
-        .cfg_format(cfg_format),
-        .cfg_base(cfg_base),
-        .pattern_valid(pattern_valid),
-        .pattern_word(pattern_word),
-        .pattern_data(pattern_data),
+        .cfg_func(group_func[2:0]),
+        .cfg_write(group_write[0]),
+        .cfg_format(group_format[0]),
+        .cfg_base(group_base[23:0]),
+        .pattern_valid(group_pattern_valid[0]),
+        .pattern_word(group_pattern_word[2:0]),
+        .pattern_data(group_pattern_data[15:0]),
         .pattern_loaded(pattern_loaded[6]),
-        .cmd_flush(cmd_flush),
-        .cmd_invalidate(cmd_invalidate),
+        .cmd_flush(group_flush[0]),
+        .cmd_invalidate(group_invalidate[0]),
         .idle(slice_idle[6]),
         .l2_req_valid(request_valid[6]),
         .l2_req_write(request_write[6]),
@@ -548,7 +644,7 @@ module depth_unit (
         .scan_in(scan_in[31:28]),
         .scan_out(scan_out[31:28]),
         .slice_id(3'd7),
-        .quad_link_up(quad_link_up),
+        .quad_link_up(quad_link_up[7]),
         .quad_valid(quad_valid[7]),
         .quad_data(quad_data[1119:980]),
         .quad_credit(quad_credit[7]),
@@ -556,16 +652,16 @@ module depth_unit (
         .mask_valid(mask_valid[7]),
         .mask_pass(mask_pass[127:112]),
         .mask_credit(mask_credit[7]),
-        .cfg_func(cfg_func),
-        .cfg_write(cfg_write),
-        .cfg_format(cfg_format),
-        .cfg_base(cfg_base),
-        .pattern_valid(pattern_valid),
-        .pattern_word(pattern_word),
-        .pattern_data(pattern_data),
+        .cfg_func(group_func[2:0]),
+        .cfg_write(group_write[0]),
+        .cfg_format(group_format[0]),
+        .cfg_base(group_base[23:0]),
+        .pattern_valid(group_pattern_valid[0]),
+        .pattern_word(group_pattern_word[2:0]),
+        .pattern_data(group_pattern_data[15:0]),
         .pattern_loaded(pattern_loaded[7]),
-        .cmd_flush(cmd_flush),
-        .cmd_invalidate(cmd_invalidate),
+        .cmd_flush(group_flush[0]),
+        .cmd_invalidate(group_invalidate[0]),
         .idle(slice_idle[7]),
         .l2_req_valid(request_valid[7]),
         .l2_req_write(request_write[7]),

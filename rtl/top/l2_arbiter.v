@@ -29,10 +29,13 @@ module l2_arbiter (
 );
 
     reg  [7:0]   granted;
+    reg  [7:0]   granted_before;
     reg  [2:0]   last;
     reg  [3:0]   credits;
     reg          link_up;
     reg  [7:0]   half_credit;
+    reg  [7:0]   pending;
+    reg          credit_in;
     reg          burst;
     reg  [2:0]   owner;
     reg  [6:0]   beats_to_credit;
@@ -52,22 +55,69 @@ module l2_arbiter (
     reg  [255:0] fill_beat;
     reg  [2:0]   chosen;
     reg  [2:0]   candidate;
-    reg  [127:0] evict_half;
-    reg          evict_present;
     integer      offset;
-    integer      slice;
+    wire [7:0]   pending_write;
+    wire [239:0] pending_address;
+    wire [47:0]  pending_length;
+    wire [1:0]   chain_valid;
+    wire [255:0] chain_data;
+    wire         pending_clock;
     wire         arbiter_clock;
     wire         burst_clock;
     wire         low_clock;
     wire         control_clock;
     wire         address_clock;
     wire         data_clock;
-    wire         fill_control_clock;
+    wire         input_clock;
     wire         fill_data_clock;
+
+    // Slice requests, captured beside the arbiter. A slice holds its request
+    // until the grant, so the captured copy is stale for two cycles after it.
+    clock_gate pending_gate (
+        .clk(clk),
+        .enable(!rst_n | (request_valid != 8'd0) | (pending != 8'd0)),
+        .test_enable(scan_en),
+        .gated_clk(pending_clock)
+    );
+
+    always @(posedge pending_clock) begin
+        if (!rst_n) begin
+            pending <= 8'd0;
+        end else begin
+            pending <= request_valid;
+        end
+    end
+
+    genvar slice;
+    generate
+        for (slice = 0; slice < 8; slice = slice + 1) begin : requests
+            wire        request_clock;
+            reg         write;
+            reg  [29:0] address;
+            reg  [5:0]  length;
+
+            clock_gate request_gate (
+                .clk(clk),
+                .enable(request_valid[slice]),
+                .test_enable(scan_en),
+                .gated_clk(request_clock)
+            );
+
+            always @(posedge request_clock) begin
+                write <= request_write[slice];
+                address <= request_address[30 * slice +: 30];
+                length <= request_length[6 * slice +: 6];
+            end
+
+            assign pending_write[slice] = write;
+            assign pending_address[30 * slice +: 30] = address;
+            assign pending_length[6 * slice +: 6] = length;
+        end
+    endgenerate
 
     // Round-robin choice, nearest after the last grant first
     wire       have_credit = credits != 4'd0;
-    wire [7:0] eligible = request_valid & ~granted & ({8{have_credit}} | request_write);
+    wire [7:0] eligible = pending & ~granted & ~granted_before & ({8{have_credit}} | pending_write);
 
     always @(*) begin
         chosen = last;
@@ -80,23 +130,73 @@ module l2_arbiter (
     end
 
     wire        grant_now = !burst & (eligible != 8'd0);
-    wire        chosen_write = request_write[chosen];
+    wire        chosen_write = pending_write[chosen];
     wire        read_grant = grant_now & !chosen_write;
     wire        write_grant = grant_now & chosen_write;
-    wire [29:0] chosen_address = request_address[30 * chosen +: 30];
-    wire [5:0]  chosen_length = request_length[6 * chosen +: 6];
+    wire [29:0] chosen_address = pending_address[30 * chosen +: 30];
+    wire [5:0]  chosen_length = pending_length[6 * chosen +: 6];
 
-    // Evict chain, driven only by the burst owner
-    wire [7:0] owner_select = {7'd0, burst} << owner;
+    // Evict chain, registered once beside rows 0 and 1 and once beside rows
+    // 2 to 4. Every slice but the burst owner drives zeros, so each stage
+    // ORs its slices and the packing takes the stage that holds a half.
+    localparam [15:0] CHAIN_GROUPS = {8'b1001_1100, 8'b0110_0011};
 
-    always @(*) begin
-        evict_half = 128'd0;
-        evict_present = 1'b0;
-        for (slice = 0; slice < 8; slice = slice + 1) begin
-            evict_half = evict_half | (evict_data[128 * slice +: 128] & {128{owner_select[slice]}});
-            evict_present = evict_present | (evict_valid[slice] & owner_select[slice]);
+    genvar group;
+    generate
+        for (group = 0; group < 2; group = group + 1) begin : chain
+            localparam [7:0] MEMBERS = CHAIN_GROUPS[8 * group +: 8];
+            wire        valid_clock;
+            wire        half_clock;
+            reg         valid;
+            reg [127:0] half;
+            reg [127:0] joined;
+            integer     member;
+
+            wire arriving = (evict_valid & MEMBERS) != 8'd0;
+
+            always @(*) begin
+                joined = 128'd0;
+                for (member = 0; member < 8; member = member + 1) begin
+                    if (MEMBERS[member]) begin
+                        joined = joined | evict_data[128 * member +: 128];
+                    end
+                end
+            end
+
+            clock_gate valid_gate (
+                .clk(clk),
+                .enable(!rst_n | arriving | valid),
+                .test_enable(scan_en),
+                .gated_clk(valid_clock)
+            );
+
+            always @(posedge valid_clock) begin
+                if (!rst_n) begin
+                    valid <= 1'b0;
+                end else begin
+                    valid <= arriving;
+                end
+            end
+
+            clock_gate half_gate (
+                .clk(clk),
+                .enable(arriving),
+                .test_enable(scan_en),
+                .gated_clk(half_clock)
+            );
+
+            always @(posedge half_clock) begin
+                half <= joined;
+            end
+
+            assign chain_valid[group] = valid;
+            assign chain_data[128 * group +: 128] = half;
         end
-    end
+    endgenerate
+
+    wire         evict_present = chain_valid != 2'd0;
+    wire [127:0] evict_half = chain_valid[1] ? chain_data[255:128] : chain_data[127:0];
+    wire [7:0]   owner_select = {7'd0, burst} << owner;
 
     // Reserve one L2 credit with the low half of each beat
     wire credit_low = burst & !credit_high & (beats_to_credit != 7'd0) & have_credit;
@@ -110,7 +210,7 @@ module l2_arbiter (
     // Grants and credits
     clock_gate arbiter_gate (
         .clk(clk),
-        .enable(!rst_n | !link_up | (request_valid != 8'd0) | (granted != 8'd0) | l2_req_credit | burst),
+        .enable(!rst_n | !link_up | (pending != 8'd0) | (granted != 8'd0) | (granted_before != 8'd0) | credit_in | burst),
         .test_enable(scan_en),
         .gated_clk(arbiter_clock)
     );
@@ -118,13 +218,15 @@ module l2_arbiter (
     always @(posedge arbiter_clock) begin
         if (!rst_n) begin
             granted <= 8'd0;
+            granted_before <= 8'd0;
             last <= 3'd0;
             credits <= 4'd0;
             link_up <= 1'b0;
             half_credit <= 8'd0;
         end else begin
             granted <= {7'd0, grant_now} << chosen;
-            credits <= credits + {3'd0, l2_req_credit} - {3'd0, reserve};
+            granted_before <= granted;
+            credits <= credits + {3'd0, credit_in} - {3'd0, reserve};
             link_up <= 1'b1;
             half_credit <= owner_select & {8{credit_pulse}};
 
@@ -232,19 +334,22 @@ module l2_arbiter (
         out_data <= send_write ? {evict_half, low_half} : 256'd0;
     end
 
-    // Fill broadcast
-    clock_gate fill_control_gate (
+    // L2 inputs, captured at the port. The L2 sends nothing before it sees
+    // the link up, so the group runs from then on.
+    clock_gate input_gate (
         .clk(clk),
-        .enable(!rst_n | l2_fill_valid | fill_held),
+        .enable(!rst_n | link_up),
         .test_enable(scan_en),
-        .gated_clk(fill_control_clock)
+        .gated_clk(input_clock)
     );
 
-    always @(posedge fill_control_clock) begin
+    always @(posedge input_clock) begin
         if (!rst_n) begin
+            credit_in <= 1'b0;
             fill_held <= 1'b0;
             fill_slice <= 3'd0;
         end else begin
+            credit_in <= l2_req_credit;
             fill_held <= l2_fill_valid;
             fill_slice <= l2_fill_id;
         end
