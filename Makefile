@@ -90,3 +90,25 @@ image:
 # Protocol models
 model:
 	$(MAKE) -C model/murphi
+
+# Four-state reset simulation
+fourstate:
+	scripts/fourstate.sh
+
+# Continuous integration: model, function, slice placement and early sign-off
+.PHONY: ci ci-model ci-function ci-flow ci-early fourstate
+
+ci: ci-model ci-function fourstate ci-flow ci-early
+
+ci-model:
+	python3 -m pytest model -q
+
+ci-function:
+	signoff run signoff/depth_unit.toml --only lock,design,bench,coverage,mutants --out build/ci/unit_function -j $(NUM_CORES)
+	signoff run signoff/depth_slice.toml --only lock,design,bench --out build/ci/slice_function -j $(NUM_CORES)
+
+ci-flow: slice-place slice-abstract top-synth
+
+ci-early:
+	signoff run signoff/depth_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/ci/slice_early -j $(NUM_CORES)
+	signoff run signoff/depth_unit.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/unit_early -j $(NUM_CORES)

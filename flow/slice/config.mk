@@ -19,8 +19,8 @@ FAST_MACRO_LIBS = $(SRAM_LIB)
 TYP_MACRO_LIBS = $(SRAM_LIB)
 
 # Floorplan: 54% of the core, SRAM rows on the north and south edges
-export DIE_AREA = 0 0 237.546 107.46
-export CORE_AREA = 1.08 1.08 236.466 106.38
+export DIE_AREA = 0 0 204.12 107.46
+export CORE_AREA = 1.08 1.08 203.04 106.38
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/scripts/slice_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.08

@@ -21,10 +21,10 @@ FAST_MACRO_LIBS = $(SLICE_VIEWS)/depth_slice_fast.lib
 TYP_MACRO_LIBS = $(SLICE_VIEWS)/depth_slice_typ.lib
 
 # Floorplan: an L outline, the notch cut out of the die itself
-export TOP_OUTLINE = 0 0 515.052 0 515.052 396.36 265.518 396.36 265.518 675.0 0 675.0
+export TOP_OUTLINE = 0 0 448.2 0 448.2 396.36 232.146 396.36 232.146 677.43 0 677.43
 export DIE_AREA = $(TOP_OUTLINE)
 # Keep the core 1.08 um inside the die, so that no rail or strap of the grid reaches the die edge and becomes a pin
-export CORE_AREA = 1.08 1.08 513.972 1.08 513.972 395.28 264.438 395.28 264.438 673.92 1.08 673.92
+export CORE_AREA = 1.08 1.08 447.12 1.08 447.12 395.28 231.066 395.28 231.066 676.35 1.08 676.35
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/scripts/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08

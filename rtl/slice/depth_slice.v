@@ -49,6 +49,7 @@ module depth_slice #(
     // Local pattern copy
     wire [127:0] pattern;
     reg          pattern_complete;
+    reg          clear_fit;
     wire         pattern_clock;
 
     genvar w;
@@ -73,11 +74,13 @@ module depth_slice #(
         end
     endgenerate
 
-    wire clear_fit = pattern_valid & (pattern_word == 3'd0);
+    wire first_word = pattern_valid & (pattern_word == 3'd0);
 
+    // Clear the plane-fit state a cycle after word 0, which is still inside
+    // the drain, so that the tags see a register instead of the input path
     clock_gate pattern_gate (
         .clk         (clk),
-        .enable      (!rst_n | pattern_valid),
+        .enable      (!rst_n | pattern_valid | clear_fit),
         .test_enable (scan_en),
         .gated_clk   (pattern_clock)
     );
@@ -85,11 +88,13 @@ module depth_slice #(
     always @(posedge pattern_clock) begin
         if (!rst_n) begin
             pattern_complete <= 1'b0;
-        end else if (clear_fit) begin
+        end else if (first_word) begin
             pattern_complete <= 1'b0;
-        end else if (pattern_word == 3'd7) begin
+        end else if (pattern_valid & (pattern_word == 3'd7)) begin
             pattern_complete <= 1'b1;
         end
+
+        clear_fit <= rst_n & first_word;
     end
 
     assign pattern_loaded = pattern_complete;
@@ -102,6 +107,7 @@ module depth_slice #(
     wire         head_valid;
     wire [139:0] head_data;
     wire         front_empty;
+    wire [15:0]  head_tile;
 
     slice_input input_stage (
         .clk          (clk),
@@ -114,6 +120,7 @@ module depth_slice #(
         .pop          (pop),
         .head_valid   (head_valid),
         .head_data    (head_data),
+        .head_tile    (head_tile),
         .empty        (front_empty)
     );
 
@@ -121,7 +128,6 @@ module depth_slice #(
     wire [9:0]   head_qy = head_data[19:10];
     wire [15:0]  head_cover = head_data[35:20];
     wire [103:0] head_plane = head_data[139:36];
-    wire [15:0]  head_tile = {head_qy[9:2], head_qx[9:2]};
 
     // Stage valid and control registers
     reg         s2_valid;
@@ -156,7 +162,6 @@ module depth_slice #(
     reg  [2:0]  s6_slot;
     reg  [3:0]  s6_quad;
     reg  [15:0] s6_cover;
-    reg         s6_forward;
     reg         s7_valid;
     reg         s7_internal;
     reg         s7_last;
@@ -203,6 +208,9 @@ module depth_slice #(
         .update_quad     (s7_quad),
         .update_written  (written),
         .update_plane    (s7_plane),
+        .compare_valid   (s6_valid & !s6_internal),
+        .compare_slot    (s6_slot),
+        .compare_plane   (s6_plane),
         .pattern_uniform (pattern_uniform),
         .clear_fit       (clear_fit),
         .select_slot     (victim),
@@ -227,8 +235,8 @@ module depth_slice #(
     wire         mask_issue;
     wire         mask_room;
     wire [3:0]   rebuild_quad;
-    wire         bank_read;
-    wire [3:0]   bank_read_quad;
+    wire         read_window;
+    wire [6:0]   read_next;
     wire         bank_read_delay;
     wire         capture_base;
     wire         clear_fits;
@@ -237,10 +245,10 @@ module depth_slice #(
     wire         send_half;
     wire         send_header;
     wire [1:0]   part;
+    wire [3:0]   group_high;
     wire [1:0]   encoding;
     wire         credit_available;
     wire         read_outstanding;
-    wire         beat_accept;
     wire         beat_valid;
     wire [1:0]   beat_encoding;
     wire [103:0] header_plane;
@@ -286,8 +294,8 @@ module depth_slice #(
         .fill_done         (fill_done),
         .clean             (clean),
         .invalidate        (invalidate),
-        .bank_read         (bank_read),
-        .bank_read_quad    (bank_read_quad),
+        .read_window       (read_window),
+        .read_next         (read_next),
         .bank_read_delay   (bank_read_delay),
         .capture_base      (capture_base),
         .clear_fits        (clear_fits),
@@ -296,10 +304,10 @@ module depth_slice #(
         .send_half         (send_half),
         .send_header       (send_header),
         .part              (part),
+        .group_high        (group_high),
         .encoding          (encoding),
         .credit_available  (credit_available),
         .read_outstanding  (read_outstanding),
-        .beat_accept       (beat_accept),
         .beat_valid        (beat_valid),
         .beat_encoding     (beat_encoding),
         .fill_capture_base (fill_capture_base),
@@ -411,7 +419,6 @@ module depth_slice #(
         s5_far <= rst_n & far_match;
     end
 
-    // The forward select is registered so that only a 2:1 mux precedes the compare
     clock_gate s6_gate (
         .clk         (clk),
         .enable      (!rst_n | s5_valid | s6_valid),
@@ -426,7 +433,6 @@ module depth_slice #(
         s6_slot <= s5_slot;
         s6_quad <= s5_quad;
         s6_cover <= s5_cover;
-        s6_forward <= forward_match;
     end
 
     clock_gate s7_gate (
@@ -446,8 +452,7 @@ module depth_slice #(
 
     // Plane of each quad, carried to S7 for the plane-fit state
     wire [159:0] pixel_base;
-    wire [31:0]  slope_x;
-    wire [31:0]  slope_y;
+    wire [255:0] pixel_slopes;
     wire [103:0] s4_plane;
 
     clock_gate s5_plane_gate (
@@ -493,13 +498,12 @@ module depth_slice #(
         .qy         (issue_qy),
         .s2_valid   (s2_valid),
         .s3_valid   (s3_valid),
-        .pixel_base (pixel_base),
-        .slope_x    (slope_x),
-        .slope_y    (slope_y),
-        .s4_plane   (s4_plane)
+        .pixel_base   (pixel_base),
+        .pixel_slopes (pixel_slopes),
+        .s4_plane     (s4_plane)
     );
 
-    // S4 to S5: sample lanes
+    // S3 to S6: sample lanes, with the offsets chosen a stage ahead
     wire [31:0] lane_depth [0:EVAL_LANES-1];
 
     genvar i;
@@ -511,8 +515,8 @@ module depth_slice #(
 
             // With eight lanes, lane i takes sample 2i in the first pass and 2i+1 in the last
             if (SPLIT) begin : pair
-                assign pattern_offset = s4_last ? pattern[16 * i + 8 +: 8] : pattern[16 * i +: 8];
-                assign header_offset = s4_last ? header_offsets[16 * (i % 2) + 8 +: 8] : header_offsets[16 * (i % 2) +: 8];
+                assign pattern_offset = s3_last ? pattern[16 * i + 8 +: 8] : pattern[16 * i +: 8];
+                assign header_offset = s3_last ? header_offsets[16 * (i % 2) + 8 +: 8] : header_offsets[16 * (i % 2) +: 8];
             end else begin : single
                 assign pattern_offset = pattern[8 * i +: 8];
                 assign header_offset = header_offsets[8 * (i % 4) +: 8];
@@ -521,23 +525,27 @@ module depth_slice #(
             sample_lane evaluator (
                 .clk        (clk),
                 .scan_en    (scan_en),
+                .s3_valid   (s3_valid),
                 .s4_valid   (s4_valid),
                 .s5_valid   (s5_valid),
+                .offset     (s3_internal ? header_offset : pattern_offset),
                 .pixel_base (pixel_base[40 * PIXEL +: 40]),
-                .slope_x    (slope_x),
-                .slope_y    (slope_y),
-                .offset     (s4_internal ? header_offset : pattern_offset),
+                .slope_x    (pixel_slopes[64 * PIXEL +: 32]),
+                .slope_y    (pixel_slopes[64 * PIXEL + 32 +: 32]),
                 .format     (cfg_format),
                 .depth      (lane_depth[i])
             );
         end
     endgenerate
 
-    // S5 to S7: banks; plane rebuild quads test with always and write
-    wire [2:0]   test_function = s6_internal ? 3'b111 : cfg_func;
-    wire         write_enable = s6_internal | cfg_write;
-    wire         read_enable = s4_valid | bank_read;
-    wire [6:0]   read_address = bank_read ? {victim, bank_read_quad} : s4_address;
+    // S5 to S7: banks; plane rebuild quads test with always and write.
+    // The depth state is static while quads are in flight, so the banks
+    // register it with each quad.
+    wire [2:0]   test_function = s5_internal ? 3'b111 : cfg_func;
+    wire         write_enable = s5_internal | cfg_write;
+    wire         read_enable = s4_valid | read_window;
+    wire         read_load = s3_valid | read_window;
+    wire [6:0]   read_address = s3_valid ? {s3_slot, s3_quad} : read_next;
     wire         read_capture = s5_valid | bank_read_delay;
     wire [15:0]  pass;
     wire [511:0] quad_data_read;
@@ -557,16 +565,17 @@ module depth_slice #(
                 .clk            (clk),
                 .scan_en        (scan_en),
                 .read_enable    (read_enable),
-                .read_address   (read_address),
+                .read_load      (read_load),
+                .read_next      (read_address),
                 .read_capture   (read_capture),
                 .near_select    (s5_near),
                 .far_select     (s5_far),
-                .forward_select (s6_forward),
-                .compare_valid  (s6_valid),
-                .new_depth      (new_depth),
-                .coverage          (s6_cover[2 * b +: 2]),
+                .forward_match  (forward_match),
                 .test_function  (test_function),
                 .write_enable   (write_enable),
+                .compare_valid  (s6_valid),
+                .new_depth      (new_depth),
+                .coverage       (s6_cover[2 * b +: 2]),
                 .write_valid    (s7_valid),
                 .write_address  (s7_address),
                 .fill_write     (fill_write & fill_banks[b]),
@@ -607,6 +616,7 @@ module depth_slice #(
         .clear_fits       (clear_fits),
         .check_group      (check_group),
         .part             (part),
+        .group_high       (group_high),
         .all_fit          (all_fit),
         .send_half        (send_half),
         .send_header      (send_header),
@@ -629,7 +639,6 @@ module depth_slice #(
         .fill_id          (fill_id),
         .fill_data        (fill_data),
         .read_outstanding (read_outstanding),
-        .beat_accept      (beat_accept),
         .beat_valid       (beat_valid),
         .beat_encoding    (beat_encoding),
         .header_plane     (header_plane),

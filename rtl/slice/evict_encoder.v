@@ -8,6 +8,7 @@ module evict_encoder (
     input          clear_fits,
     input          check_group,
     input  [1:0]   part,
+    input  [3:0]   group_high,
     output         all_fit,
     input          send_half,
     input          send_header,
@@ -46,16 +47,31 @@ module evict_encoder (
         base <= quad_data[31:0];
     end
 
-    // Deltas of eight samples, 0 to 7 or 8 to 15
-    wire [255:0] group = part[0] ? quad_data[511:256] : quad_data[255:0];
+    // A sample fits when it lies within -32768 to 32767 of the base, that is
+    // when its upper 17 bits equal the base's, or the base's minus one
+    // (plus one) if the lower 15 bits do not borrow (do borrow).
+    wire [17:0] base_high = {1'b0, base[31:15]};
+    wire [17:0] base_below = base_high - 18'd1;
+    wire [17:0] base_above = base_high + 18'd1;
+
+    // Deltas of eight samples, 0 to 7 or 8 to 15. Each bank column has its
+    // own copy of the select.
+    wire [255:0] group;
 
     genvar k;
     generate
-        for (k = 0; k < 8; k = k + 1) begin : sample
-            wire [32:0] difference = {1'b0, group[32 * k +: 32]} - {1'b0, base};
+        for (k = 0; k < 4; k = k + 1) begin : column
+            assign group[64 * k +: 64] = group_high[k] ? quad_data[256 + 64 * k +: 64] : quad_data[64 * k +: 64];
+        end
 
-            assign sample_fits[k] = (difference[32:15] == 18'h3FFFF) | (difference[32:15] == 18'h00000);
-            assign delta_half[16 * k +: 16] = difference[15:0];
+        for (k = 0; k < 8; k = k + 1) begin : sample
+            wire [31:0] value = group[32 * k +: 32];
+            wire [17:0] value_high = {1'b0, value[31:15]};
+            wire        borrow = value[14:0] < base[14:0];
+            wire        near = borrow ? (value_high == base_above) : (value_high == base_below);
+
+            assign sample_fits[k] = (value_high == base_high) | near;
+            assign delta_half[16 * k +: 16] = value[15:0] - base[15:0];
         end
     endgenerate
 
@@ -85,7 +101,10 @@ module evict_encoder (
     wire [127:0] raw_half = quad_data[128 * part +: 128];
     wire [127:0] data_half = (encoding == ENCODING_DELTA) ? delta_half : raw_half;
 
-    // Credits from the arbiter
+    // Credits from the arbiter; the credit input comes last, because it
+    // arrives late
+    wire [6:0] credits_kept = credits - {6'd0, send_half};
+
     clock_gate credit_gate (
         .clk         (clk),
         .enable      (!rst_n | evict_credit | send_half | evict_valid),
@@ -98,7 +117,7 @@ module evict_encoder (
             credits <= 7'd0;
             evict_valid <= 1'b0;
         end else begin
-            credits <= credits + {6'd0, evict_credit} - {6'd0, send_half};
+            credits <= evict_credit ? credits_kept + 7'd1 : credits_kept;
             evict_valid <= send_half;
         end
     end

@@ -8,7 +8,6 @@ module fill_decoder (
     input  [2:0]   fill_id,
     input  [255:0] fill_data,
     input          read_outstanding,
-    output         beat_accept,
     output reg     beat_valid,
     output [1:0]   beat_encoding,
     output [103:0] header_plane,
@@ -25,7 +24,7 @@ module fill_decoder (
     wire         base_clock;
 
     // Take beats for this slice while a read is outstanding
-    assign beat_accept = fill_valid & (fill_id == slice_id) & read_outstanding;
+    wire beat_accept = fill_valid & (fill_id == slice_id) & read_outstanding;
 
     clock_gate valid_gate (
         .clk         (clk),

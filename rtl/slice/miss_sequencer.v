@@ -33,8 +33,8 @@ module miss_sequencer #(
     output            fill_done,
     output            clean,
     output            invalidate,
-    output            bank_read,
-    output     [3:0]  bank_read_quad,
+    output            read_window,
+    output     [6:0]  read_next,
     output reg        bank_read_delay,
     output            capture_base,
     output            clear_fits,
@@ -43,10 +43,10 @@ module miss_sequencer #(
     output            send_half,
     output            send_header,
     output     [1:0]  part,
+    output     [3:0]  group_high,
     output reg [1:0]  encoding,
     input             credit_available,
     output            read_outstanding,
-    input             beat_accept,
     input             beat_valid,
     input      [1:0]  beat_encoding,
     output            fill_capture_base,
@@ -97,6 +97,7 @@ module miss_sequencer #(
     reg  [4:0] data_index;
     reg  [5:0] beats_left;
     reg  [3:0] rebuild_count;
+    reg [23:0] buffer_base;
     wire       state_clock;
     wire       register_clock;
     wire       request_clock;
@@ -150,9 +151,26 @@ module miss_sequencer #(
 
     assign send_half = send_header | send_data;
     assign part = step;
-    assign bank_read = start_check | stream_start | (word_finish & !words_done);
-    assign bank_read_quad = read_count[3:0];
+
+    wire       step_clear = start_check | granted | word_finish | header_finish;
+    wire       step_advance = check_group | send_half;
+    wire [1:0] next_step = step_clear ? 2'd0 : (step_advance ? step + 2'd1 : step);
     assign clean = evict_done;
+
+    wire bank_read = start_check | stream_start | (word_finish & !words_done);
+
+    // Victim or flush candidate for the next evict
+    wire choose_victim = (state == DRAIN) & pipeline_empty & !command_pending;
+    wire start_evict = choose_victim | scan_evict;
+    wire [2:0] next_victim = choose_victim ? victim_choice : (scan_evict ? dirty_slot : victim);
+
+    // The banks register the read address a cycle ahead, because the grant
+    // that starts a data pass arrives in the cycle of the read. Reads are
+    // three or more cycles apart and the count only wraps to zero between
+    // the passes, so its present value serves, except when an evict starts.
+    assign read_next = {next_victim, start_evict ? 4'd0 : read_count[3:0]};
+    assign read_window = (state == DRAIN) | (state == SCAN) | (state == EVICT_START) | (state == EVICT_CHECK) |
+                         (state == EVICT_REQUEST) | (state == EVICT_HEADER) | (state == EVICT_DATA);
 
     // Fill beats
     wire header_arrived = (state == HEADER_WAIT) & beat_valid;
@@ -166,7 +184,10 @@ module miss_sequencer #(
     assign fill_write = data_arrived;
     assign fill_quad = fill_delta ? data_index[3:0] : data_index[4:1];
     assign fill_banks = fill_delta ? 8'hFF : (data_index[0] ? 8'hF0 : 8'h0F);
-    assign read_outstanding = beats_left != 6'd0;
+
+    // Count the beats a cycle after the decoder takes them, to keep the fill
+    // inputs off the counter, and leave out the beat still to be counted
+    assign read_outstanding = (beats_left != 6'd0) & !(beat_valid & (beats_left == 6'd1));
     assign fill_done = state == FILL_DONE;
 
     // Requests
@@ -177,8 +198,11 @@ module miss_sequencer #(
     wire request_data = header_arrived & !header_plane;
     wire request_load = request_evict | request_header | request_data;
 
-    wire [15:0] request_tile = request_evict ? selected_tile : miss_tile;
-    wire [23:0] slot_address = cfg_base + {8'd0, request_tile};
+    // A request loaded in EVICT_START or EVICT_CHECK is a write exactly when
+    // the victim is dirty, so the address need not wait for the plane fit
+    wire        request_write = evict_start ? victim_dirty : check_state;
+    wire [15:0] request_tile = request_write ? selected_tile : miss_tile;
+    wire [23:0] slot_address = buffer_base + {8'd0, request_tile};
     wire [5:0]  evict_length = request_plane ? 6'd0 : (all_fit ? 6'd16 : 6'd32);
     wire [5:0]  read_length = request_data ? (header_delta ? 6'd15 : 6'd31) : 6'd0;
 
@@ -300,16 +324,18 @@ module miss_sequencer #(
 
             if (granted & !l2_req_write) begin
                 beats_left <= l2_req_len + 6'd1;
-            end else if (beat_accept) begin
+            end else if (beat_valid) begin
                 beats_left <= beats_left - 6'd1;
             end
         end
     end
 
-    // Registers that every sequence sets before it reads them
+    // Registers that every sequence sets before it reads them. The base is
+    // static until the sequence ends, so a copy taken at its start spares
+    // the request address the input path.
     clock_gate register_gate (
         .clk         (clk),
-        .enable      (!run | miss_go),
+        .enable      (!run | miss_go | command_go),
         .test_enable (scan_en),
         .gated_clk   (register_clock)
     );
@@ -319,25 +345,25 @@ module miss_sequencer #(
             miss_tile <= head_tile;
         end
 
-        if ((state == DRAIN) & pipeline_empty & !command_pending) begin
-            victim <= victim_choice;
+        if (run) begin
+            buffer_base <= cfg_base;
+        end
+
+        victim <= next_victim;
+
+        if (choose_victim) begin
             flushing <= 1'b0;
         end else if (scan_evict) begin
-            victim <= dirty_slot;
             flushing <= 1'b1;
         end
 
-        if ((next_state == EVICT_START) | (next_state == EVICT_REQUEST & state != EVICT_REQUEST)) begin
+        if (start_evict | request_evict) begin
             read_count <= 5'd0;
         end else if (bank_read) begin
             read_count <= read_count + 5'd1;
         end
 
-        if (start_check | granted | word_finish | header_finish) begin
-            step <= 2'd0;
-        end else if (check_group | send_half) begin
-            step <= step + 2'd1;
-        end
+        step <= next_step;
 
         if (start_check) begin
             base_done <= 1'b0;
@@ -366,6 +392,30 @@ module miss_sequencer #(
         end
     end
 
+    // Copies of the step's low bit select the encoder's group, one for each
+    // bank column, so that the fit check does not wait for a fan-out of 256.
+    // Each copy has its own clock gate, or synthesis would merge them.
+    genvar column;
+    generate
+        for (column = 0; column < 4; column = column + 1) begin : group_copy
+            wire copy_clock;
+            reg  high;
+
+            clock_gate copy_gate (
+                .clk         (clk),
+                .enable      (!run | miss_go | command_go),
+                .test_enable (scan_en),
+                .gated_clk   (copy_clock)
+            );
+
+            always @(posedge copy_clock) begin
+                high <= next_step[0];
+            end
+
+            assign group_high[column] = high;
+        end
+    endgenerate
+
     // L2 request, held until granted
     clock_gate request_gate (
         .clk         (clk),
@@ -384,9 +434,9 @@ module miss_sequencer #(
         end
 
         if (request_load) begin
-            l2_req_write <= request_evict;
+            l2_req_write <= request_write;
             l2_req_addr <= {slot_address, 5'd0, request_data};
-            l2_req_len <= request_evict ? evict_length : read_length;
+            l2_req_len <= request_write ? evict_length : read_length;
         end
     end
 

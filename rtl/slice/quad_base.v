@@ -9,8 +9,7 @@ module quad_base (
     input          s2_valid,
     input          s3_valid,
     output [159:0] pixel_base,
-    output [31:0]  slope_x,
-    output [31:0]  slope_y,
+    output [255:0] pixel_slopes,
     output [103:0] s4_plane
 );
 
@@ -25,9 +24,6 @@ module quad_base (
     reg  [39:0] s3_sum;
     reg  [39:0] s3_carry;
     reg  [39:0] s4_z0;
-    reg  [31:0] s4_slope_x;
-    reg  [31:0] s4_slope_y;
-    reg [159:0] s4_base;
     wire [39:0] x_term [0:5];
     wire [39:0] y_term [0:5];
     wire [5:0]  x_negative;
@@ -163,7 +159,39 @@ module quad_base (
     wire [39:0] diagonal_sum = csa_sum(right_sum, right_carry, s3_wide_y);
     wire [39:0] diagonal_carry = csa_carry(right_sum, right_carry, s3_wide_y);
 
-    // S4 register
+    wire [159:0] base_sum;
+
+    assign base_sum[39:0] = origin_sum + origin_carry;
+    assign base_sum[79:40] = right_sum + right_carry;
+    assign base_sum[119:80] = below_sum + below_carry;
+    assign base_sum[159:120] = diagonal_sum + diagonal_carry;
+
+    // S4 registers; each pixel has its own copy of the slopes, placed with
+    // its lanes, because one copy would fan out across the slice
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : pixel
+            wire        pixel_clock;
+            reg  [39:0] base;
+            reg  [63:0] slopes;
+
+            clock_gate pixel_gate (
+                .clk         (clk),
+                .enable      (s3_valid),
+                .test_enable (scan_en),
+                .gated_clk   (pixel_clock)
+            );
+
+            always @(posedge pixel_clock) begin
+                base <= base_sum[40 * i +: 40];
+                slopes <= {s3_slope_y, s3_slope_x};
+            end
+
+            assign pixel_base[40 * i +: 40] = base;
+            assign pixel_slopes[64 * i +: 64] = slopes;
+        end
+    endgenerate
+
+    // S4 origin depth; the plane record takes its slopes from pixel 0
     clock_gate s4_gate (
         .clk         (clk),
         .enable      (s3_valid),
@@ -173,17 +201,8 @@ module quad_base (
 
     always @(posedge s4_clock) begin
         s4_z0 <= s3_z0;
-        s4_slope_x <= s3_slope_x;
-        s4_slope_y <= s3_slope_y;
-        s4_base[39:0] <= origin_sum + origin_carry;
-        s4_base[79:40] <= right_sum + right_carry;
-        s4_base[119:80] <= below_sum + below_carry;
-        s4_base[159:120] <= diagonal_sum + diagonal_carry;
     end
 
-    assign pixel_base = s4_base;
-    assign slope_x = s4_slope_x;
-    assign slope_y = s4_slope_y;
-    assign s4_plane = {s4_slope_y, s4_slope_x, s4_z0};
+    assign s4_plane = {pixel_slopes[63:0], s4_z0};
 
 endmodule

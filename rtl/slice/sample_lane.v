@@ -2,85 +2,110 @@
 module sample_lane (
     input             clk,
     input             scan_en,
+    input             s3_valid,
     input             s4_valid,
     input             s5_valid,
+    input      [7:0]  offset,
     input      [39:0] pixel_base,
     input      [31:0] slope_x,
     input      [31:0] slope_y,
-    input      [7:0]  offset,
     input             format,
     output reg [31:0] depth
 );
 
+    reg  [2:0]  x_low;
+    reg  [2:0]  x_high;
+    reg  [2:0]  y_low;
+    reg  [2:0]  y_high;
     reg  [31:0] z_low;
     reg         below_zero;
     reg         above_one;
+    reg         float_format;
+    wire        s4_clock;
     wire        s5_clock;
     wire        s6_clock;
 
-    function [43:0] csa_sum;
-        input [43:0] a;
-        input [43:0] b;
-        input [43:0] c;
+    function [38:0] csa_sum;
+        input [38:0] a;
+        input [38:0] b;
+        input [38:0] c;
         csa_sum = a ^ b ^ c;
     endfunction
 
-    function [43:0] csa_carry;
-        input [43:0] a;
-        input [43:0] b;
-        input [43:0] c;
+    function [38:0] csa_carry;
+        input [38:0] a;
+        input [38:0] b;
+        input [38:0] c;
         csa_carry = ((a & b) | (a & c) | (b & c)) << 1;
     endfunction
 
-    // Select 0, 1 or 2 times the multiplicand, inverted for a negative digit
-    function [43:0] booth_term;
-        input [43:0] multiplicand;
-        input [2:0]  digit;
-        reg          one;
-        reg          two;
-        reg          negative;
+    // Recode a Booth digit as {negative, two, one}
+    function [2:0] booth_digit;
+        input [2:0] digit;
         begin
-            one = digit[1] ^ digit[0];
-            two = (digit[2] & !digit[1] & !digit[0]) | (!digit[2] & digit[1] & digit[0]);
-            negative = digit[2] & !(digit[1] & digit[0]);
-            booth_term = (({44{one}} & multiplicand) | ({44{two}} & {multiplicand[42:0], 1'b0})) ^ {44{negative}};
+            booth_digit[0] = digit[1] ^ digit[0];
+            booth_digit[1] = (digit[2] & !digit[1] & !digit[0]) | (!digit[2] & digit[1] & digit[0]);
+            booth_digit[2] = digit[2] & !(digit[1] & digit[0]);
         end
     endfunction
 
-    // Booth digits of the signed offsets
-    wire [3:0]  offset_x = offset[3:0];
-    wire [3:0]  offset_y = offset[7:4];
-    wire [2:0]  x_low_digit = {offset_x[1:0], 1'b0};
-    wire [2:0]  x_high_digit = offset_x[3:1];
-    wire [2:0]  y_low_digit = {offset_y[1:0], 1'b0};
-    wire [2:0]  y_high_digit = offset_y[3:1];
-    wire        x_low_negative = x_low_digit[2] & !(x_low_digit[1] & x_low_digit[0]);
-    wire        x_high_negative = x_high_digit[2] & !(x_high_digit[1] & x_high_digit[0]);
-    wire        y_low_negative = y_low_digit[2] & !(y_low_digit[1] & y_low_digit[0]);
-    wire        y_high_negative = y_high_digit[2] & !(y_high_digit[1] & y_high_digit[0]);
+    // Select 0, 1 or 2 times the multiplicand, inverted for a negative digit
+    function [38:0] booth_term;
+        input [38:0] multiplicand;
+        input [2:0]  select;
+        begin
+            booth_term = (({39{select[0]}} & multiplicand) | ({39{select[1]}} & {multiplicand[37:0], 1'b0})) ^ {39{select[2]}};
+        end
+    endfunction
+
+    // S4 register: Booth digits of the signed offsets
+    clock_gate s4_gate (
+        .clk         (clk),
+        .enable      (s3_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s4_clock)
+    );
+
+    always @(posedge s4_clock) begin
+        x_low <= booth_digit({offset[1:0], 1'b0});
+        x_high <= booth_digit(offset[3:1]);
+        y_low <= booth_digit({offset[5:4], 1'b0});
+        y_high <= booth_digit(offset[7:5]);
+    end
 
     // Offset terms in 1/16 pixel
-    wire [43:0] wide_x = {{12{slope_x[31]}}, slope_x};
-    wire [43:0] wide_y = {{12{slope_y[31]}}, slope_y};
-    wire [43:0] x_low_term = booth_term(wide_x, x_low_digit);
-    wire [43:0] x_high_term = booth_term(wide_x, x_high_digit) << 2;
-    wire [43:0] y_low_term = booth_term(wide_y, y_low_digit);
-    wire [43:0] y_high_term = booth_term(wide_y, y_high_digit) << 2;
+    wire [38:0] wide_x = {{7{slope_x[31]}}, slope_x};
+    wire [38:0] wide_y = {{7{slope_y[31]}}, slope_y};
+    wire [38:0] x_low_term = booth_term(wide_x, x_low);
+    wire [38:0] x_high_term = booth_term(wide_x, x_high) << 2;
+    wire [38:0] y_low_term = booth_term(wide_y, y_low);
+    wire [38:0] y_high_term = booth_term(wide_y, y_high) << 2;
 
     // The negation carries fill the four fraction bits of the scaled base
-    wire [3:0]  negation = {x_high_negative & y_high_negative, x_high_negative ^ y_high_negative, x_low_negative & y_low_negative, x_low_negative ^ y_low_negative};
-    wire [43:0] scaled_base = {pixel_base, negation};
+    wire [3:0]  negation = {x_high[2] & y_high[2], x_high[2] ^ y_high[2], x_low[2] & y_low[2], x_low[2] ^ y_low[2]};
 
-    // Sum 16 * base + terms, so that dropping four bits floors the offset term
-    wire [43:0] a_sum = csa_sum(scaled_base, x_low_term, x_high_term);
-    wire [43:0] a_carry = csa_carry(scaled_base, x_low_term, x_high_term);
-    wire [43:0] b_sum = csa_sum(a_sum, y_low_term, y_high_term);
-    wire [43:0] b_carry = csa_carry(a_sum, y_low_term, y_high_term);
-    wire [43:0] c_sum = csa_sum(a_carry, b_sum, b_carry);
-    wire [43:0] c_carry = csa_carry(a_carry, b_sum, b_carry);
-    wire [43:0] total = c_sum + c_carry;
+    // The offset term needs 36 bits in 1/16 pixel, so only the lower 33 bits
+    // of the base join the sum. Its two upper bits give the carry into the
+    // base's upper seven bits, which is -1, 0 or +1.
+    wire [38:0] scaled_base = {2'b00, pixel_base[32:0], negation};
+    wire [38:0] a_sum = csa_sum(scaled_base, x_low_term, x_high_term);
+    wire [38:0] a_carry = csa_carry(scaled_base, x_low_term, x_high_term);
+    wire [38:0] b_sum = csa_sum(a_sum, y_low_term, y_high_term);
+    wire [38:0] b_carry = csa_carry(a_sum, y_low_term, y_high_term);
+    wire [38:0] c_sum = csa_sum(a_carry, b_sum, b_carry);
+    wire [38:0] c_carry = csa_carry(a_carry, b_sum, b_carry);
+    wire [38:0] total = c_sum + c_carry;
 
-    // S5 register
+    // Sign and nonzero flags of the upper bits for each carry
+    wire [6:0]  upper = pixel_base[39:33];
+    wire [6:0]  upper_down = upper - 7'd1;
+    wire [6:0]  upper_up = upper + 7'd1;
+    wire [1:0]  flags_same = {upper[6], upper[5:0] != 6'd0};
+    wire [1:0]  flags_down = {upper_down[6], upper_down[5:0] != 6'd0};
+    wire [1:0]  flags_up = {upper_up[6], upper_up[5:0] != 6'd0};
+    wire [1:0]  upper_flags = total[38] ? flags_down : (total[37] ? flags_up : flags_same);
+
+    // S5 register; the format is static while quads are in flight
     clock_gate s5_gate (
         .clk         (clk),
         .enable      (s4_valid),
@@ -90,8 +115,9 @@ module sample_lane (
 
     always @(posedge s5_clock) begin
         z_low <= total[35:4];
-        below_zero <= total[43];
-        above_one <= !total[43] & (total[42:36] != 7'd0);
+        below_zero <= upper_flags[1];
+        above_one <= !upper_flags[1] & (upper_flags[0] | total[36]);
+        float_format <= format;
     end
 
     // D24 unorm
@@ -124,7 +150,7 @@ module sample_lane (
     );
 
     always @(posedge s6_clock) begin
-        depth <= format ? float : {8'd0, unorm};
+        depth <= float_format ? float : {8'd0, unorm};
     end
 
 endmodule

@@ -10,6 +10,7 @@ module slice_input (
     input          pop,
     output         head_valid,
     output [139:0] head_data,
+    output reg [15:0] head_tile,
     output         empty
 );
 
@@ -19,6 +20,7 @@ module slice_input (
     reg  [3:0]   read_pointer;
     reg  [3:0]   credits_owed;
     wire [139:0] entry_data [0:7];
+    wire [15:0]  entry_tile [0:7];
     wire         input_clock;
     wire         pointer_clock;
     wire         credit_clock;
@@ -56,10 +58,20 @@ module slice_input (
             end
 
             assign entry_data[i] = data;
+            assign entry_tile[i] = {data[19:12], data[9:2]};
         end
     endgenerate
 
-    // FIFO pointers
+    // Keep the tile of the head in a register of its own, so that the tag
+    // lookup at issue starts from a flop
+    wire [2:0]  next_read = read_pointer[2:0] + 3'd1;
+    wire [15:0] input_tile = {input_data[19:12], input_data[9:2]};
+    wire        write_head = input_valid & (write_pointer[2:0] == read_pointer[2:0]);
+    wire        write_next = input_valid & (write_pointer[2:0] == next_read);
+    wire [15:0] tile_kept = write_head ? input_tile : entry_tile[read_pointer[2:0]];
+    wire [15:0] tile_next = write_next ? input_tile : entry_tile[next_read];
+
+    // FIFO pointers and head tile
     clock_gate pointer_gate (
         .clk         (clk),
         .enable      (!rst_n | input_valid | pop),
@@ -68,6 +80,8 @@ module slice_input (
     );
 
     always @(posedge pointer_clock) begin
+        head_tile <= pop ? tile_next : tile_kept;
+
         if (!rst_n) begin
             write_pointer <= 4'd0;
             read_pointer <= 4'd0;

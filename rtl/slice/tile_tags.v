@@ -16,6 +16,9 @@ module tile_tags #(
     input  [3:0]     update_quad,
     input  [15:0]    update_written,
     input  [103:0]   update_plane,
+    input            compare_valid,
+    input  [2:0]     compare_slot,
+    input  [103:0]   compare_plane,
     input            pattern_uniform,
     input            clear_fit,
     input  [2:0]     select_slot,
@@ -37,6 +40,7 @@ module tile_tags #(
     wire [7:0]   slot_dirty;
     wire [7:0]   slot_nonuniform;
     wire [7:0]   slot_full;
+    wire [7:0]   slot_recording;
     wire [15:0]  slot_tile [0:7];
     wire [103:0] slot_plane [0:7];
     wire [2:0]   slot_age [0:7];
@@ -44,12 +48,12 @@ module tile_tags #(
     wire [7:0]   oldest;
     wire [15:0]  all_written;
     wire         age_clock;
+    wire         compare_clock;
+    reg          plane_equal;
     integer      victim_index;
     integer      dirty_index;
 
     // Write-back state of the quad in S7
-    wire [2:0]  plane_select = update_valid ? update_slot : select_slot;
-    wire        plane_equal = slot_plane[plane_select] == update_plane;
     wire        any_written = update_written != 16'd0;
     wire        complete = update_last & (all_written == 16'hFFFF);
     wire [15:0] quad_bit = 16'd1 << update_quad;
@@ -172,6 +176,7 @@ module tile_tags #(
             assign slot_full[i] = fit_mask == 16'hFFFF;
             assign slot_tile[i] = tile;
             assign slot_plane[i] = plane;
+            assign slot_recording[i] = recording;
             assign hits[i] = valid & (tile == lookup_tile);
             assign slot_age[i] = age;
             assign oldest[i] = age == 3'd7;
@@ -188,6 +193,23 @@ module tile_tags #(
             end
         end
     endgenerate
+
+    // Compare the plane of the quad in S6 with the plane that its slot will
+    // hold a cycle later, which is the S7 quad's plane if that one records it
+    wire [2:0]   plane_select = compare_valid ? compare_slot : select_slot;
+    wire         ahead_records = slot_recording[compare_slot];
+    wire [103:0] held_plane = ahead_records ? update_plane : slot_plane[plane_select];
+
+    clock_gate compare_gate (
+        .clk         (clk),
+        .enable      (compare_valid),
+        .test_enable (scan_en),
+        .gated_clk   (compare_clock)
+    );
+
+    always @(posedge compare_clock) begin
+        plane_equal <= held_plane == compare_plane;
+    end
 
     // Lookup
     assign lookup_hit = hits != 8'd0;
