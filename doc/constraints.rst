@@ -95,11 +95,11 @@ first register or its last register to its pin.
 
 The longest top wire runs from the distributor's lane registers in the west
 strip to an east-column slice, whose quad pins face the east strip. It is
-about 540 um long: the west strip, a row channel across both columns
-(2 x 237.5 um plus the spine), the east strip, and up to half a slice height
+about 470 um long: the west strip, a row channel across both columns
+(2 x 204.1 um plus the spine), the east strip, and up to half a slice height
 along it. With the platform's wire estimate (32 ohm and 0.17 fF a um) and
 repeaters of about 2 kohm and 1.5 fF at the slow corner, a repeated wire
-costs about 40 ps per 100 um, so that route takes about 220 ps, and with
+costs about 40 ps per 100 um, so that route takes about 190 ps, and with
 the launching register (60 ps) and detours about 300 ps. The mask, L2 and
 evict paths from a slice back to ``mask_merge`` and ``l2_arbiter`` along the
 spine are of the same length. The split below gives the top 545 ps (60% of

@@ -16,7 +16,8 @@ Cell count
 ~~~~~~~~~~
 
 The first synthesis of the slice (Yosys through ORFS, slow corner, empty
-adder map, ``-noabc``, LVT, RVT and SLVT) gave these counts:
+adder map, ``-noabc``, LVT, RVT and SLVT) gave these counts (runs record
+001):
 
 =============== ========== ============== =================================
 ``EVAL_LANES``  Cells      Cell area      Of which
@@ -26,41 +27,37 @@ adder map, ``-noabc``, LVT, RVT and SLVT) gave these counts:
 8               56,391     7,126 um2      6,394 flops
 =============== ========== ============== =================================
 
-Cell area excludes the eight SRAM banks. Both counts are above the
-specification's 52,000-cell bar, so the lane count does not decide the bar.
-Sixteen lanes are kept, because eight halve the rate. The count is 2.8 times
-the planned 26,000, mostly in the sample lanes (2,366 cells each), and this
-is listed as a miss until the lanes are made leaner.
+Cell area excludes the eight SRAM banks. Sixteen lanes are kept, because
+eight halve the rate and miss both throughput goals. After the RTL changes
+of runs record 008 the slice synthesizes to 66,506 cells (8,501 um2 without
+the banks) and places at 66,967 cells. That is 2.6 times the planned 26,000
+cells and over the 52,000-cell bar, and it is listed as a miss.
 
 Core size
 ~~~~~~~~~
 
 The utilization target of 54% counts cells, tap cells and macros over the
-core, and it is held on the placed design, because placement adds buffers.
-The scan swap replaces each ``DFFHQNx1`` (0.292 um2) by ``SDFHx1``
-(0.365 um2), which adds 501 um2, and the tap cells add about 100 um2. The
-first placement of a core sized for 54% at the floorplan added 1,466 um2 of
-buffers and sized-up cells (15%) and reached 60.8% (runs record 002). The
-core is therefore sized for the placed cells.
+core, and it is held on the placed design, because placement adds buffers
+and the scan swap enlarges every flop. The first slice, sized for 54% at the
+floorplan, placed at 60.8% (runs record 002), so the core is sized from the
+placed cells of the previous run.
 
 ============================= ===========
 Item                          Area
 ============================= ===========
-Synthesized cells             9,068 um2
-Scan flops, added             501 um2
-Tap cells                     100 um2
-Placement buffers and sizing  1,466 um2
+Placed cells (record 008)     9,091 um2
+Tap cells                     about 125 um2
 SRAM banks, 8 x 8.36 x 33.6   2,247 um2
-Total                         13,382 um2
-Core at 54%                   24,783 um2
+Total                         11,463 um2
+Core at 54%                   21,228 um2
 ============================= ===========
 
 The height is fixed by the bank rows: two rows of banks 33.6 um high, flush
 with the north and south edges, and a central band of 38 um between them.
 That is 105.2 um, rounded up to 390 placement rows (105.30 um). The width
-is then 24,783 / 105.30 = 235.36 um, and 235.386 um (4,359 sites) is used.
+is then 21,228 / 105.30 = 201.6 um, and 201.96 um (3,740 sites) is used.
 The die adds 1.08 um on every side for the pins, so the slice is
-237.546 x 107.46 um.
+204.12 x 107.46 um. The placed utilization is 53.9%.
 
 Banks and channels
 ~~~~~~~~~~~~~~~~~~
@@ -79,11 +76,11 @@ North row                     Banks 4 and 5 (west pair), 6 and 7 (east pair)
 Bank channel (4)              36.0 x 33.6 um: lanes, compare, select, forward
 Central band                  38.1 um high, full width: input FIFO, tags,
                               quad base, miss sequencer, codecs, mask output
-West, middle and east margins 43.32 um each, beside the bank rows
+West, middle and east margins 32.17 um each, beside the bank rows
 Keep-out around each bank     1.5 um in x and 1.08 um in y
 ============================= ===================================================
 
-The width left over beyond the two pairs (235.39 - 2 x 52.72 = 129.95 um)
+The width left over beyond the two pairs (201.96 - 2 x 52.72 = 96.52 um)
 is split equally into the west margin, the gap between the pairs and the
 east margin, so that each channel has placement area on its open side.
 
@@ -110,44 +107,45 @@ Top
 Outline
 ~~~~~~~
 
-Every size below is in um, from the slice's 237.546 x 107.46.
+Every size below is in um, from the slice's 204.12 x 107.46.
 
 =================== ========== ===================================================
 Region              Size       Contents
 =================== ========== ===================================================
 West strip          15.98      ``quad_distributor``, raster pins
-West column         237.546    Slices W0 (south, ``slice_0``) to W4 (``slice_4``),
+West column         204.12     Slices W0 (south, ``slice_0``) to W4 (``slice_4``),
                                unmirrored
 Spine               11.99      Clock trunk, mask and L2 wiring, ``mask_merge``,
                                ``l2_arbiter`` at the notch's inner corner
-East column         237.546    Slices E0 (``slice_5``) to E2 (``slice_7``),
+East column         204.12     Slices E0 (``slice_5``) to E2 (``slice_7``),
                                mirrored about the y axis
 East strip          11.99      Quad buses of the east lanes, the planned L2 pins
 South strip         12         ``ring_node``, ``config_regs``, ``sample_table``,
                                clock, reset, ring and scan pins
 Row channels        10         Between slice rows, four on the west, two on the east
 Notch-south strip   42         Above E2: mask pins of E2 and the planned L2 route
-North strip         85.70      Above W4: L2 pin buffers and spare area
+North strip         88.13      Above W4: L2 pin buffers and spare area
 =================== ========== ===================================================
 
 The strips of 16 and 12 um become 15.98 and 11.99 um because the slices
 stand on the placement sites (0.054 um), so that the mirrored copies keep
-their tracks. The width is 15.984 + 2 x 237.546 + 11.988 + 11.988 =
-515.052 um (9,538 sites). The notch starts at the east column's west edge,
-x = 265.518 um, so it is 249.534 um wide. Its south edge is at
+their tracks. The width is 15.984 + 2 x 204.12 + 11.988 + 11.988 =
+448.2 um (8,300 sites). The notch starts at the east column's west edge,
+rounded up to the next site at x = 232.146 um, so it is 216.054 um wide. Its south edge is at
 12 + 3 x 107.46 + 2 x 10 + 42 = 396.38 um, rounded to the rows at
 396.36 um. For the notch to be a fifth of the bounding box of height H:
 
-   249.534 x (H - 396.36) = 0.2 x 515.052 x H, so H = 675.0 um
+   216.054 x (H - 396.36) = 0.2 x 448.2 x H, so H = 677.42 um
 
-which is 2,500 rows. The west column ends at 12 + 5 x 107.46 + 4 x 10 =
-589.30 um, so the north strip is 85.70 um. The notch is 0.2000 of the
-bounding box of 515.052 x 675.0 um (0.348 mm2), and the block is 0.278 mm2.
+rounded up to 2,509 rows, 677.43 um. The west column ends at
+12 + 5 x 107.46 + 4 x 10 = 589.30 um, so the north strip is 88.13 um. The
+notch is 0.2000 of the bounding box of 448.2 x 677.43 um (0.304 mm2), and
+the block is 0.243 mm2.
 
 The widened notch-south strip (42 um instead of the plan's 20) carries the
 planned revision's L2 route, 256 bits in and 256 out from the notch's
 inner corner to the east edge. Widening it moved the notch's south edge up
-by 22 um, and the north strip grew from the plan's 60 um to 85.7 um to keep
+by 22 um, and the north strip grew from the plan's 60 um to 88.1 um to keep
 the notch at a fifth.
 
 ORFS takes the L directly: ``DIE_AREA`` is the six corners of the outline,
@@ -202,10 +200,10 @@ East strip                   12    N-S   770   440    150    34%  One east lane'
                                                                   time
 Notch-south strip            42    E-W   2,617 1,555  590    38%  Planned L2 route (512), E2's mask
                                                                   and credits
-North strip                  85.7  E-W   5,339 3,170  560    18%  L2 port, 559 pins
+North strip                  88.1  E-W   5,490 3,260  560    17%  L2 port, 559 pins
 West strip                   16    N-S   1,027 604    250    41%  Plane broadcast to the lanes,
                                                                   credits
-M7 over a west slice         237.5 N-S   3,705 2,500  420    17%  Fill broadcast (256), evict chain
+M7 over a west slice         204.1 N-S   3,184 2,149  420    20%  Fill broadcast (256), evict chain
                                                                   (128), rows 0 and 1 private wires
 ============================ ===== ===== ===== ====== ====== ==== ==================================
 

@@ -21,6 +21,9 @@ set_case_analysis 1 [get_ports scan_en]
 # Hold test mode on, as the tester does for the whole shift
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold the always-zero request address bits of every slice, because a slice request starts at beat 0 or 1 and the slice ties bits 5 to 1 to 0, so its views give them no arc
+set_case_analysis 0 [get_pins {slice_*/l2_req_addr[1] slice_*/l2_req_addr[2] slice_*/l2_req_addr[3] slice_*/l2_req_addr[4] slice_*/l2_req_addr[5]}]
+
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
