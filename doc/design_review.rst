@@ -26,7 +26,8 @@ yet says so.
      - Loading a pattern copy clears the plane-fit state of every cached
        tile, and the decoder rebuilds a plane tile at the offsets carried in
        its header.
-     - Bench run ``test=pattern`` and the pipeline model
+     - Bench run ``test=dr1`` and the pipeline protocol model, whose variant
+       without the clear fails
    * - DR-2
      - Tiles of buffer A are cached when the base address changes to buffer
        B. The next quad hits A's tile, and its eviction overwrites B's tile in
@@ -34,7 +35,7 @@ yet says so.
      - high
      - A base or format write runs flush and then invalidate inside its
        drain.
-     - Bench run ``test=state``
+     - Bench runs ``test=dr2`` and ``test=state``
    * - DR-3
      - Private 64-bit L2 links would need about 1,000 wires in the 12 um
        spine below the notch corner, against about 770 raw tracks.
@@ -50,21 +51,22 @@ yet says so.
      - high
      - Credit counters restart at zero, the data sender raises a registered
        link-up signal, and the receiver grants credits only after it.
-     - Bench run ``test=core_reset`` and the L2 exchange model
+     - Bench run ``test=dr4`` and the L2 exchange model, whose variant that
+       grants before link-up fails
    * - DR-5
      - Tag valid and dirty bits behind a clock gate keep their values
        through a synchronous reset, and the first quad hits a stale tile.
      - high
      - The local reset forces on the enable of every clock gate whose group
        holds reset state.
-     - Bench run ``test=core_reset``, gate simulation from random starts, the
-       four-state simulation (not run yet)
+     - Bench run ``test=dr5`` and the four-state simulation. Gate simulation
+       from random starts needs the final netlist (not run yet)
    * - DR-6
      - After a pattern change a quad accepted in the first ready cycle
        reaches S4 before the last pattern words arrive.
      - high
      - ``rast_ready`` stays low until every slice reports its copy complete.
-     - Bench run ``test=pattern``
+     - Bench run ``test=dr6``
    * - DR-7
      - The kit's SRAM Liberty carries its own power tables, so each macro
        would count about 10 mW instead of 4 mW.
@@ -82,13 +84,14 @@ yet says so.
        its reset clears, applies one at a time, and after its reset waits to
        see the request low. The ring starts a request only after the
        acknowledge has fallen.
-     - Bench run ``test=ring_reset`` and the crossings check
+     - Bench run ``test=dr8``. The crossings check needs the final netlist
+       (not run yet)
    * - DR-9
      - A repeater stage added on the east lanes after the slice is frozen
        makes a 5-cycle credit loop run at 5/6 or 5/7 of full rate.
      - medium
      - The input FIFO and the mask buffers have 8 entries, enough for one
-       repeater stage in each direction.
+       repeater stage in each direction. Lanes 5 to 7 now use that stage.
      - The credit loop derivation in the specification and the workload's
        rate figure
    * - DR-10
@@ -97,7 +100,7 @@ yet says so.
      - medium
      - Not adopted as written. Sixteen lanes are kept while the slice fits
        its bar and closes timing.
-     - The trial synthesis record in the runs record, with both counts
+     - Runs record 001, with both counts
    * - DR-11
      - The size check allows 1.5 times the bar, so a slice of 78,000 cells
        would pass.
@@ -117,8 +120,9 @@ yet says so.
        latency.
      - medium
      - The S6 pass register drives the slice's mask pins, so the mask is on
-       ``rop_*`` in cycle 10.
-     - Bench run ``test=workload``, figure ``hit_latency_cycles``
+       ``rop_*`` in cycle 10, or 11 on the lanes with the repeater stage.
+     - Bench run ``test=workload``, figure ``hit_latency_cycles``, which is
+       measured on lane 0 only
    * - R2-1
      - Credits arriving while the other end of a link is still in reset are
        lost, on the internal links and on the L2 port, whose reset release
@@ -127,8 +131,9 @@ yet says so.
      - A registered link-up output from each data sender, the L2 port's
        ``l2_link_up`` included. The receiver grants initial credits only after
        it.
-     - Bench run ``test=core_reset`` with both release orders of the L2, and
-       the L2 exchange model
+     - Bench runs ``test=dr4`` (L2 released 6 cycles before the block) and
+       ``test=dr5`` (40 cycles after), and the L2 exchange model with both
+       orders
    * - R2-2
      - Rewriting the offsets of the active pattern leaves the local copies
        stale, or reloads them but keeps plane-fit state, so a tile is
@@ -136,7 +141,8 @@ yet says so.
      - high
      - A write to any entry of the active pattern is a pattern change:
        drain, reload every copy, clear all plane-fit state.
-     - Bench run ``test=pattern``
+     - Bench runs ``test=dr6`` (writes to the active pattern's entries) and
+       ``test=dr1``
    * - R2-3
      - The 20 um notch-south strip cannot carry the ECO's L2 wires next to
        the base design's 664 wires.
@@ -152,18 +158,18 @@ yet says so.
      - medium
      - The ring's address, data and write flops have no reset. A ring reset
        clears only the request.
-     - Bench run ``test=ring_reset``, with the reset asserted away from ring
-       clock edges
+     - Bench run ``test=dr8``, with a ring reset while a core write is held
    * - R2-5
      - The ring samples its copy of the core reset, which is asserted
        asynchronously, and can enter an illegal state.
      - medium
      - The copy passes through a two-flop synchronizer for assertion as well
        as release.
-     - Bench run ``test=core_reset`` (status RESET) and the crossings check
+     - Bench run ``test=dr8`` (core reset during a ring write, status
+       RESET). The crossings check needs the final netlist (not run yet)
    * - R2-6
      - The lane-count rule keeps 8 lanes for a slice that is over its size
        estimate but well inside its bar, and halves the rate.
      - medium
      - The same as DR-10. Sixteen lanes are kept whenever they fit.
-     - The trial synthesis record, with both counts
+     - Runs record 001, with both counts

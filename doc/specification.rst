@@ -86,10 +86,11 @@ Cycle Stage  Work
              later stage of these lanes is one cycle later
 2     S0     Slice input register, FIFO write
 3     S1     Issue from the FIFO head: tag lookup, hit or miss, pattern offsets
-4-5   S2-S3  Quad origin and pixel bases
-6     S4     Sample offset terms, SRAM read address
-7     S5     40-bit sum, D24 or D32F conversion, SRAM read, read data and
-             bypass registered
+4-5   S2-S3  Quad origin and pixel bases. S3 also selects and Booth-recodes
+             each lane's offsets and registers each bank's read address
+6     S4     Sample offset terms and their sum, SRAM read address applied
+7     S5     D24 or D32F conversion, SRAM read, read data and bypass
+             registered, with each bank's forward select and test bits
 8     S6     Compare, select, forward. Result and pass bits registered
 9     S7     SRAM write from the result registers. The S6 pass register
              drives the slice's mask pins

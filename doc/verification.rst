@@ -263,7 +263,21 @@ Where the documents leave a choice, the model takes the following one.
 What the bench does not cover
 -----------------------------
 
-Scan shifting, clock gating in test mode and four-state behaviour are covered
-elsewhere. A quad accepted in the very cycle that a register write is captured
+Scan shifting and clock gating in test mode are not simulated yet. Four-state
+behaviour after reset is covered by the simulation below. The hit latency
+figure is measured on one quad of lane 0, so the 11 cycles of lanes 5 to 7
+are not measured. A quad accepted in the very cycle that a register write is captured
 is not produced, because the bench holds quads before a state change. Writes
 to STATUS and COMMAND writes with neither bit set are not made.
+
+Four-state reset simulation
+---------------------------
+
+``make fourstate`` (``scripts/fourstate.sh``) simulates the RTL in Icarus with
+``tb/fourstate_tb.v``: both resets asserted from time zero, released apart,
+and every input idle. From the eighth clock cycle after the core reset it
+fails if any control output (``rast_ready``, ``rast_plane_ready``,
+``rop_valid``, ``l2_link_up``, ``l2_req_valid``, ``ring_out_valid``,
+``scan_out``) is unknown. It passes on the RTL. ``scripts/fourstate.sh
+--fault`` removes the reset of the mask buffer count in a copy of the RTL,
+and the simulation then fails with ``rop_valid`` unknown on every lane.

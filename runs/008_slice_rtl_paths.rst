@@ -23,18 +23,30 @@ Diagnosis and fix
 =============================================== ===============================================
 Path in record 004                              Change in the RTL
 =============================================== ===============================================
-``s4_internal`` to the lanes' range flops,      The internal-quad operand select and the Booth
--110 ps, 27 levels                              recoding of the offsets move to S3 and are
-                                                registered beside each lane
-``cfg_func`` to the mask FIFO, -121 ps          The depth function is decoded ahead of the
-                                                compare, and the configuration inputs are
-                                                registered at the slice pins
-``l2_grant`` to the SRAM read address, -80 ps   Each bank has its own read-address register,
-                                                selected a cycle earlier, and the grant is
-                                                registered at the pin
-``cfg_base``, ``fill_*``, ``slice_id`` to the   Registered at the slice pins before the
-sequencer, -87 to -46 ps                        address sum and the fill id compare
+``s4_internal`` to the lanes' range flops,      The internal-quad offset select and the Booth
+-110 ps, 27 levels                              recoding move to S3 and are registered beside
+                                                each lane. Each bank channel keeps its own S4
+                                                copy of the slopes and pixel bases, and the
+                                                lane sum is 39 bits wide instead of 44
+``cfg_func`` to the mask FIFO, -121 ps          The forward select, the one-hot test bits and
+                                                the write enable are registered beside each
+                                                bank at S5, and the configuration is sampled
+                                                into each quad's pipeline registers
+``l2_grant`` to the SRAM read address, -80 ps   Each bank's read address is registered a cycle
+                                                ahead
+``cfg_base`` and the fit mask to the request    The base is copied at the start of each miss or
+address, ``fill_id`` to the beat count, -87 to  command, the request type follows the victim's
+-46 ps                                          dirty bit, and beats are counted from a
+                                                registered beat valid. The fill id compare
+                                                stays combinational
+Evict encoder fit check to ``l2_req_len``,      Three 17-bit equalities and a 15-bit borrow in
+-91 ps                                          place of a 33-bit subtract, with the group
+                                                select copied per bank column
 =============================================== ===============================================
+
+The behaviour at the block and slice ports stayed the same cycle for cycle
+over the bench's twelve runs, apart from ``mask_pass`` while a slice is in
+reset and ``rop_mask`` while ``rop_valid`` is low.
 
 The leaner operand path also removed most of the broadcast buffering, so
 the slice shrank from 87,466 to 66,967 placed cells. The core was narrowed
@@ -53,6 +65,9 @@ Utilization, placed          53.6%          53.9%
 SLVT share                   25.4%          27.1%
 Scan flops on chains         6,873          7,411
 ============================ ============== ==============
+
+A further change, which registers the tag hit from the next head tile, placed
+at +1.75 ps in a separate run and is not in the RTL of this record.
 
 The clock is ideal at this stage, so hold is not judged here. The SLVT share
 is within a point of the 28% limit before the clock tree and hold repair add
