@@ -6,3 +6,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 005_top_first_placement,top,detail place (first),-4339,-1650772,-654,,,,
 006_top_placement,top,detail place,-247.6,-88174,-0.7,,,3684,25755
 008_slice_rtl_paths,slice,detail place (202 um core),3.5,0,,,,9091,66967
+009_top_placement_final,top,detail place (448 um outline),-4.6,-35,,,,3781,26279

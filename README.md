@@ -10,35 +10,38 @@ hardened partition `depth_slice` (8 SRAM banks each, 64 in all) and the shared
 top logic, on an L-shaped outline whose northeast fifth is left to the color
 ROP's compression cache.
 
-![Placed block](runs/img/top_place.png)
+![Placed block](runs/img/top_place_final.png)
 
-The picture is the placed block of runs record 006: eight slices on the L
-outline with the spine between the columns.
+The picture is the placed block of runs record 009: eight slices on the L
+outline, 448.2 x 677.43 um, with the spine between the columns.
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the reference and
 protocol models, the constraints and the flow through placement exist at both
-levels. Neither level has a clock tree, routing or GDS yet, so no full
-`signoff run` has been made, and placed timing does not yet meet its target.
-Every open item is in `signoff/pending`.
+levels, and both levels place within 5% of the period at the slow corner with
+an ideal clock. Neither level has a clock tree, routing or GDS yet, so no
+whole `signoff run` has been made. The RTL is not frozen. Every open item is
+in `signoff/pending`, and the slice's cell count is a miss against both its
+plan and its bar.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Hit rate | at least 128 samples/cycle | 128.00 | bench `test=workload` (RTL) |
-| Hit rate at the clock | at least 140.8 Gsamples/s | 140.8 at 909 ps, if timing closes | bench and clock target |
-| Hit latency | at most 12 cycles | 10 | bench `test=workload` (RTL) |
-| Core clock | 909 ps at SS, 0.63 V, 100 C | slice WNS -120.8 ps, top WNS -247.6 ps, placed, ideal clock | runs 004, 006 |
-| Slice cells | about 26,000 planned, bar 52,000 | 73,263 synthesized, 87,466 placed | runs 001, 004 |
-| Top cells | about 15,000 planned, bar 30,000 | 25,755 placed, with 9,494 buffers | run 006 |
-| Slice utilization | 54% | 53.6% placed | run 004 |
-| Channels between slices | 12 um or less | 11.99 um | run 006 |
-| Notch | a fifth of the bounding box | 0.200 | run 006 |
-| SLVT share | 28% or less | slice 25.4%, top 14.4% (placed) | runs 004, 006 |
+| Hit rate at the clock | at least 140.8 Gsamples/s | 140.8 at 909 ps, once timing closes | bench and clock target |
+| Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7 by design; the bench measures lane 0 only | bench `test=workload` (RTL) |
+| Core clock | 909 ps at SS, 0.63 V, 100 C | placed, ideal clock: slice WNS +3.5 ps, top WNS -4.6 ps | runs 008, 009 |
+| Slice cells | about 26,000 planned, bar 52,000 | 66,506 synthesized, 66,967 placed (miss) | run 008 |
+| Top cells | about 15,000 planned, bar 30,000 | 26,279 placed, 8,381 of them buffers | run 009 |
+| Slice utilization | 54% | 53.9% placed | run 008 |
+| Channels between slices | 12 um or less | 11.99 um | run 009 |
+| Notch | a fifth of the bounding box | 0.200 | run 009 |
+| SLVT share | 28% or less | slice 27.1%, top 13.3% (placed) | runs 008, 009 |
 | Core skew across the hierarchy | 100 ps | not measured, no clock tree | |
 | Static IR drop | 1.0% slice, 2.0% top | not measured | |
-| Line and branch coverage | 90% | passed | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | passed | `signoff --only mutants` |
+| Line and branch coverage | 90% | passed | `signoff --only coverage` in CI |
+| Mutants caught | 26 of 30, 14 of 20 control | passed, with five survivors listed | `signoff --only mutants` in CI |
+| Protocol models | no counterexample | both pass, each broken variant fails | `make model` |
 
 Slack figures rest on the typical-only SRAM view with a 10% derate and, at the
 top, on slice views written before the slice has a clock tree, so they are
@@ -63,8 +66,9 @@ This is what `.ci/run` calls. It runs the model's unit tests, the sign-off
 command's lock, design, bench, coverage and mutant checks on the block and
 the slice, the four-state reset simulation, the slice flow through placement
 with the placed-design and floorplan checks, the slice views and the top's
-synthesis, and the early sign-off run of both levels. It takes about an hour
-on 8 cores.
+synthesis, and the early sign-off run of both levels. It takes about 40
+minutes on 8 cores, twice the 20 minutes aimed at, mostly in the mutant runs
+and the slice placement.
 
 ## Make targets
 
