@@ -66,7 +66,7 @@ This is what `.ci/run` calls. It runs the model's unit tests, the sign-off
 command's lock, design, bench, coverage and mutant checks on the block and
 the slice, the four-state reset simulation, the slice flow through placement
 with the placed-design and floorplan checks, the slice views and the top's
-synthesis, and the early sign-off run of both levels. It takes about 40
+synthesis, and the early sign-off run of both levels. It takes about 35
 minutes on 8 cores, twice the 20 minutes aimed at, mostly in the mutant runs
 and the slice placement.
 
