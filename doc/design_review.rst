@@ -121,8 +121,8 @@ yet says so.
      - medium
      - The S6 pass register drives the slice's mask pins, so the mask is on
        ``rop_*`` in cycle 10, or 11 on the lanes with the repeater stage.
-     - Bench run ``test=workload``, figure ``hit_latency_cycles``, which is
-       measured on lane 0 only
+     - Bench run ``test=workload``, figure ``hit_latency_cycles``, measured
+       on every lane (10 cycles on lanes 0 to 4, 11 on lanes 5 to 7)
    * - R2-1
      - Credits arriving while the other end of a link is still in reset are
        lost, on the internal links and on the L2 port, whose reset release

@@ -36,7 +36,7 @@ that passes the cycle limit given in its program.
 Runs
 ----
 
-The twelve runs together take about 100,000 core cycles and under 10 s of RTL
+The twelve runs together take about 110,000 core cycles and about 12 s of RTL
 simulation.
 
 ================================ ===============================================================
@@ -46,8 +46,10 @@ Plusargs                         What the run checks
                                  warm-up that fills eight tiles a lane. It prints
                                  ``FIGURE hit_samples_per_cycle`` (16 samples for every quad
                                  accepted over 300 cycles of the steady stream) and
-                                 ``FIGURE hit_latency_cycles`` (accept edge to ``rop_*`` transfer
-                                 edge of one hit on an idle block). It is the activity run for
+                                 ``FIGURE hit_latency_cycles``, the worst over the eight lanes of
+                                 the latency of one hit per lane on an idle block (accept edge
+                                 to ``rop_*`` transfer edge). The run fails if a lane takes
+                                 more than the specification's limit of 12 cycles. It is the activity run for
                                  power.
 ``+test=encodings +seed=2``      Misses of every encoding: fills from raw, base-delta, plane,
                                  encoding 3 and never-written slots, and evictions of dirty
@@ -60,7 +62,10 @@ Plusargs                         What the run checks
                                  with writes on and off, in D24 and D32F, a plane write
                                  accepted in the same cycle as a quad that uses its index, and
                                  planes that cross 0 and 1 or wrap at 40 bits, so that both
-                                 conversions clamp.
+                                 conversions clamp. Finally, in D24 and then D32F, pixel depths
+                                 just below and just above -64, -2, 0, 1, 2, 4, 8, 16, 32, 64
+                                 and 128 are offset across the boundary in both directions on
+                                 every lane and sample, and the L2 image shows every result.
 ``+test=nonuniform +seed=4``     Evaluation at nonuniform sample patterns, no plane encoding for a
                                  tile written under a nonuniform pattern, and a write to an entry
                                  of the active pattern while tiles are plane-fit (drain, reload,
@@ -264,9 +269,7 @@ What the bench does not cover
 -----------------------------
 
 Scan shifting and clock gating in test mode are not simulated yet. Four-state
-behaviour after reset is covered by the simulation below. The hit latency
-figure is measured on one quad of lane 0, so the 11 cycles of lanes 5 to 7
-are not measured. A quad accepted in the very cycle that a register write is captured
+behaviour after reset is covered by the simulation below. A quad accepted in the very cycle that a register write is captured
 is not produced, because the bench holds quads before a state change. Writes
 to STATUS and COMMAND writes with neither bit set are not made.
 

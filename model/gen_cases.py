@@ -432,10 +432,13 @@ def case_workload():
             case.quad(lane, qx, qy, 0xFFFF, rng.randrange(4))
     case.wait_idle()
 
-    case.note("latency quad")
-    qx, qy = tile_quad(tiles[0][0], 5)
-    case.quad(0, qx, qy, 0xFFFF, 0, tag=True)
-    case.wait_idle()
+    case.note("latency quads")
+    for lane in range(8):
+        fills = len(case.fills)
+        qx, qy = tile_quad(tiles[lane][0], 5)
+        case.quad(lane, qx, qy, 0xFFFF, 0, tag=True)
+        assert len(case.fills) == fills
+        case.wait_idle()
 
     case.note("steady hits")
     case.random_traffic(range(8), tiles, 400, full=0.8)
@@ -518,7 +521,7 @@ def case_encodings():
 
 
 def case_same_tile():
-    case = Case("same_tile", seed=103, credits=15, latency=12, max_cycles=20000)
+    case = Case("same_tile", seed=103, credits=15, latency=12, max_cycles=30000)
     rng = case.rng
     tiles = {lane: [make_tile(10 + lane, 8), make_tile(10 + lane, 9)] for lane in range(8)}
     centre = (8 * 14, 8 * 9)
@@ -591,8 +594,41 @@ def case_same_tile():
     segment()
     case.ctrl(dm.FUNC_GREATER, 1)
     segment()
+
+    case.note("clamp boundaries")
+    case.ctrl(dm.FUNC_ALWAYS, 1, dm.FORMAT_D24)
+    case.write(dm.SAMPLE_PATTERN + 4, UNIFORM_WIDE)
+    case.write(dm.SAMPLE_PATTERN + 5, UNIFORM_WIDE)
+    case.write(dm.SAMPLE_PATTERN + 6, UNIFORM_WIDE)
+    case.write(dm.SAMPLE_PATTERN + 7, UNIFORM_WIDE)
+    case.ctrl(dm.FUNC_ALWAYS, 1, pattern=1)
+    boundary_sweep(case, 20)
+    case.ctrl(dm.FUNC_ALWAYS, 1, dm.FORMAT_D32F)
+    boundary_sweep(case, 28)
     case.finish()
     return case
+
+
+def boundary_sweep(case, row):
+    """Put pixel bases just below and just above each power-of-two depth, so that
+    the sample offsets carry into or borrow from the upper bits of the sum."""
+    slope = 1 << 30
+    distance = depth_value(0.05)
+    boundaries = [-64, -2, 0, 1, 2, 4, 8, 16, 32, 64, 128]
+    tests = [(boundary, sign, side, pixel_row) for boundary in boundaries for sign in (1, -1)
+             for side in (-1, 1) for pixel_row in (0, 1)]
+    for number, (boundary, sign, side, pixel_row) in enumerate(tests):
+        tile_row, w = divmod(number, 16)
+
+        # Every lane's tile lies in one tile row, so one plane puts the same depth on each lane
+        _, qy = tile_quad(make_tile(10, row + tile_row), w)
+        target = (boundary << 32) + side * distance
+        z0 = target - sign * slope * (2 * qy + pixel_row)
+        index = number % 4
+        case.plane(index, dm.plane_word(z0, 0, sign * slope))
+        for lane in range(8):
+            qx, qy = tile_quad(make_tile(10 + lane, row + tile_row), w)
+            case.quad(lane, qx, qy, 0xFFFF, index)
 
 
 NONUNIFORM = [UNIFORM_4X, UNIFORM_ROTATED, UNIFORM_WIDE, CENTRE]

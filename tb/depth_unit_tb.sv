@@ -16,6 +16,7 @@ module depth_unit_tb;
   localparam int FILL_DEPTH = 1024;
   localparam int RING_QUEUE_DEPTH = 64;
   localparam int ERROR_LIMIT = 20;
+  localparam int HIT_LATENCY_LIMIT = 12;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_CONFIG = 8'h01;
@@ -195,6 +196,8 @@ module depth_unit_tb;
   bit accept_tag [LANES][FIFO_DEPTH];
   int latency_minimum;
   int latency_maximum;
+  int tagged_quads [LANES];
+  int hit_latency [LANES];
   bit rop_stalled [LANES];
   logic [21:0] rop_stalled_mask [LANES];
 
@@ -410,6 +413,8 @@ module depth_unit_tb;
       lane_taken[lane] = 0;
       rop_stalled[lane] = 0;
       rop_stalled_mask[lane] = '0;
+      tagged_quads[lane] = 0;
+      hit_latency[lane] = -1;
     end
     plane_head = 0;
     plane_tail = 0;
@@ -584,7 +589,10 @@ module depth_unit_tb;
             latency_maximum = latency;
           end
           if (accept_tag[lane][received[lane] % FIFO_DEPTH]) begin
-            $display("FIGURE hit_latency_cycles %0d", latency);
+            $display("[%0d] lane %0d: hit latency %0d cycles", cycle, lane, latency);
+            if (latency > hit_latency[lane]) begin
+              hit_latency[lane] = latency;
+            end
           end
         end else begin
           report_error($sformatf("lane %0d: mask before its quad was accepted", lane));
@@ -1170,6 +1178,9 @@ module depth_unit_tb;
     end
     lane_fifo[lane][lane_tail[lane] % FIFO_DEPTH] = {with_plane, tag, 16'(planes_pushed), word};
     lane_tail[lane]++;
+    if (tag) begin
+      tagged_quads[lane]++;
+    end
     pushed_index[word[37:36]]++;
   endtask
 
@@ -1476,6 +1487,37 @@ module depth_unit_tb;
     $display("[%0d] L2 image: %0d beats compared, %0d slots excluded, %0d mismatches", cycle, compared, excluded.num(), mismatches);
   endtask
 
+  // Hold every lane's hit latency to the specification's limit and report the worst lane
+  task automatic report_hit_latency();
+    int worst;
+    bit any;
+    string line;
+    worst = -1;
+    any = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (tagged_quads[lane] > 0) begin
+        any = 1;
+      end
+    end
+    if (!any) begin
+      return;
+    end
+    line = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      line = {line, $sformatf(" %0d", hit_latency[lane])};
+      if (hit_latency[lane] < 0) begin
+        report_error($sformatf("lane %0d: no hit latency measured", lane));
+      end else if (hit_latency[lane] > HIT_LATENCY_LIMIT) begin
+        report_error($sformatf("lane %0d: hit latency %0d cycles over the limit of %0d", lane, hit_latency[lane], HIT_LATENCY_LIMIT));
+      end
+      if (hit_latency[lane] > worst) begin
+        worst = hit_latency[lane];
+      end
+    end
+    $display("[%0d] hit latency per lane 0 to 7:%s cycles", cycle, line);
+    $display("FIGURE hit_latency_cycles %0d", worst);
+  endtask
+
   task automatic end_run();
     wait_idle();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1487,6 +1529,7 @@ module depth_unit_tb;
       end
     end
     check_image();
+    report_hit_latency();
     if (latency_maximum > 0) begin
       $display("[%0d] mask latency from %0d to %0d cycles", cycle, latency_minimum, latency_maximum);
     end

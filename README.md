@@ -29,7 +29,7 @@ plan and its bar.
 | --- | --- | --- | --- |
 | Hit rate | at least 128 samples/cycle | 128.00 | bench `test=workload` (RTL) |
 | Hit rate at the clock | at least 140.8 Gsamples/s | 140.8 at 909 ps, once timing closes | bench and clock target |
-| Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7 by design; the bench measures lane 0 only | bench `test=workload` (RTL) |
+| Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` (RTL) |
 | Core clock | 909 ps at SS, 0.63 V, 100 C | placed, ideal clock: slice WNS +3.5 ps, top WNS -4.6 ps | runs 008, 009 |
 | Slice cells | about 26,000 planned, bar 52,000 | 66,506 synthesized, 66,967 placed (miss) | run 008 |
 | Top cells | about 15,000 planned, bar 30,000 | 26,279 placed, 8,381 of them buffers | run 009 |
