@@ -46,14 +46,69 @@ slice-check:
 		CHECK_SDC_FILES="$(PROJECT)/flow/sdc/depth_slice.shift.sdc $(PROJECT)/flow/sdc/depth_slice.func.sdc"
 	$(SLICE) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-# Slice views for the top, one corner a session
-slice-abstract: slice-place
-	$(SLICE) run CORNERS=slow RUN_SCRIPT=$(PROJECT)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_slow
-	$(SLICE) run CORNERS=fast RUN_SCRIPT=$(PROJECT)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_fast
-	$(SLICE) run CORNERS=typ RUN_SCRIPT=$(PROJECT)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_typ
+# Slice clock tree, global route, detailed route and final views (GDS, report)
+.PHONY: slice-cts slice-grt slice-route slice-final top-cts top-grt top-route top-final
+slice-cts: views
+	$(SLICE) cts
+
+slice-grt: slice-cts
+	$(SLICE) grt
+
+slice-route: slice-grt
+	$(SLICE) route
+
+slice-final: slice-route
+	$(SLICE) finish
+
+# Slice views for the top, one corner a session, from placement (CI) or from the routed slice (ABSTRACT_STAGE=6_final)
+ABSTRACT_STAGE ?= 3_place
+VIEWS_RUN = run RUN_SCRIPT=$(PROJECT)/flow/scripts/views.tcl VIEW_STAGE=$(ABSTRACT_STAGE)
+
+slice-abstract:
+	$(SLICE) $(VIEWS_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(SLICE) $(VIEWS_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(SLICE) $(VIEWS_RUN) CORNERS=typ RUN_LOG_NAME_STEM=views_typ
+
+# Top clock tree, global route, detailed route and final views, on the slice views of ABSTRACT_STAGE
+top-cts: views
+	$(TOP) cts
+
+top-grt: top-cts
+	$(TOP) grt
+
+top-route: top-grt
+	$(TOP) route
+
+top-final: top-route
+	$(TOP) finish
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner (one corner a session), netlist, SPEF and SDC
+HANDOFF = $(PROJECT)/build/handoff
+HANDOFF_VIEWS = run RUN_SCRIPT=$(PROJECT)/flow/scripts/views.tcl VIEW_STAGE=6_final
+
+.PHONY: handoff handoff-slice handoff-top
+handoff: handoff-slice handoff-top
+
+handoff-slice:
+	$(SLICE) $(HANDOFF_VIEWS) VIEW_DIR=$(HANDOFF)/depth_slice CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
+	$(SLICE) $(HANDOFF_VIEWS) VIEW_DIR=$(HANDOFF)/depth_slice CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
+	$(SLICE) $(HANDOFF_VIEWS) VIEW_DIR=$(HANDOFF)/depth_slice CORNERS=typ RUN_LOG_NAME_STEM=handoff_typ
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/depth_slice/depth_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/depth_slice/depth_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/depth_slice/depth_slice.spef
+	cp flow/sdc/depth_slice.func.sdc flow/sdc/depth_slice.shift.sdc $(HANDOFF)/depth_slice/
+
+handoff-top:
+	$(TOP) $(HANDOFF_VIEWS) VIEW_DIR=$(HANDOFF)/depth_unit CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
+	$(TOP) $(HANDOFF_VIEWS) VIEW_DIR=$(HANDOFF)/depth_unit CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
+	$(TOP) $(HANDOFF_VIEWS) VIEW_DIR=$(HANDOFF)/depth_unit CORNERS=typ RUN_LOG_NAME_STEM=handoff_typ
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/depth_unit/depth_unit.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/depth_unit/depth_unit.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/depth_unit/depth_unit.spef
+	cp flow/sdc/depth_unit.func.sdc flow/sdc/depth_unit.shift.sdc $(HANDOFF)/depth_unit/
 
 # Block top
-top-synth: views slice-abstract
+top-synth: views
 	$(TOP) synth
 
 top-floorplan: top-synth
@@ -87,6 +142,16 @@ image:
 	IMAGE_DB=$(IMAGE_DB) IMAGE_BOXES=$(BUILD)/image.boxes openroad -no_init -exit flow/scripts/image_boxes.tcl
 	IMAGE_BOXES=$(BUILD)/image.boxes IMAGE_PNG=$(IMAGE_PNG) IMAGE_OUTLINE="$(IMAGE_OUTLINE)" klayout -zz -r flow/scripts/layout_image.py
 
+# Scan shift simulation of a database: make scan-shift-slice [DB=...], make scan-shift-top [DB=...] [SLICE_DB=...]
+.PHONY: scan-shift-slice scan-shift-top
+
+scan-shift-slice:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh slice --db $(or $(DB),$(SLICE_RESULTS)/3_place.odb)
+
+scan-shift-top:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh top --db $(or $(DB),$(TOP_RESULTS)/3_place.odb) \
+		--slice-db $(or $(SLICE_DB),$(SLICE_RESULTS)/$(notdir $(or $(DB),3_place.odb)))
+
 # Protocol models
 model:
 	$(MAKE) -C model/murphi
@@ -107,7 +172,9 @@ ci-function:
 	signoff run signoff/depth_unit.toml --only lock,design,bench,coverage,mutants --out build/ci/unit_function -j $(NUM_CORES)
 	signoff run signoff/depth_slice.toml --only lock,design,bench --out build/ci/slice_function -j $(NUM_CORES)
 
-ci-flow: slice-place slice-abstract top-synth
+ci-flow: slice-place
+	$(MAKE) slice-abstract ABSTRACT_STAGE=3_place
+	$(MAKE) top-synth
 
 ci-early:
 	signoff run signoff/depth_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/ci/slice_early -j $(NUM_CORES)
