@@ -41,9 +41,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Clock tree: repair after the tree against the SDC with propagated clocks
+# Wire estimates: the platform's values, with clock nets on M5
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/scripts/layer_parasitics.tcl
+
+# Clock tree of strong buffers. The SRAM banks come off the clock before the tree and hang on its leaves after it;
+# then repair runs against the SDC with the tree's port budgets.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/post_cts.tcl
+
+# The SRAM banks' layout views are empty
+export GDS_ALLOW_EMPTY = fake.*
 
 # Final report: give the upper power layers the extraction rules' resistance
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/layer_rc.tcl

@@ -1,21 +1,42 @@
-# Slice timing view and abstract
+# Timing view and abstract of a level
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "3_place"}]
+set output [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $::env(RESULTS_DIR)}]
+file mkdir $output
+load_design $stage.odb $stage.sdc
+
+# Read the extracted parasitics of a routed level, else estimate them from the placement
+set built [expr {[string index $stage 0] >= 4}]
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+    read_spef $spef
+} elseif {[string index $stage 0] >= 5} {
+    error "views: $spef is missing"
+} else {
+    estimate_parasitics -placement
+}
+if {$built} {
+    set_propagated_clock [all_clocks]
+}
 
 # Drive the clock port ideally, because the model would count the port's driving cell into every arc
-set_drive 0 [get_ports clk]
+foreach port {clk ring_clk} {
+    if {[llength [get_ports -quiet $port]]} {
+        set_drive 0 [get_ports $port]
+    }
+}
 set_clock_latency -source 0 [all_clocks]
-estimate_parasitics -placement
 
 # Write one corner a session, so that each view keeps its own clock-to-output
-write_timing_model -scene $::env(CORNERS) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+set view $output/$::env(DESIGN_NAME)_$::env(CORNERS).lib
+write_timing_model -scene $::env(CORNERS) $view
+write_abstract_lef -bloat_occupied_layers $output/$::env(DESIGN_NAME).lef
+puts "views: $::env(DESIGN_NAME) $::env(CORNERS) from $stage into $output"
 
-# Drop the clock tree path from a view of a slice that has no tree yet. The unbuffered clock net would add
+# Drop the clock tree path from a view of a level that has no tree yet. The unbuffered clock net would add
 # about 1.8 ns of insertion, while the top is still timed with an ideal clock.
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
+if {!$built} {
     set input [open $view r]
     set lines [split [read $input] "\n"]
     close $input
@@ -39,7 +60,7 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
         }
         lappend kept $line
     }
-    set output [open $view w]
-    puts -nonewline $output [join $kept "\n"]
-    close $output
+    set file [open $view w]
+    puts -nonewline $file [join $kept "\n"]
+    close $file
 }

@@ -19,6 +19,7 @@ export ADDITIONAL_LIBS = $(SLICE_VIEWS)/depth_slice_slow.lib
 SLOW_MACRO_LIBS = $(SLICE_VIEWS)/depth_slice_slow.lib
 FAST_MACRO_LIBS = $(SLICE_VIEWS)/depth_slice_fast.lib
 TYP_MACRO_LIBS = $(SLICE_VIEWS)/depth_slice_typ.lib
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds
 
 # Floorplan: an L outline, the notch cut out of the die itself
 export TOP_OUTLINE = 0 0 448.2 0 448.2 396.36 232.146 396.36 232.146 677.43 0 677.43

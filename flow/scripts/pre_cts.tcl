@@ -1,0 +1,21 @@
+# Before the clock tree: take the SRAM banks' clock pins off their clock nets.
+# The tree builder would put the banks on a macro tree of their own, clocked well ahead of the registers;
+# post_cts.tcl hangs each bank on the nearest leaf of the register tree instead.
+
+set block [ord::get_db_block]
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+        continue
+    }
+    foreach pin {wclk rclk} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "pre_cts: [$inst getName]/$pin has no net"
+        }
+        lappend ::sram_clock_pins [list [$inst getName] $pin [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "pre_cts: took [llength $::sram_clock_pins] SRAM clock pins off the clock nets"
