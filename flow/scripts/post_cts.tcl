@@ -1,33 +1,39 @@
-# After the clock tree: hang the SRAM banks on the register tree, then repair against the built tree
+# After the clock tree: hang the SRAM banks on the tree, then repair against the built tree
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Leaf nets of the tree below a clock net: nets of tree or delay buffers that clock flops directly
+# Nets of the tree below a clock net that drive something other than a tree buffer or a dummy load:
+# clock gates, delay chains or flops
 proc leaf_nets {net} {
     set leaves {}
     set pending [list $net]
     while {[llength $pending]} {
         set pending [lassign $pending current]
-        set flops 0
+        set leaf 0
         foreach iterm [$current getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
+            if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
                 continue
             }
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+            if {[string match clkload* [$inst getName]]} {
+                continue
+            }
+            if {[string match clkbuf* [$inst getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]
                     }
                 }
-            } elseif {[regexp {^(DFF|SDF)} $master]} {
-                set flops 1
+            } else {
+                set leaf 1
             }
         }
-        if {$flops && $current ne $net} {
-            lappend leaves [list [[$current getFirstOutput] getInst] $current]
+        if {$leaf && $current ne $net} {
+            set driver [$current getFirstOutput]
+            if {$driver ne "NULL"} {
+                lappend leaves [list [$driver getInst] $current]
+            }
         }
     }
     return $leaves

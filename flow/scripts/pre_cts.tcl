@@ -1,6 +1,6 @@
 # Before the clock tree: take the SRAM banks' clock pins off their clock nets.
 # The tree builder would put the banks on a macro tree of their own, clocked well ahead of the registers;
-# post_cts.tcl hangs each bank on the nearest leaf of the register tree instead.
+# post_cts.tcl hangs each bank on the nearest net of the tree that clocks gates, delay chains or flops instead.
 
 set block [ord::get_db_block]
 set ::sram_clock_pins {}
