@@ -152,6 +152,31 @@ scan-shift-top:
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh top --db $(or $(DB),$(TOP_RESULTS)/3_place.odb) \
 		--slice-db $(or $(SLICE_DB),$(SLICE_RESULTS)/$(notdir $(or $(DB),3_place.odb)))
 
+# Checks across the hierarchy, on the routed levels
+HIER = build/hiertiming
+SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SLICE_SPEF ?= $(HIER)/depth_slice.spef
+TOP_SPEF ?= $(HIER)/depth_unit.spef
+VT_DBS ?= $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+FLAT = FLOW_HOME=$(FLOW_HOME) SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF)
+.PHONY: flat-timing hierarchy-skew vt-share
+
+$(HIER)/depth_slice.spef: $(SLICE_RESULTS)/6_final.odb
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ openroad -no_init -exit -threads 4 scripts/extract_spef.tcl
+
+$(HIER)/depth_unit.spef: $(TOP_RESULTS)/6_final.odb
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ openroad -no_init -exit -threads 4 scripts/extract_spef.tcl
+
+flat-timing: $(SLICE_SPEF) $(TOP_SPEF)
+	$(FLAT) scripts/flat_timing.sh timing
+
+hierarchy-skew: $(SLICE_SPEF) $(TOP_SPEF)
+	$(FLAT) scripts/flat_timing.sh skew
+
+vt-share:
+	status=0; for db in $(VT_DBS); do VT_DB=$$db openroad -no_init -exit scripts/vt_share.tcl || status=1; done; exit $$status
+
 # Protocol models
 model:
 	$(MAKE) -C model/murphi

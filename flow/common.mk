@@ -51,6 +51,9 @@ export PRE_CTS_TCL = $(PROJECT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/post_cts.tcl
 
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/scripts/pre_grt.tcl
+
 # The SRAM banks' layout views are empty
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -67,7 +67,14 @@ if {[info exists ::sram_clock_pins]} {
             [expr {$best_distance / double($units)}]]
     }
 }
-puts "post_cts: hung $hung SRAM clock pins on the register tree"
+puts "post_cts: hung $hung SRAM clock pins on the tree"
+
+# Hang the slices so that their registers come near the top's
+if {[info exists ::block_clock_pins] && [llength $::block_clock_pins]} {
+    set_propagated_clock [all_clocks]
+    source [file join [file dirname [info script]] hang_blocks.tcl]
+    hang_blocks $::block_clock_pins $::env(SLICE_INSERTION)
+}
 
 # Count port budgets from the built tree, then repair against them
 set ::clock_tree_built 1

@@ -19,3 +19,15 @@ foreach inst [$block getInsts] {
     }
 }
 puts "pre_cts: took [llength $::sram_clock_pins] SRAM clock pins off the clock nets"
+
+# Take the hardened slices off the clock as well; post_cts.tcl hangs them on the tree by their insertion
+set ::block_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "depth_slice"} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    lappend ::block_clock_pins [list [$inst getName] clk]
+    $iterm disconnect
+}
+puts "pre_cts: took [llength $::block_clock_pins] slice clock pins off the clock net"

@@ -21,6 +21,10 @@ FAST_MACRO_LIBS = $(SLICE_VIEWS)/depth_slice_fast.lib
 TYP_MACRO_LIBS = $(SLICE_VIEWS)/depth_slice_typ.lib
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds
 
+# Mean clock insertion from a slice's clk pin to its registers at the slow corner (ps), measured by
+# scripts/slice_insertion.tcl; the top's tree hangs each slice so that its registers meet the top's
+export SLICE_INSERTION = 346
+
 # Floorplan: an L outline, the notch cut out of the die itself
 export TOP_OUTLINE = 0 0 448.2 0 448.2 396.36 232.146 396.36 232.146 677.43 0 677.43
 export DIE_AREA = $(TOP_OUTLINE)
