@@ -60,6 +60,24 @@ slice-route: slice-grt
 slice-final: slice-route
 	$(SLICE) finish
 
+# Timing ECO on a routed level, into variant ECO_VARIANT (copies of the earlier results), then its finish stage
+ECO_VARIANT ?= eco
+.PHONY: slice-eco top-eco
+
+slice-eco:
+	mkdir -p $(BUILD)/slice/results/asap7/depth_slice/$(ECO_VARIANT)
+	cp -a $(SLICE_RESULTS)/. $(BUILD)/slice/results/asap7/depth_slice/$(ECO_VARIANT)/
+	rm -f $(BUILD)/slice/results/asap7/depth_slice/$(ECO_VARIANT)/6_*
+	$(SLICE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_FROM=$(VARIANT)
+	$(SLICE) FLOW_VARIANT=$(ECO_VARIANT) finish
+
+top-eco:
+	mkdir -p $(BUILD)/top/results/asap7/depth_unit/$(ECO_VARIANT)
+	cp -a $(TOP_RESULTS)/. $(BUILD)/top/results/asap7/depth_unit/$(ECO_VARIANT)/
+	rm -f $(BUILD)/top/results/asap7/depth_unit/$(ECO_VARIANT)/6_*
+	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_FROM=$(VARIANT)
+	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) finish
+
 # Slice views for the top, one corner a session, from placement (CI) or from the routed slice (ABSTRACT_STAGE=6_final)
 ABSTRACT_STAGE ?= 3_place
 VIEWS_RUN = run RUN_SCRIPT=$(PROJECT)/flow/scripts/views.tcl VIEW_STAGE=$(ABSTRACT_STAGE)

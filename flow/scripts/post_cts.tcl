@@ -82,5 +82,10 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# Let hold repair insert more buffers where a level asks for it: the top's input ports and scan paths need thousands
+set limits {}
+if {[info exists ::env(REPAIR_BUFFER_PERCENT)]} {
+    set limits [list -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT)]
+}
+repair_timing_helper {*}$limits
 detailed_placement

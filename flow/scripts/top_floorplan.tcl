@@ -44,21 +44,25 @@ proc on_site {value} {
     return [expr {round($value / 0.054) * 0.054}]
 }
 
+# Step the rows by a whole number of M4 tracks (0.048 um), because the slices' signal pins are on M4. A row pitch
+# of 117.46 um left all but the first row 4 nm per row off the top's tracks, and the router found no access point.
+set row_pitch [expr {floor(($height + $row_channel) / 0.048 + 1e-6) * 0.048}]
+
 # Place the west column W0 (south) to W4 unmirrored
 set west_x [on_site [expr {$x0 + $west_strip}]]
 for {set row 0} {$row < 5} {incr row} {
-    set y [expr {$y0 + $south_strip + $row * ($height + $row_channel)}]
+    set y [expr {$y0 + $south_strip + $row * $row_pitch}]
     place_macro -macro_name [lindex $slices $row] -location [list $west_x $y] -orientation R0 -exact
 }
 
 # Place the east column E0 (south) to E2 mirrored about the y axis, so that its east-edge pins face the spine
 set east_x [on_site [expr {$west_x + $width + $spine}]]
 for {set row 0} {$row < 3} {incr row} {
-    set y [expr {$y0 + $south_strip + $row * ($height + $row_channel)}]
+    set y [expr {$y0 + $south_strip + $row * $row_pitch}]
     place_macro -macro_name [lindex $slices [expr {5 + $row}]] -location [list $east_x $y] -orientation MY -exact
 }
 
 # Report the notch: the outline leaves out everything east of the spine above the notch-south strip
 set notch_x [expr {$east_x}]
-set notch_y [expr {$y0 + $south_strip + 3 * $height + 2 * $row_channel + $notch_south_strip}]
+set notch_y [expr {$y0 + $south_strip + 2 * $row_pitch + $height + $notch_south_strip}]
 puts [format "top_floorplan: notch from (%.2f, %.2f)" $notch_x $notch_y]

@@ -25,6 +25,9 @@ export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds
 # scripts/slice_insertion.tcl; the top's tree hangs each slice so that its registers meet the top's
 export SLICE_INSERTION = 346
 
+# Hold repair after the tree needed 8,500 buffers at the top, past the default limit of 20% of the instances
+export REPAIR_BUFFER_PERCENT = 60
+
 # Floorplan: an L outline, the notch cut out of the die itself
 export TOP_OUTLINE = 0 0 448.2 0 448.2 396.36 232.146 396.36 232.146 677.43 0 677.43
 export DIE_AREA = $(TOP_OUTLINE)

@@ -1,0 +1,102 @@
+# Timing ECO on a routed level
+
+# Usage: make slice-eco or top-eco. Reads 5_route.odb of ECO_FROM's results and writes 5_route.odb and .sdc of this
+# variant, whose earlier results are copies, so that the finish stage then runs on the repaired database.
+source $::env(SCRIPTS_DIR)/load.tcl
+set source_dir [file join [file dirname $::env(RESULTS_DIR)] $::env(ECO_FROM)]
+read_db $source_dir/5_route.odb
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(LAYER_PARASITICS_FILE)
+
+# Time against the tree's port budgets, with extracted wires
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "eco: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Note each cell's master, place and nets, to find what the repair changes
+set block [ord::get_db_block]
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+# Repair setup, then hold, on the routed wires
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+
+# Take the wires off every signal net whose cells were added, removed, resized or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    set now [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        foreach net $nets {
+            dict set touched $net 1
+        }
+        if {[dict exists $before $name]} {
+            foreach net [lindex [dict get $before $name] 2] {
+                dict set touched $net 1
+            }
+        }
+    }
+    dict unset before $name
+}
+dict for {name entry} $before {
+    foreach net [lindex $entry 2] {
+        dict set touched $net 1
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+
+# Route what changed, then fill and join the supplies again
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Report on fresh extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "eco: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+if {![design_is_routed]} {
+    error "eco: unrouted nets remain"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
