@@ -216,6 +216,8 @@ ci-function:
 	signoff run signoff/depth_slice.toml --only lock,design,bench --out build/ci/slice_function -j $(NUM_CORES)
 
 ci-flow: slice-place
+	$(MAKE) scan-shift-slice
+	$(MAKE) vt-share VT_DBS=$(SLICE_RESULTS)/3_place.odb
 	$(MAKE) slice-abstract ABSTRACT_STAGE=3_place
 	$(MAKE) top-synth
 

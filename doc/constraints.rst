@@ -127,10 +127,12 @@ all ports (``shift``)                                      in, out   4 ns      6
 
 The top times these paths itself against the slice's timing views, so the
 split binds the slice's own closure, and the top's slack shows whether its
-share holds. The views are written by ``flow/scripts/slice_views.tcl``, one
-corner a session, with the clock port driven ideally. Until the slice has a
-clock tree, the views leave out its clock tree path, so the top times the
-slice against the same ideal clock as its own registers.
+share holds. The views are written by ``flow/scripts/views.tcl``, one
+corner a session, with the clock port driven ideally, from the stage that
+``ABSTRACT_STAGE`` names (``3_place`` in CI, ``6_final`` for the top's clock
+tree and routing). A view of a slice without a clock tree leaves out its
+clock tree path, so the top times that slice against the same ideal clock as
+its own registers.
 
 Exceptions
 ----------

@@ -122,23 +122,26 @@ East column         204.12     Slices E0 (``slice_5``) to E2 (``slice_7``),
 East strip          11.99      Quad buses of the east lanes, the planned L2 pins
 South strip         12         ``ring_node``, ``config_regs``, ``sample_table``,
                                clock, reset, ring and scan pins
-Row channels        10         Between slice rows, four on the west, two on the east
+Row channels        9.996      Between slice rows, four on the west, two on the east
 Notch-south strip   42         Above E2: mask pins of E2 and the planned L2 route
-North strip         88.13      Above W4: L2 pin buffers and spare area
+North strip         88.15      Above W4: L2 pin buffers and spare area
 =================== ========== ===================================================
 
 The strips of 16 and 12 um become 15.98 and 11.99 um because the slices
 stand on the placement sites (0.054 um), so that the mirrored copies keep
 their tracks. The width is 15.984 + 2 x 204.12 + 11.988 + 11.988 =
-448.2 um (8,300 sites). The notch starts at the east column's west edge,
+448.2 um (8,300 sites). The rows step by 117.456 um, a whole number of M4
+tracks (2,447 of 0.048 um), so that every slice's M4 pins stand on the top's
+tracks; a pitch of 117.46 um put each row 4 nm further off, and the router
+then found no access to some pins (runs record 011). The notch starts at the east column's west edge,
 rounded up to the next site at x = 232.146 um, so it is 216.054 um wide. Its south edge is at
-12 + 3 x 107.46 + 2 x 10 + 42 = 396.38 um, rounded to the rows at
+12 + 2 x 117.456 + 107.46 + 42 = 396.37 um, rounded to the rows at
 396.36 um. For the notch to be a fifth of the bounding box of height H:
 
    216.054 x (H - 396.36) = 0.2 x 448.2 x H, so H = 677.42 um
 
 rounded up to 2,509 rows, 677.43 um. The west column ends at
-12 + 5 x 107.46 + 4 x 10 = 589.30 um, so the north strip is 88.13 um. The
+12 + 4 x 117.456 + 107.46 = 589.28 um, so the north strip is 88.15 um. The
 notch is 0.2000 of the bounding box of 448.2 x 677.43 um (0.304 mm2), and
 the block is 0.243 mm2.
 
@@ -156,7 +159,7 @@ record 006). The pin placer does not handle an L, so ``flow/scripts/top_pins.tcl
 places every pin itself, including those on the notch's inner edges.
 
 The channels between slices are the spine (11.99 um) and the row channels
-(10 um), all at 12 um or less.
+(9.996 um), all at 12 um or less.
 
 Pins
 ~~~~
@@ -221,10 +224,25 @@ Clocking
 --------
 
 ``clk`` enters on the south edge at the foot of the spine and is the only
-clock of the slices. The top's tree runs up the spine and balances the top's
-registers against the slice clock pins' insertion delay from the slice
-views, for 100 ps of skew across the hierarchy. ``ring_clk`` enters beside it
-and clocks only ``ring_node`` in the south strip. Every register group is
+clock of the slices. ``ring_clk`` enters beside it and clocks only
+``ring_node`` in the south strip. Both trees are built of ``BUFx12`` and
+estimated on M5 before routing (``flow/scripts/layer_parasitics.tcl``).
+
+In a slice, the SRAM banks come off the clock before the tree is built and
+are hung after it on the nearest tree net that clocks gates, delay chains or
+flops (``flow/scripts/pre_cts.tcl`` and ``post_cts.tcl``), so that the tree
+builder does not give them a macro tree of their own.
+
+At the top, the slices come off the clock in the same way. The top's tree is
+built for its own registers, and ``flow/scripts/hang_blocks.tcl`` then taps
+each slice onto the tree net that arrives ahead of the top registers' mean by
+the slice's mean insertion (``SLICE_INSERTION`` in ``flow/top/config.mk``,
+measured by ``scripts/slice_insertion.tcl`` on the routed slice), and adds
+delay buffers in front of the slice pin until it is within 15 ps of that aim.
+The tree builder's own handling of a hardened block, which balances it by the
+longest insertion in its view, left the top's registers 170 ps behind the
+slices' (runs record 011). The skew across the hierarchy, 100 ps at most, is
+measured by ``make hierarchy-skew`` on the routed levels. Every register group is
 behind a ``clock_gate``, which synthesis maps to ``ICGx1_ASAP7_75t_R`` with
 ``scan_en`` on its test enable.
 

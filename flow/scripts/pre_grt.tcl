@@ -3,3 +3,42 @@
 # Lower the platform's 25% layer adjustment, which left three overflows on M2 and M6 in the slice's central band
 # at 38% total usage (runs record 010)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
+
+# Snap the SRAM banks onto the routing tracks. Their pins are 24 nm M4 squares on the bank's edge, and banks placed
+# on the core's edges left them up to 24 nm off the M4 and M5 tracks, where the router found no path (runs record
+# 010). The move is at most half a track, so the grid over the banks is built again around them.
+set block [ord::get_db_block]
+set moved 0
+proc track_offset {grid axis value} {
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set origin [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $origin}]
+    set offset [expr {($value - $origin) % $pitch}]
+    return [expr {$offset >= $pitch / 2 ? $pitch - $offset : -$offset}]
+}
+set m4 [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m5 [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+        continue
+    }
+    set pin [[$inst findITerm {rdata_out[10]}] getBBox]
+    set dx [track_offset $m5 x [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set dy [track_offset $m4 y [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    if {$dx != 0 || $dy != 0} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+        $inst setPlacementStatus FIRM
+        incr moved
+        puts "pre_grt: [$inst getName] moved by $dx, $dy nm onto the tracks"
+    }
+}
+if {$moved} {
+    source $::env(PDN_TCL)
+    pdngen -ripup
+    pdngen -reset
+    source $::env(PDN_TCL)
+    pdngen
+    global_connect
+}
