@@ -51,8 +51,9 @@ export PRE_CTS_TCL = $(PROJECT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/post_cts.tcl
 
-# Global routing
+# Global routing. The grid script goes under a name of its own, because the flow clears PDN_TCL after floorplanning.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/scripts/pre_grt.tcl
+export GRID_TCL = $(PDN_TCL)
 
 # The SRAM banks' layout views are empty
 export GDS_ALLOW_EMPTY = fake.*

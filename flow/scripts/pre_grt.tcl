@@ -35,10 +35,10 @@ foreach inst [$block getInsts] {
     }
 }
 if {$moved} {
-    source $::env(PDN_TCL)
+    source $::env(GRID_TCL)
     pdngen -ripup
     pdngen -reset
-    source $::env(PDN_TCL)
+    source $::env(GRID_TCL)
     pdngen
     global_connect
 }
