@@ -92,7 +92,7 @@ top-cts: views
 	$(TOP) cts
 
 top-grt: top-cts
-	$(TOP) grt
+	$(TOP) run RUN_SCRIPT=$(PROJECT)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 top-route: top-grt
 	$(TOP) route
@@ -169,6 +169,14 @@ scan-shift-slice:
 scan-shift-top:
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh top --db $(or $(DB),$(TOP_RESULTS)/3_place.odb) \
 		--slice-db $(or $(SLICE_DB),$(SLICE_RESULTS)/$(notdir $(or $(DB),3_place.odb)))
+
+# Overflow of the top's global route by region of the floorplan
+.PHONY: congestion-regions
+congestion-regions:
+	mkdir -p build/congestion
+	printf 'read_db %s\nwrite_def %s\n' $(TOP_RESULTS)/5_1_grt.odb build/congestion/top.def > build/congestion/write_def.tcl
+	openroad -no_init -exit build/congestion/write_def.tcl
+	python3 scripts/congestion_regions.py $(BUILD)/top/reports/asap7/depth_unit/$(VARIANT)/congestion.rpt build/congestion/top.def
 
 # Checks across the hierarchy, on the routed levels
 HIER = build/hiertiming

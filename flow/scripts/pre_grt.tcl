@@ -4,6 +4,19 @@
 # at 38% total usage (runs record 010)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
 
+# Take the tree's non-default rules off the clock nets where the level asks for it. On the congested top, the router
+# turned them off net by net and started its overflow iterations again each time (runs record 012).
+if {[info exists ::env(CLOCK_NDR_OFF)] && $::env(CLOCK_NDR_OFF)} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts "pre_grt: took the non-default rule off $cleared clock nets"
+}
+
 # Snap the SRAM banks onto the routing tracks. Their pins are 24 nm M4 squares on the bank's edge, and banks placed
 # on the core's edges left them up to 24 nm off the M4 and M5 tracks, where the router found no path (runs record
 # 010). The move is at most half a track, so the grid over the banks is built again around them.

@@ -47,12 +47,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Routing of the first full pass. Global routing of the top left the spine and the slice edges beside it over
-# capacity (runs record 012), so it goes on with the congestion it leaves, skips the repair at global route, and the
-# detailed router stops after ten iterations with whatever violations remain.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 10
+# Routing of the first full pass. Global routing of the top leaves the spine and the slice edges beside it far over
+# capacity (runs record 012), so detailed routing is not started: the top's GDS carries its cells, macros and grid
+# without signal wires, so that the whole sign-off can run on it and list what fails.
+export SKIP_DETAILED_ROUTE = 1
+export CLOCK_NDR_OFF = 1
 
 # Scan chains of the top: six core chains and the ring chain
 export SCAN_CORE_CHAINS = 32 33 34 35 36 37
