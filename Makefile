@@ -92,6 +92,9 @@ top-cts: views
 	$(TOP) cts
 
 top-grt: top-cts
+	$(MAKE) $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP) run RUN_SCRIPT=$(PROJECT)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 top-route: top-grt

@@ -43,7 +43,10 @@ yet says so.
      - One shared 256-bit fill broadcast, one shared 128-bit evict chain,
        the lower rows' private wires over the columns, and a track budget for
        every channel and strip.
-     - Top global route with the congestion report by region (not run yet)
+     - Top global route with the congestion report by region (runs record
+       012, ``make congestion-regions``). The fix does not hold: the spine,
+       the row channels, the notch-south strip and the area over the slices
+       overflow, so this row is open.
    * - DR-4
      - The distributor leaves reset before the slice input registers, a
        quad sent in the first ready cycle is dropped and its credit never
@@ -150,8 +153,8 @@ yet says so.
      - The ECO's L2 wires are in the base track budget and the notch-south
        strip is widened, with the north strip resized to keep the notch a
        fifth.
-     - The floorplan document's track budget and the top global route (not
-       run yet)
+     - The floorplan document's track budget and the top global route (runs
+       record 012), in which the notch-south strip overflows; open.
    * - R2-4
      - A ring reset clears the address and data of a write that the core is
        about to capture, so the core applies zeros or a torn word.

@@ -7,3 +7,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 006_top_placement,top,detail place,-247.6,-88174,-0.7,,,3684,25755
 008_slice_rtl_paths,slice,detail place (202 um core),3.5,0,,,,9091,66967
 009_top_placement_final,top,detail place (448 um outline),-4.6,-35,,,,3781,26279
+010_slice_clock_tree_and_route,slice,clock tree,-69.1,-3936,-35.3,,,,
+010_slice_clock_tree_and_route,slice,global route (25% adjustment),,,,3,,,
+010_slice_clock_tree_and_route,slice,global route (20% adjustment),-71.4,-8310,-9.1,0,,,80375
+010_slice_clock_tree_and_route,slice,detailed route (banks off track),,,,,17507,,
+010_slice_clock_tree_and_route,slice,global route (banks on track),-66.3,-8875,-0.7,0,,,
+011_top_clock_tree,top,clock tree (slices as macros),-276,,-110.3,,,,
+011_top_clock_tree,top,clock tree (slices hung),-199.9,-26040,0.7,,,,
+012_top_clock_tree_and_global_route,top,detail place (row pitch 117.456 um),-59.3,-88,,,,,26279
+012_top_clock_tree_and_global_route,top,clock tree,-345.5,-8882,-13.2,,,,36136
+012_top_clock_tree_and_global_route,top,global route,-564.8,-62573,-42.0,470718,,,36136
