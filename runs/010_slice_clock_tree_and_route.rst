@@ -1,9 +1,15 @@
-Slice clock tree, routing and GDS
-=================================
+Slice clock tree and routing
+============================
 
 The slice of runs record 008 was taken from its placement through the clock
-tree, global and detailed routing to its GDS with ``make slice-final``
-(variant ``base``, 8 threads), at the commits named below.
+tree and global routing into detailed routing with ``make slice-final``
+(variant ``base``, 8 threads), at the commits named below. Detailed routing
+did not finish in this pass.
+
+.. image:: img/slice_grt.png
+
+The picture is the slice at global route: eight banks in two rows, the
+logic dense in the central band and in the channels between the bank pairs.
 
 Clock tree
 ----------
@@ -69,3 +75,34 @@ paths, -8.9 ns), and hold within 0.7 ps, after 33 hold buffers::
     Total 2683359 959838   35.77%   0 / 0 / 0
     final | 2 | 1315 | 114 | 10 | 93 | +0.1% | -66.303 | -8875.1 | -16272.8 | 646 | decoder/beat_gate/cell/ENA
     final | 0 | 33 | 0 | +1.7% | -0.656 | -1.497 | encoder/credits[5]$_SDFF_PN0_/D
+
+The second detailed route met no DRT-0255. Its first iteration took 55
+minutes on 8 threads (23 GB) and left 34,442 violations, most of them on M2::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0      0   1950      0    452      0    299      0     24
+    Metal Spacing       59      0    923      0   2066      0    825      0    100
+    Short                0      1   3536    154    892     28    820     27     85
+    eolKeepOut           0      0   9333      0   1553      0   1466      0    129
+    Recheck             15      0   4550      0   3099      0    829      0    246
+
+The router was in its second iteration when this pass ended, so the slice
+has no GDS, no final report and no sign-off run yet. M2 carries 54% of its
+capacity at global route, against 12% on M5: the next run should move
+demand up (a higher adjustment on M2 and a lower one on M5 and M6) and give
+the router more than the session's time.
+
+============================= ================= =================
+Figure                        Record 008        This record
+============================= ================= =================
+Cells                         66,967 placed     80,375 at global route
+SLVT share                    27.1%             25.7%
+Setup WNS                     +3.5 ps (ideal)   -66.3 ps (global route)
+Hold WNS                      not timed         -0.7 ps
+Overflow                      not routed        0
+Detailed route violations     not routed        34,442 after one iteration
+============================= ================= =================
+
+The clock tree stage took 16 minutes, each global route about 40 minutes
+(most of it in hold repair of scan paths), and the first detailed route
+iteration 55 minutes.
