@@ -86,8 +86,9 @@ minutes on 8 threads (23 GB) and left 34,442 violations, most of them on M2::
     eolKeepOut           0      0   9333      0   1553      0   1466      0    129
     Recheck             15      0   4550      0   3099      0    829      0    246
 
-The router was in its second iteration when this pass ended, so the slice
-has no GDS, no final report and no sign-off run yet. M2 carries 54% of its
+The router was stopped in its second iteration (10% done after 13 minutes),
+since it could not converge within the session, so the slice has no GDS, no
+final report and no sign-off run yet. M2 carries 54% of its
 capacity at global route, against 12% on M5: the next run should move
 demand up (a higher adjustment on M2 and a lower one on M5 and M6) and give
 the router more than the session's time.

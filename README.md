@@ -20,9 +20,8 @@ the columns and in the channels beside the slices' pins.
 
 The design is **not signed off**, and this first full pass has not reached
 a GDS at either level. Both levels go through the clock tree and global
-routing. The slice's detailed routing was still in its second iteration at
-the end of the session, with 34,442 violations after the first, so it has no
-GDS yet. The top's global route overflows in the spine, the row channels,
+routing. The slice's detailed routing left 34,442 violations after its first
+iteration and was stopped in its second, so it has no GDS yet. The top's global route overflows in the spine, the row channels,
 the notch-south strip and along the slices' edges, so its detailed routing
 is not started (DR-3 and R2-3 are open). No whole `signoff run` has been
 made, because neither level has a final database. Every open item is in
@@ -42,7 +41,7 @@ made, because neither level has a final database. Every open item is in
 | Notch | a fifth of the bounding box | 0.200 | run 012 |
 | Top congestion by region | under 60% | spine, row channels, notch-south strip, slice edges overflow (miss) | run 012 |
 | SLVT share | 28% or less | slice 25.7%, top 11.5% | runs 010, 012 |
-| Core skew across the hierarchy | 100 ps | @SKEW@ | run 012 |
+| Core skew across the hierarchy | 100 ps | not measured: no routed netlists and SPEFs at both levels | |
 | Static IR drop | 1.0% slice, 2.0% top | not measured, no final database | |
 | Scan shift, every chain | every chain shifts | top and slices after the tree: 39 chains pass | run 012 |
 | Line and branch coverage | 90% | 99.75% lines, 98.85% branches | `signoff --only coverage` |
