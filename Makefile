@@ -221,6 +221,7 @@ ci: ci-model ci-function fourstate ci-flow ci-early
 
 ci-model:
 	python3 -m pytest model -q
+	$(MAKE) model
 
 ci-function:
 	signoff run signoff/depth_unit.toml --only lock,design,bench,coverage,mutants --out build/ci/unit_function -j $(NUM_CORES)

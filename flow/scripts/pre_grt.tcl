@@ -4,6 +4,14 @@
 # at 38% total usage (runs record 010)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
 
+# Apply the level's own adjustments by layer, given as layer and value pairs
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+    foreach {layer value} $::env(GRT_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $value
+        puts "pre_grt: layer adjustment $value on $layer"
+    }
+}
+
 # Take the tree's non-default rules off the clock nets where the level asks for it. On the congested top, the router
 # turned them off net by net and started its overflow iterations again each time (runs record 012).
 if {[info exists ::env(CLOCK_NDR_OFF)] && $::env(CLOCK_NDR_OFF)} {

@@ -69,7 +69,8 @@ slices' 516 spine-side pins with the top's logic do not fit the spine
 - OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys,
   OpenROAD, Verilator, Icarus Verilog and KLayout.
 - Python 3 with pytest, for the reference model's tests.
-- rumur (Debian package `rumur`), for `make model` only.
+- rumur (Debian package `rumur`), for the protocol models. `.ci/run` installs
+  it with apt-get when it is missing.
 
 ## Test command
 
@@ -77,7 +78,8 @@ slices' 516 spine-side pins with the top's logic do not fit the spine
 make ci
 ```
 
-This is what `.ci/run` calls. It runs the model's unit tests, the sign-off
+This is what `.ci/run` calls. It runs the model's unit tests and the
+protocol models, the sign-off
 command's lock, design, bench, coverage and mutant checks on the block and
 the slice, the four-state reset simulation, the slice flow through placement
 with the placed-design and floorplan checks, the slice views and the top's
