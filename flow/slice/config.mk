@@ -36,3 +36,7 @@ export PLACE_DENSITY = 0.60
 
 # Scan chains of the slice
 export SCAN_CORE_CHAINS = 0 1 2 3
+
+# Global routing. M2 carried 54% of its capacity at a flat 20% adjustment and the detailed router's first
+# iteration left 34,442 violations, most of them on M2 (runs record 010): move demand from M2 to M4 and M6
+export GRT_LAYER_ADJUSTMENTS = M2 0.35 M5 0.10
