@@ -163,6 +163,11 @@ image:
 	IMAGE_DB=$(IMAGE_DB) IMAGE_BOXES=$(BUILD)/image.boxes openroad -no_init -exit flow/scripts/image_boxes.tcl
 	IMAGE_BOXES=$(BUILD)/image.boxes IMAGE_PNG=$(IMAGE_PNG) IMAGE_OUTLINE="$(IMAGE_OUTLINE)" klayout -zz -r flow/scripts/layout_image.py
 
+# The flow's final routing picture, scaled for a run record: make route-image LEVEL=slice|top IMAGE_PNG=runs/img/NAME.png
+route-image:
+	SRC=$(if $(filter top,$(LEVEL)),$(BUILD)/top/reports/asap7/depth_unit,$(BUILD)/slice/reports/asap7/depth_slice)/$(VARIANT)/final_routing.webp.png \
+		DST=$(IMAGE_PNG) klayout -zz -r scripts/scale_image.py
+
 # Scan shift simulation of a database: make scan-shift-slice [DB=...], make scan-shift-top [DB=...] [SLICE_DB=...]
 .PHONY: scan-shift-slice scan-shift-top
 

@@ -44,3 +44,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after floorplanning and stitches the chains after placement"
+
+# Outputs and inputs that are constant or unread by design
+[[allow]]
+what = "constant_output"
+names = ["l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[3]", "l2_req_addr[4]", "l2_req_addr[5]"]
+reason = "a request starts at beat 0 (header) or beat 1 (data) of its tile's 64-beat slot, so beat address bits 1 to 5 are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's clock gates take scan_en as their test enable; test_mode is a port of the slice for the scan interface's uniformity and has no load inside it"

@@ -22,8 +22,9 @@ TYP_MACRO_LIBS = $(SLICE_VIEWS)/depth_slice_typ.lib
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds
 
 # Mean clock insertion from a slice's clk pin to its registers at the slow corner (ps), measured by
-# scripts/slice_insertion.tcl; the top's tree hangs each slice so that its registers meet the top's
-export SLICE_INSERTION = 346
+# scripts/slice_insertion.tcl on the routed slice with its extracted wires (358.3 ps, runs record 013); the top's
+# tree hangs each slice so that its registers meet the top's
+export SLICE_INSERTION = 358
 
 # Hold repair after the tree needed 8,500 buffers at the top, past the default limit of 20% of the instances
 export REPAIR_BUFFER_PERCENT = 60
