@@ -63,10 +63,12 @@ module depth_unit_tb;
   localparam logic [11:0] ADDRESS_DROPPED = 12'h01F;
 
   // Block ports
+  // Start both resets high, so that asserting them at time zero is an edge
+  // that clears the reset synchronizers from any power-up state.
   logic clk;
-  logic rst_n;
+  logic rst_n = 1'b1;
   logic ring_clk;
-  logic ring_rst_n;
+  logic ring_rst_n = 1'b1;
   logic scan_en;
   logic test_mode;
   logic [38:0] scan_in;
@@ -1551,7 +1553,9 @@ module depth_unit_tb;
     pc = 1;
     core_reset_release(l2_reset_offset);
 
-    forever begin
+    // Stop at the end of the run, because $finish lets this loop go on reading
+    // past the program until the time step ends.
+    while (!finished) begin
       entry = program_memory[pc];
       pc++;
       case (entry[191:184])
