@@ -58,3 +58,6 @@ export CLOCK_NDR_OFF = 1
 export SCAN_CORE_CHAINS = 32 33 34 35 36 37
 export SCAN_RING_CHAIN = 38
 export SCAN_RING_INSTANCES = ring[./]*
+
+# Final report: the upper layers' resistance, and the notch's reserved obstructions kept
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/top_final_report.tcl
