@@ -211,6 +211,23 @@ hierarchy-skew: $(SLICE_SPEF) $(TOP_SPEF)
 vt-share:
 	status=0; for db in $(VT_DBS); do VT_DB=$$db openroad -no_init -exit scripts/vt_share.tcl || status=1; done; exit $$status
 
+# Skew across the hierarchy before the top is routed: the routed slice with its extracted wires, and the top at
+# global route with wires estimated from its guides
+SLOW_CELL_LIBS = $(filter-out %FAKE.lib %_SRAM_SS_nldm_211120.lib.gz %_SRAM_SS_nldm_220122.lib.gz %_SRAM_SS_nldm_220123.lib, \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_nldm_*))
+.PHONY: hierarchy-skew-grt
+
+$(HIER)/grt/depth_unit.spef: $(TOP_RESULTS)/5_1_grt.odb
+	mkdir -p $(HIER)/grt
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYER_PARASITICS_FILE=flow/scripts/layer_parasitics.tcl \
+		ESTIMATE_LIBS="$(SLOW_CELL_LIBS) $(SLICE_RESULTS)/depth_slice_slow.lib" ESTIMATE_DB=$< ESTIMATE_SPEF=$@ \
+		ESTIMATE_NETLIST=$(HIER)/grt/depth_unit.v openroad -no_init -exit -threads 4 scripts/estimate_spef.tcl
+
+hierarchy-skew-grt: $(HIER)/grt/depth_unit.spef
+	FLAT_OUT=$(HIER)/skew_grt FLAT_CORNERS=slow FLAT_JOBS=1 FLAT_THREADS=4 FLOW_HOME=$(FLOW_HOME) \
+		SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+		TOP_NETLIST=$(HIER)/grt/depth_unit.v TOP_SPEF=$< scripts/flat_timing.sh skew
+
 # Protocol models
 model:
 	$(MAKE) -C model/murphi
