@@ -14,3 +14,11 @@ depth_slice,setup_slack_ns,-0.128336
 depth_slice,synth_cells,66943
 depth_slice,timed_endpoints,32636
 depth_slice,wire_length_um,571068
+depth_unit,bench_cycles,5607
+depth_unit,bench_hit_latency_cycles,11
+depth_unit,bench_hit_samples_per_cycle,128
+depth_unit,cell_area_um2,4837.73
+depth_unit,core_area_um2,301197
+depth_unit,die_area_um2,303624
+depth_unit,synth_cells,19593
+depth_unit,wire_length_um,0

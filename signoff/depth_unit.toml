@@ -56,14 +56,14 @@ reason = "the flow swaps every flop for its scan twin after floorplanning and st
 # Ring handshake: request into the core, acknowledge and accepting back into the ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_request", "ring_acknowledge", "ring_accepting"]
-reason = "four-phase handshake, each level seen through a two-flop synchronizer"
+from = ["registers.acknowledged", "registers.request_seen_low", "ring.requesting"]
+reason = "four-phase handshake between the core's ring registers and the ring node, each level seen through a two-flop synchronizer"
 
 # Words held steady while their request or acknowledge is up
 [[crossing]]
 scheme = "qualified"
-from = ["ring_request_write", "ring_request_address", "ring_request_data", "ring_response_data"]
-reason = "held by the sender from before the request or acknowledge rises until after it falls"
+from = ["ring.held_write", "ring.held_address", "ring.held_data", "registers.response"]
+reason = "held by the sender from before the request or acknowledge rises until after it falls, and loaded only behind the synchronized handshake"
 
 # Resets: asserted asynchronously, released through reset_sync
 [[crossing]]
@@ -77,3 +77,9 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+# Inputs unread by design
+[[allow]]
+what = "unread_input"
+names = ["rast_quad[38]", "rast_quad[39]", "rast_quad[78]", "rast_quad[79]", "rast_quad[118]", "rast_quad[119]", "rast_quad[158]", "rast_quad[159]", "rast_quad[198]", "rast_quad[199]", "rast_quad[238]", "rast_quad[239]", "rast_quad[278]", "rast_quad[279]", "rast_quad[318]", "rast_quad[319]"]
+reason = "bits 38 and 39 of each lane's quad word are reserved, must be 0 and are not read (Depth unit interface, section Raster input)"
