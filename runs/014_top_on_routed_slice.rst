@@ -79,3 +79,39 @@ the banks' read clocks, hung on the slice's tree above the registers, and
 the slices' means spread by 194 ps, since the top's clock wires are
 estimated from guides that detour around the full slices. The figure is a
 stand-in until the top is routed.
+
+Sign-off
+--------
+
+``signoff run signoff/depth_unit.toml --record`` ran on the unrouted final
+database and GDS in 49 minutes with 8 threads, 45 of them in DRC. Lock,
+design, bench, coverage, mutants, gate-level simulation, size, equivalence,
+RTL match, placement, macros, grid, antennas and DRC pass, and their rows
+were taken off the pending list. DRC ran on 612 of the die's 3,060 windows
+and found nothing outside the 20 rules that stock blocks break too
+(321,441 markers, not judged). Structure and crossings failed on names:
+the reserved bits 38 and 39 of each lane's quad word are unread, and the
+ring's crossing entries named RTL nets that the netlist does not keep. Both
+are now listed by their netlist names and pass alone (``--only
+structure,crossings``).
+
+Every check that needs extracted wires stops with "extraction found no
+routed net": power, static drop, corners, parasitics, slack, clocks,
+electrical, SDC, constraints and exceptions. Routing and LVS find 40,359 of
+40,382 signal nets open. Levels fails because the slice's own run fails,
+and the throughput goal needs a timed period. The scan shift simulation
+passes on all 39 chains of the final database (``make scan-shift-top``).
+
+============================= ================== ==================
+Figure                        Runs record 012    This record
+============================= ================== ==================
+Slice views from              slice tree stage   routed slice
+Cells after the tree          36,136             38,373
+Hold buffers                  8,994              10,896
+Setup WNS after the tree      -345.5 ps          -384.2 ps
+Overflow at global route      470,718            472,462
+Setup WNS at global route     -564.8 ps          -599.2 ps
+Hold WNS at global route      -42.0 ps           -137.4 ps
+GDS                           none               cells, slices, grid
+Core skew across hierarchy    not measured       537.9 ps (estimated)
+============================= ================== ==================

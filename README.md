@@ -18,39 +18,41 @@ the columns and in the channels beside the slices' pins.
 
 ## Status
 
-The design is **not signed off**, and this first full pass has not reached
-a GDS at either level. Both levels go through the clock tree and global
-routing. The slice's detailed routing left 34,442 violations after its first
-iteration and was stopped in its second, so it has no GDS yet. The top's global route overflows in the spine, the row channels,
-the notch-south strip and along the slices' edges, so its detailed routing
-is not started (DR-3 and R2-3 are open). No whole `signoff run` has been
-made, because neither level has a final database. Every open item is in
+The design is **not signed off**. The slice is routed with no violation
+and has a GDS, and its whole `signoff run` is on record (runs record 013).
+It misses setup (-128.3 ps at SS), the clock check's port skew and clock
+slew, slew on 57 pins and the static drop on VSS (1.30% against 1.0%). The
+top has a GDS with its cells, the eight slice layouts and the grid, but no
+signal wires, because its global route still overflows by 472,462 tracks
+(runs record 014, DR-3 and R2-3 open). Its whole run is on record too, and
+every check that needs extracted wires stops there. The figures below come
+from commit 3943359 and the runs it names. Every open item is in
 `signoff/pending`. The RTL is frozen (below).
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Hit rate | at least 128 samples/cycle | 128.00 | bench `test=workload` (RTL) |
+| Hit rate | at least 128 samples/cycle | 128.00 | bench `test=workload` (RTL and both netlists) |
 | Hit rate at the clock | at least 140.8 Gsamples/s | 140.8 at 909 ps, once timing closes | bench and clock target |
-| Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` (RTL) |
-| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | global route: WNS -66.3 ps, hold -0.7 ps (miss) | run 010 |
-| Core clock, top | 909 ps | global route: WNS -564.8 ps, hold -42.0 ps (miss) | run 012 |
-| Slice cells | about 26,000 planned, bar 52,000 | 80,375 at global route (miss) | run 010 |
-| Top cells | about 15,000 planned, bar 30,000 | 36,136 after the tree, 8,994 of them hold buffers (miss) | run 012 |
-| Slice utilization | 54% | 53.9% placed | run 008 |
+| Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` |
+| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -128.3 ps, 591 endpoints; hold +7.0 ps (miss) | run 013, sign-off |
+| Core clock, top | 909 ps | not timed: no signal wires; -599.2 ps at global route (miss) | run 014 |
+| Slice cells | about 26,000 planned, bar 52,000 | 81,201 routed (miss) | run 013 |
+| Top cells | about 15,000 planned, bar 30,000 | 38,373 after the tree, 10,896 of them hold buffers (miss) | run 014 |
+| Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
-| Notch | a fifth of the bounding box | 0.200 | run 012 |
-| Top congestion by region | under 60% | spine, row channels, notch-south strip, slice edges overflow (miss) | run 012 |
-| SLVT share | 28% or less | slice 25.7%, top 11.5% | runs 010, 012 |
-| Core skew across the hierarchy | 100 ps | not measured: no routed netlists and SPEFs at both levels | |
-| Static IR drop | 1.0% slice, 2.0% top | not measured, no final database | |
-| Scan shift, every chain | every chain shifts | top and slices after the tree: 39 chains pass | run 012 |
+| Notch | a fifth of the bounding box | 0.200 | run 014 |
+| Top congestion by region | under 60% | spine, row channels, notch-south and west strips, and over the slices overflow (miss) | run 014 |
+| SLVT share | 28% or less | slice 25.4%, top 11.3% | runs 013, 014 |
+| Core skew across the hierarchy | 100 ps | 537.9 ps with the top at global route (miss) | run 014 |
+| Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.60%, VSS 1.30% (miss); top not measured | run 013 |
+| Power | about 0.5 W for the block | slice 37.6 mW on the workload at TT, 32.0 mW of it SRAM | run 013 |
+| Scan shift, every chain | every chain shifts | all 39 top chains and 4 slice chains pass on the final databases | runs 013, 014 |
 | Line and branch coverage | 90% | 99.75% lines, 98.85% branches | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 17 of 20, three survivors equivalent by reasoning | `signoff --only mutants` |
 | Protocol models | no counterexample | both pass, each broken variant fails | `make model` |
 
-Slack figures at global route use the flow's constraints, in which the scan
-paths are timed too, and the top's rest on slice views from the slice's
-clock tree stage.
+The slice's figures are sign-off's, on its extracted wires. The top's
+come from the flow at global route, on wires estimated from its guides.
 
 ## RTL freeze
 
@@ -101,6 +103,8 @@ placement.
 | `make handoff` | Hand-off views of both levels under `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make scan-shift-slice`, `scan-shift-top` | Shift a pattern through every scan chain of a database (`DB=...`) |
 | `make flat-timing`, `hierarchy-skew` | Timing and clock skew across the hierarchy on both routed levels |
+| `make hierarchy-skew-grt` | Clock skew across the hierarchy with the routed slice and the top at global route |
+| `make route-image LEVEL=slice IMAGE_PNG=...` | The flow's final routing picture, scaled for a run record |
 | `make vt-share` | SLVT share of the routed levels, 28% or less |
 | `make congestion-regions` | Overflow of the top's global route by region of the floorplan |
 | `make check-floorplan` | Floorplan and scan targets of both placed levels |
@@ -122,8 +126,9 @@ signoff run signoff/depth_slice.toml
 signoff run signoff/depth_unit.toml
 ```
 
-The top's flow stops at global routing until its floorplan is revised (runs
-record 012); its GDS then holds cells, slices and grid without signal wires.
+The top's flow skips detailed routing until its global route is free of
+overflow (runs record 014), so its GDS holds cells, slices and grid without
+signal wires.
 
 ## Contents
 
