@@ -17,3 +17,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 012_top_clock_tree_and_global_route,top,detail place (row pitch 117.456 um),-59.3,-88,,,,,26279
 012_top_clock_tree_and_global_route,top,clock tree,-345.5,-8882,-13.2,,,,36136
 012_top_clock_tree_and_global_route,top,global route,-564.8,-62573,-42.0,470718,,,36136
+013_slice_route_and_signoff,slice,global route (M2 35%),-72.9,-10592,-1.1,0,,,
+013_slice_route_and_signoff,slice,detailed route,,,,,0,,
+013_slice_route_and_signoff,slice,sign-off func SS,-128.3,-17020,7.0,0,0,10329,81201
+014_top_on_routed_slice,top,clock tree,-384.2,-13600,15.8,,,,38373
+014_top_on_routed_slice,top,global route,-599.2,-214522,-137.4,472462,,,38373

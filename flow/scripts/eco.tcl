@@ -32,11 +32,16 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
-# Repair setup, then hold, on the routed wires
+# Repair slew and capacitance, then setup and hold, on wires estimated from the guides. Repair on the extracted
+# wires stopped on a segmentation fault after its first resizing moves.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_design -verbose
+
+# Keep the buffers in place, because removing one merges two nets, which the incremental router could not follow
+# (GRT-0013 after 1,700 moves on the slice)
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 
@@ -81,7 +86,26 @@ foreach name [dict keys $touched] {
     }
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental
+
+# Accept the guides' congestion, because the detailed router finds room around it; the slice's first ECO stopped
+# here on GRT-0116 with 4,057 nets to route
+global_route -end_incremental -allow_congestion
+
+# Take the wires off every other signal net as well and route the whole level on its guides. With the other wires
+# kept, the slice's detailed route broke untouched nets (checkConnectivity on dirty_slot and quad_data) and crashed.
+if {![info exists ::env(ECO_KEEP_WIRES)] || !$::env(ECO_KEEP_WIRES)} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "eco: $rerouted nets in all to route again"
+}
 
 # Route what changed, then fill and join the supplies again
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
