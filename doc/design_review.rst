@@ -43,10 +43,12 @@ yet says so.
      - One shared 256-bit fill broadcast, one shared 128-bit evict chain,
        the lower rows' private wires over the columns, and a track budget for
        every channel and strip.
-     - Top global route with the congestion report by region (runs record
-       012, ``make congestion-regions``). The fix does not hold: the spine,
-       the row channels, the notch-south strip and the area over the slices
-       overflow, so this row is open.
+     - Top global route with the congestion report by region (runs records
+       012 and 014, ``make congestion-regions``). The spine, the row
+       channels, the notch-south strip and the area over the slices
+       overflow, so this row is open. Runs record 014 found that the global
+       router gave the top no M7 track over the slices at all, so the track
+       budget has not yet been tested.
    * - DR-4
      - The distributor leaves reset before the slice input registers, a
        quad sent in the first ready cycle is dropped and its credit never
@@ -154,7 +156,7 @@ yet says so.
        strip is widened, with the north strip resized to keep the notch a
        fifth.
      - The floorplan document's track budget and the top global route (runs
-       record 012), in which the notch-south strip overflows; open.
+       records 012 and 014), in which the notch-south strip overflows; open.
    * - R2-4
      - A ring reset clears the address and data of a write that the core is
        about to capture, so the core applies zeros or a torn word.
