@@ -163,6 +163,32 @@ image:
 	IMAGE_DB=$(IMAGE_DB) IMAGE_BOXES=$(BUILD)/image.boxes openroad -no_init -exit flow/scripts/image_boxes.tcl
 	IMAGE_BOXES=$(BUILD)/image.boxes IMAGE_PNG=$(IMAGE_PNG) IMAGE_OUTLINE="$(IMAGE_OUTLINE)" klayout -zz -r flow/scripts/layout_image.py
 
+# Release run: every level from its RTL to GDS, the slice's ECO included, then both whole sign-off runs and the
+# project's own checks. A failing step does not stop the later ones; the target fails if any of them failed.
+RELEASE = build/release
+ECO_SLICE = $(BUILD)/slice/results/asap7/depth_slice/$(ECO_VARIANT)
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-final
+	$(MAKE) slice-eco
+	$(MAKE) slice-abstract VARIANT=$(ECO_VARIANT) ABSTRACT_STAGE=6_final
+	$(MAKE) top-final SLICE_VARIANT=$(ECO_VARIANT)
+	status=0; \
+	signoff run signoff/depth_slice.toml -D variant=$(ECO_VARIANT) --out $(RELEASE)/depth_slice -j $(NUM_CORES) || status=1; \
+	signoff run signoff/depth_unit.toml --out $(RELEASE)/depth_unit -j $(NUM_CORES) || status=1; \
+	$(MAKE) handoff-slice VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) handoff-top || status=1; \
+	$(MAKE) scan-shift-slice DB=$(ECO_SLICE)/6_final.odb || status=1; \
+	$(MAKE) scan-shift-top DB=$(TOP_RESULTS)/6_final.odb SLICE_DB=$(ECO_SLICE)/6_final.odb || status=1; \
+	$(MAKE) vt-share VT_DBS="$(ECO_SLICE)/6_final.odb $(TOP_RESULTS)/6_final.odb" || status=1; \
+	$(MAKE) hierarchy-skew SLICE_NETLIST=$(ECO_SLICE)/6_final.v SLICE_SPEF=$(ECO_SLICE)/6_final.spef || status=1; \
+	$(MAKE) flat-timing SLICE_NETLIST=$(ECO_SLICE)/6_final.v SLICE_SPEF=$(ECO_SLICE)/6_final.spef || status=1; \
+	$(MAKE) congestion-regions || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) model || status=1; \
+	exit $$status
+
 # The flow's final routing picture, scaled for a run record: make route-image LEVEL=slice|top IMAGE_PNG=runs/img/NAME.png
 route-image:
 	SRC=$(if $(filter top,$(LEVEL)),$(BUILD)/top/reports/asap7/depth_unit,$(BUILD)/slice/reports/asap7/depth_slice)/$(VARIANT)/final_routing.webp.png \

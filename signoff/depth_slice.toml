@@ -2,10 +2,14 @@
 include = "signoff/depth_slice.limits.toml"
 design = "designs/depth_slice.json"
 
+# Flow variant under sign-off: base, or eco after make slice-eco (signoff run ... -D variant=eco)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/slice/results/asap7/depth_slice/base/1_2_yosys.v"
-odb = "build/flow/slice/results/asap7/depth_slice/base/6_final.odb"
-gds = "build/flow/slice/results/asap7/depth_slice/base/6_final.gds"
+synth = "build/flow/slice/results/asap7/depth_slice/$variant/1_2_yosys.v"
+odb = "build/flow/slice/results/asap7/depth_slice/$variant/6_final.odb"
+gds = "build/flow/slice/results/asap7/depth_slice/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

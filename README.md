@@ -112,18 +112,29 @@ placement.
 | `make model` | Both Murphi models, under five minutes each |
 | `make fourstate` | Four-state reset simulation in Icarus |
 | `make ci` | The CI run |
+| `make signoff` | The release run: both levels to GDS, the ECO, hand-off, sign-off and the project's checks |
 
 Set `VARIANT=name` to build into a separate folder under `build/flow`.
 
-A full build runs the slice first and the top on its routed views:
+A full build runs the slice first and the top on its routed views. `make
+signoff` is the release run: it builds both levels from a clean checkout to
+GDS, with the slice's timing ECO (variant `eco`), makes the hand-off views,
+runs both whole sign-off runs into `build/release`, and then the project's
+own checks (scan shift, SLVT share, skew and flat timing across the
+hierarchy, congestion by region, floorplan checks, four-state simulation and
+the protocol models), and it fails while any of those fails. It has not yet
+been run as one target; its steps took about four and a half hours on 8
+threads in this pass (runs records 013 and 014). The same steps by hand:
 
 ```
 make slice-final
-make slice-abstract ABSTRACT_STAGE=6_final
-make top-final
-make handoff
-signoff run signoff/depth_slice.toml
+make slice-eco
+make slice-abstract VARIANT=eco ABSTRACT_STAGE=6_final
+make top-final SLICE_VARIANT=eco
+signoff run signoff/depth_slice.toml -D variant=eco
 signoff run signoff/depth_unit.toml
+make handoff-slice VARIANT=eco
+make handoff-top
 ```
 
 The top's flow skips detailed routing until its global route is free of
