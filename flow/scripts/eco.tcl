@@ -73,18 +73,21 @@ dict for {name entry} $before {
         dict set touched $net 1
     }
 }
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
+proc destroy_signal_wires {nets} {
+    set count 0
+    foreach net $nets {
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
+    return $count
 }
+set rerouted [destroy_signal_wires [lmap name [dict keys $touched] {$block findNet $name}]]
 puts "eco: $rerouted nets to route again"
 
 # Accept the guides' congestion, because the detailed router finds room around it; the slice's first ECO stopped
@@ -94,16 +97,7 @@ global_route -end_incremental -allow_congestion
 # Take the wires off every other signal net as well and route the whole level on its guides. With the other wires
 # kept, the slice's detailed route broke untouched nets (checkConnectivity on dirty_slot and quad_data) and crashed.
 if {![info exists ::env(ECO_KEEP_WIRES)] || !$::env(ECO_KEEP_WIRES)} {
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
+    incr rerouted [destroy_signal_wires [$block getNets]]
     puts "eco: $rerouted nets in all to route again"
 }
 
