@@ -6,6 +6,27 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
+# Block M6 over each slice with a blockage of the top's own. The top reads the slice's abstract without its M6
+# obstruction, because the global router closes the top routing layer over a block obstructed on the layer below it,
+# and so left the top no M7 track over the slices; with the blockage here M7 stays open and M2 to M6 stay closed.
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set master [[ord::get_db] findMaster depth_slice]
+foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $m6} {
+        error "top_grt: the slice abstract obstructs M6, which closes M7 over the slices; read depth_slice_parent.lef"
+    }
+}
+set blocked 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $master} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr blocked
+    }
+}
+puts "top_grt: M6 blocked over $blocked slices"
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 3 -allow_congestion -verbose
 

@@ -34,6 +34,24 @@ write_timing_model -scene $::env(CORNERS) $view
 write_abstract_lef -bloat_occupied_layers $output/$::env(DESIGN_NAME).lef
 puts "views: $::env(DESIGN_NAME) $::env(CORNERS) from $stage into $output"
 
+# Write the parent's copy of the abstract without the obstruction on the level's top routing layer. The global
+# router closes the parent's top routing layer over any block that is obstructed on the layer below it, which left
+# the top no track at all over a slice, so the parent blocks this layer over the block itself instead.
+if {![info exists ::env(VIEW_DIR)]} {
+    set input [open $output/$::env(DESIGN_NAME).lef r]
+    set abstract [read $input]
+    close $input
+    set layer $::env(MAX_ROUTING_LAYER)
+    set dropped [regsub -all "\n    LAYER $layer ;\n(     RECT \[^\n\]*\n)+" $abstract "\n" abstract]
+    if {$dropped != 1} {
+        error "views: found $dropped obstructions on $layer in the abstract, expected one"
+    }
+    set file [open $output/$::env(DESIGN_NAME)_parent.lef w]
+    puts -nonewline $file $abstract
+    close $file
+    puts "views: $::env(DESIGN_NAME)_parent.lef leaves $layer to the parent"
+}
+
 # Drop the clock tree path from a view of a level that has no tree yet. The unbuffered clock net would add
 # about 1.8 ns of insertion, while the top is still timed with an ideal clock.
 if {!$built} {

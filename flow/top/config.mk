@@ -11,10 +11,11 @@ export SDC_FILE = $(PROJECT)/flow/sdc/depth_unit.flow.sdc
 export FUNC_SDC = $(PROJECT)/flow/sdc/depth_unit.func.sdc
 export FLOW_SDC = $(SDC_FILE)
 
-# Slice views, one corner a file
+# Slice views, one corner a file. The abstract is the top's copy without the slice's M6 obstruction, which
+# flow/scripts/top_grt.tcl puts back as a blockage of the top's own, so that the global router keeps M7 over the slices.
 SLICE_VARIANT ?= $(FLOW_VARIANT)
 SLICE_VIEWS = $(PROJECT)/build/flow/slice/results/asap7/depth_slice/$(SLICE_VARIANT)
-export ADDITIONAL_LEFS = $(SLICE_VIEWS)/depth_slice.lef
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/depth_slice_parent.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/depth_slice_slow.lib
 SLOW_MACRO_LIBS = $(SLICE_VIEWS)/depth_slice_slow.lib
 FAST_MACRO_LIBS = $(SLICE_VIEWS)/depth_slice_fast.lib
