@@ -27,8 +27,74 @@ foreach inst [$block getInsts] {
 }
 puts "top_grt: M6 blocked over $blocked slices"
 
+# Buffer in the nearest channel every net whose pins lie within one slice row on both sides of a slice. The router
+# starts such a net straight through the slice, where it has no horizontal track, and its few overflow iterations
+# do not widen the search as far as a channel; a buffer in the channel puts the channel inside the net's box.
+set core [$block getCoreArea]
+set units [$block getDbUnitsPerMicron]
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $master} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set buffered 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+        continue
+    }
+    set left [tcl::mathfunc::min {*}$xs]
+    set right [tcl::mathfunc::max {*}$xs]
+    set low [tcl::mathfunc::min {*}$ys]
+    set high [tcl::mathfunc::max {*}$ys]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$low <= $y0 || $high >= $y1 || $left > $x0 + $units || $right < $x1 - $units} {
+            continue
+        }
+        # Find the channels below and above this slice in its column
+        set below [$core yMin]
+        set above ""
+        foreach other $boxes {
+            lassign $other ox0 oy0 - oy1
+            if {$ox0 == $x0 && $oy1 <= $y0 && $oy1 > $below} {
+                set below $oy1
+            }
+            if {$ox0 == $x0 && $oy0 >= $y1 && ($above eq "" || $oy0 < $above)} {
+                set above $oy0
+            }
+        }
+        if {$above eq ""} {
+            set above [expr {$y1 + 2 * ($y0 - $below)}]
+        }
+        set south [expr {($below + $y0) / 2}]
+        set north [expr {($y1 + $above) / 2}]
+        set middle [expr {($low + $high) / 2}]
+        set y [expr {$middle - $south <= $north - $middle ? $south : $north}]
+        set location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {$y / double($units)}]]
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets [$net getName]] -location $location \
+            -buffer_name channel_buffer_$buffered -net_name channel_net_$buffered
+        incr buffered
+        break
+    }
+}
+puts "top_grt: buffered $buffered nets in a channel"
+detailed_placement
+check_placement
+
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 3 -allow_congestion -verbose
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 
 # Report timing on the global routes
 set_propagated_clock [all_clocks]
