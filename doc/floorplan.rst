@@ -211,14 +211,62 @@ M7 over a west slice         204.1 N-S   3,184 2,149  420    20%  Fill broadcast
 ============================ ===== ===== ===== ====== ====== ==== ==================================
 
 The fill broadcast and the evict chain, with the private wires of rows 0
-and 1, run on M7 over the columns beside the spine, reached through the
-row channels, and rejoin at the W2/W3 channel and the notch-south strip, so
-the spine itself keeps about 200 wires. Each east lane's quad bus takes its
-own channel to the east strip (lane 5 the south strip, lane 6 the row 0/1
-channel, lane 7 the row 1/2 channel), so the east strip carries one bus at
-any height. The south strip is the closest to the limit, at 56%. The
-figures are estimates until global route measures them, which this phase
-has not run.
+and 1, were planned on M7 over the columns beside the spine, reached
+through the row channels, so that the spine itself would keep about 200
+wires. Each east lane's quad bus takes its own channel to the east strip
+(lane 5 the south strip, lane 6 the row 0/1 channel, lane 7 the row 1/2
+channel), so the east strip carries one bus at any height.
+
+OpenROAD's global router closes the top routing layer over a block that is
+obstructed on the layer below it. With the slice's abstract obstructed on
+M1 to M6, the top therefore had no track at all over the slices, M7
+included, and its global route put its wires across the slices on M3 and
+M2. The top now reads ``depth_slice_parent.lef``, a copy of the abstract
+without the M6 obstruction written by ``flow/scripts/views.tcl``, and
+``flow/scripts/top_grt.tcl`` blocks M6 over each slice with a blockage of
+the top's own. Keep both if you change the abstract or the top's layers.
+
+The table below gives the free tracks that the global router counts across
+each region after its 20% adjustment and the power grid, and the wires that
+cross it in the global route after the clock tree, in the trial of runs
+record 015 with the fill and evict pins at the ends of the east edge. The
+router does not count
+the cells' pins, so its free tracks are higher than the usable tracks
+above.
+
+============================ ===== ===== ====== ======== ==================================
+Region                       Dir.  Free  Wires  Use      Where measured
+============================ ===== ===== ====== ======== ==================================
+Spine                        N-S   524   609    116%     Peak, at y = 340 um
+Spine                        N-S   524   530    101%     Row 2, at y = 300 um
+West strip                   N-S   697   474    68%      y = 300 um
+East strip                   N-S   576   126    22%      y = 200 um
+M7 over W1, next to spine    N-S   428   207    48%      40 um wide, at y = 180 um
+Row channel, W1/W2           E-W   476   303    64%      x = 118 um
+Row channel, E1/E2           E-W   480   207    43%      x = 334 um
+South strip                  E-W   556   41     7%       x = 118 um
+Notch-south strip            E-W   1,874 73     4%       x = 334 um
+North strip                  E-W   3,918 149    4%       x = 118 um
+============================ ===== ===== ====== ======== ==================================
+
+The spine is the region that overflows. Each slice brings 516 of its 659
+signal pins to its spine edge, so the fill broadcast (256 bits), the evict
+data (128 bits a slice) and their repeaters run as trunks in the spine
+beside the pins, and not on M7 over the columns as planned, because a trunk
+on M7 over a column reaches a pin on the spine edge only through a row
+channel. With the fill and evict pins in the middle of the edge, as they
+are now, the global route after the clock tree overflowed by 36,225 tracks
+(runs record 015). A trial with the fill pins in the northern 28 um of the
+east edge and the evict pins in the southern 15 um, next to the row
+channels, cut that to 26,941 tracks. It is not taken yet, because it needs
+the slice placed and routed again. The spine then still carries 320 to 610
+wires below the notch against 524 free tracks, and its excess spills into
+the grid cells at the slices' edges, which hold 14,416 of those tracks.
+
+A trial with the fill and evict pins moved to the slices' north edges in the
+abstract, facing the row channels, cut the overflow of a placed top from
+31,223 to 9,165 tracks (runs record 015) and left the spine almost clear. That needs the pin
+sides of the plan and of ``scripts/check_floorplan.tcl`` changed first.
 
 Clocking
 --------
