@@ -94,6 +94,39 @@ The project's own checks on the final database: the scan shift simulation
 passes on all four chains (``make scan-shift-slice DB=.../6_final.odb``),
 and the SLVT share is 25.4% of 81,201 cells.
 
+Timing ECO
+----------
+
+``make slice-eco`` (``flow/scripts/eco.tcl``) ran on the routed slice to
+repair slew, capacitance, setup and hold, then route what changed. It did
+not deliver a database in this pass. Its tries, in order:
+
+- Repair on the extracted wires stopped on a segmentation fault after its
+  first resizing moves. Repair now runs on wires estimated from the guides.
+- Repair stopped on GRT-0013 (a net merge that the incremental router could
+  not follow) after 1,700 moves. Repair now keeps its buffers.
+- The incremental global route stopped on GRT-0116 with 4,057 nets to
+  route. It now accepts the guides' congestion.
+- With the other wires kept, the detailed route broke untouched nets
+  (checkConnectivity on ``dirty_slot`` and ``quad_data``) and crashed.
+  The ECO now routes every signal net again on its guides.
+
+The last try repaired 8 slew violations with 11 buffers. On wires
+estimated from the guides, setup went from -108.9 to -74.6 ps, the
+endpoints' TNS from -17.5 to -2.0 ns and the failing endpoints from 772 to
+176, with 2,320 cells resized and 378 buffers added; the worst endpoints
+left are clock gate enables::
+
+    0*    | 0 |    0 |   0 |  0 |   0 | +0.0% | -108.911 | -12919.9 | -17477.0 | 772 | lane\[11\].evaluator/above_one$_DFF_P_/D
+    final | 0 | 2320 | 378 | 31 | 311 | +0.5% |  -74.597 |   -988.2 |  -1991.0 | 176 | decoder/beat_gate/cell/ENA
+
+Its detailed route of all 77,575 nets converged to no violation in 73
+minutes. The script was then edited
+while it ran, and since the flow reads a script as it goes, the session
+stopped on a mangled command before fill and extraction, so no database was
+written. The steps after the detailed route have not run yet, and the ECO's
+figures are not signed off.
+
 ============================= ================== ==================
 Figure                        Runs record 010    This record
 ============================= ================== ==================
