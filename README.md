@@ -23,10 +23,14 @@ and has a GDS, and its whole `signoff run` is on record (runs record 013).
 It misses setup (-128.3 ps at SS), the clock check's port skew and clock
 slew, slew on 57 pins and the static drop on VSS (1.30% against 1.0%). The
 top has a GDS with its cells, the eight slice layouts and the grid, but no
-signal wires, because its global route still overflows by 472,462 tracks
-(runs record 014, DR-3 and R2-3 open). Its whole run is on record too, and
-every check that needs extracted wires stops there. The figures below come
-from commit 3943359 and the runs it names. Every open item is in
+signal wires, because its global route still overflows. The router had
+closed M7 over the slices. With M7 open the overflow fell from 472,462 to
+42,438 tracks, now on M6 along the spine edges (runs records 014 and 015,
+DR-3 and R2-3 open). The top's whole run is on record too, and every check
+that needs extracted wires stops there. The slice's timing ECO routed clean
+but has not yet written a database (runs record 013), so `make signoff` has
+not been run as one target. The figures below come
+from commit 293e2fc and the runs it names. Every open item is in
 `signoff/pending`. The RTL is frozen (below).
 
 | Target | Specification | Measured | Source |
@@ -35,13 +39,13 @@ from commit 3943359 and the runs it names. Every open item is in
 | Hit rate at the clock | at least 140.8 Gsamples/s | 140.8 at 909 ps, once timing closes | bench and clock target |
 | Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` |
 | Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -128.3 ps, 591 endpoints; hold +7.0 ps (miss) | run 013, sign-off |
-| Core clock, top | 909 ps | not timed: no signal wires; -599.2 ps at global route (miss) | run 014 |
+| Core clock, top | 909 ps | not timed: no signal wires; -505.7 ps at global route (miss) | run 015 |
 | Slice cells | about 26,000 planned, bar 52,000 | 81,201 routed (miss) | run 013 |
 | Top cells | about 15,000 planned, bar 30,000 | 38,373 after the tree, 10,896 of them hold buffers (miss) | run 014 |
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
-| Top congestion by region | under 60% | spine, row channels, notch-south and west strips, and over the slices overflow (miss) | run 014 |
+| Top congestion by region | under 60% | spine, row channels, notch-south strip and slice edges overflow, 42,438 tracks in all (miss) | run 015 |
 | SLVT share | 28% or less | slice 25.4%, top 11.3% | runs 013, 014 |
 | Core skew across the hierarchy | 100 ps | 537.9 ps with the top at global route (miss) | run 014 |
 | Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.60%, VSS 1.30% (miss); top not measured | run 013 |
@@ -61,8 +65,8 @@ later RTL change needs a reason from a report, a review or a failing test,
 given in its commit message and run record. This phase's runs give two such
 reasons already, neither acted on yet: the enables of the clock gates lose
 about 200 ps to the gated subtrees behind them (runs record 010), and the
-slices' 516 spine-side pins with the top's logic do not fit the spine
-(runs record 012).
+spine's vertical demand, mostly the fill broadcast and evict data beside
+the slices' pins, exceeds its free tracks (runs record 015).
 
 ## Tools you need
 
