@@ -105,6 +105,11 @@ Setup WNS at global route     -599.2 ps          -505.7 ps
 Hold WNS at global route      -137.4 ps          -125.1 ps
 ============================= ================== ==================
 
+The layout is that of runs record 014 with 150 channel buffers more. The
+flow's congestion picture sums all layers, so it shows the slices full in
+both runs, since M1 to M6 are blocked there, and it is not repeated here.
+``make top-final`` wrote the unrouted GDS again on the parent abstract.
+
 The overflow now sits on M6 along the slices' spine edges, where the
 spine's excess spills sideways, and detailed routing is still not started.
 The next step is the pin move of the trial above, then the north-edge pins

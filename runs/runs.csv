@@ -22,3 +22,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 013_slice_route_and_signoff,slice,sign-off func SS,-128.3,-17020,7.0,0,0,10329,81201
 014_top_on_routed_slice,top,clock tree,-384.2,-13600,15.8,,,,38373
 014_top_on_routed_slice,top,global route,-599.2,-214522,-137.4,472462,,,38373
+015_top_global_route_m7,top,global route (M7 open),-505.7,-213192,-125.1,42438,,,
