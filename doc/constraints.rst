@@ -132,7 +132,9 @@ corner a session, with the clock port driven ideally, from the stage that
 ``ABSTRACT_STAGE`` names (``3_place`` in CI, ``6_final`` for the top's clock
 tree and routing). A view of a slice without a clock tree leaves out its
 clock tree path, so the top times that slice against the same ideal clock as
-its own registers.
+its own registers. Beside the slice's abstract, the script writes the top's
+copy without the M6 obstruction (``depth_slice_parent.lef``), as the
+floorplan document explains.
 
 Exceptions
 ----------
