@@ -67,14 +67,14 @@ ECO_VARIANT ?= eco
 slice-eco:
 	mkdir -p $(BUILD)/slice/results/asap7/depth_slice/$(ECO_VARIANT)
 	cp -a $(SLICE_RESULTS)/. $(BUILD)/slice/results/asap7/depth_slice/$(ECO_VARIANT)/
-	rm -f $(BUILD)/slice/results/asap7/depth_slice/$(ECO_VARIANT)/6_*
+	rm -f $(BUILD)/slice/results/asap7/depth_slice/$(ECO_VARIANT)/6_* $(BUILD)/slice/results/asap7/depth_slice/$(ECO_VARIANT)/depth_slice*
 	$(SLICE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_FROM=$(VARIANT)
 	$(SLICE) FLOW_VARIANT=$(ECO_VARIANT) finish
 
 top-eco:
 	mkdir -p $(BUILD)/top/results/asap7/depth_unit/$(ECO_VARIANT)
 	cp -a $(TOP_RESULTS)/. $(BUILD)/top/results/asap7/depth_unit/$(ECO_VARIANT)/
-	rm -f $(BUILD)/top/results/asap7/depth_unit/$(ECO_VARIANT)/6_*
+	rm -f $(BUILD)/top/results/asap7/depth_unit/$(ECO_VARIANT)/6_* $(BUILD)/top/results/asap7/depth_unit/$(ECO_VARIANT)/depth_unit*
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_FROM=$(VARIANT)
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) finish
 
