@@ -23,3 +23,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 014_top_on_routed_slice,top,clock tree,-384.2,-13600,15.8,,,,38373
 014_top_on_routed_slice,top,global route,-599.2,-214522,-137.4,472462,,,38373
 015_top_global_route_m7,top,global route (M7 open),-505.7,-213192,-125.1,42438,,,
+016_top_spine_and_m6,top,global route (modules in the strips),-980.4,,-253.2,268406,,,
+016_top_spine_and_m6,top,global route (M6 open over the slices),-543.6,-99900,-170.3,2765,,,
+017_slice_eco,slice,ECO detailed route,-74.6,-2160,8.9,,0,,
