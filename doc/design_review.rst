@@ -48,7 +48,11 @@ yet says so.
        channels, the notch-south strip and the area over the slices
        overflow, so this row is open. Runs record 014 found that the global
        router gave the top no M7 track over the slices at all, so the track
-       budget has not yet been tested.
+       budget has not yet been tested. With M7 open the overflow was 42,438
+       tracks (runs record 015). Runs record 016 found the pattern table and
+       most of the top's registers in the spine, and 2,765 tracks with M6
+       open over the slices as well; runs record 018 found that the slice
+       does not route without M6, so this row stays open.
    * - DR-4
      - The distributor leaves reset before the slice input registers, a
        quad sent in the first ready cycle is dropped and its credit never

@@ -26,3 +26,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 016_top_spine_and_m6,top,global route (modules in the strips),-980.4,,-253.2,268406,,,
 016_top_spine_and_m6,top,global route (M6 open over the slices),-543.6,-99900,-170.3,2765,,,
 017_slice_eco,slice,ECO detailed route,-74.6,-2160,8.9,,0,,
+018_slice_m5_and_top_gates,slice,global route (signals on M2 to M5; stopped),,,,35546,,,
+018_slice_m5_and_top_gates,top,clock tree,-385.8,-10540,-0.004,,,,
+018_slice_m5_and_top_gates,top,clock tree (gates cloned),-387.6,-8928,17.0,,,,
+018_slice_m5_and_top_gates,top,clock tree (request gates opened on registered signals; rejected),-233.5,-29938,-3.6,,,,

@@ -31,3 +31,8 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 puts "pre_cts: took [llength $::block_clock_pins] slice clock pins off the clock net"
+
+# Split clock gates with many sinks into clones near their sinks, where the level asks for it
+if {[info exists ::env(CLONE_GATE_FANOUT)]} {
+    source [file join [file dirname [info script]] clone_gates.tcl]
+}

@@ -6,26 +6,26 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-# Block M6 over each slice with a blockage of the top's own. The top reads the slice's abstract without its M6
-# obstruction, because the global router closes the top routing layer over a block obstructed on the layer below it,
-# and so left the top no M7 track over the slices; with the blockage here M7 stays open and M2 to M6 stay closed.
+# Block the slice's top signal layer over each slice with a blockage of the top's own. The top reads the slice's
+# abstract without that layer's obstruction, because the global router closes a layer over a block obstructed on the
+# layer below it; with the blockage here the layers above it stay open over the slices.
 set block [ord::get_db_block]
-set m6 [[ord::get_db_tech] findLayer M6]
+set slice_layer [[ord::get_db_tech] findLayer $::env(SLICE_TOP_LAYER)]
 set master [[ord::get_db] findMaster depth_slice]
 foreach box [$master getObstructions] {
-    if {[$box getTechLayer] eq $m6} {
-        error "top_grt: the slice abstract obstructs M6, which closes M7 over the slices; read depth_slice_parent.lef"
+    if {[[$box getTechLayer] getRoutingLevel] >= [$slice_layer getRoutingLevel]} {
+        error "top_grt: the slice abstract obstructs $::env(SLICE_TOP_LAYER), which closes the layers above it over the slices; read depth_slice_parent.lef"
     }
 }
 set blocked 0
 foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $master} {
         set box [$inst getBBox]
-        odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        odb::dbObstruction_create $block $slice_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         incr blocked
     }
 }
-puts "top_grt: M6 blocked over $blocked slices"
+puts "top_grt: $::env(SLICE_TOP_LAYER) blocked over $blocked slices"
 
 # Buffer in the nearest channel every net whose pins lie within one slice row on both sides of a slice. The router
 # starts such a net straight through the slice, where it has no horizontal track, and its few overflow iterations

@@ -11,8 +11,11 @@ export SDC_FILE = $(PROJECT)/flow/sdc/depth_unit.flow.sdc
 export FUNC_SDC = $(PROJECT)/flow/sdc/depth_unit.func.sdc
 export FLOW_SDC = $(SDC_FILE)
 
-# Slice views, one corner a file. The abstract is the top's copy without the slice's M6 obstruction, which
-# flow/scripts/top_grt.tcl puts back as a blockage of the top's own, so that the global router keeps M7 over the slices.
+# Slice views, one corner a file. The abstract is the top's copy without the obstruction on the slice's top signal
+# layer, which flow/scripts/top_grt.tcl puts back as a blockage of the top's own, so that the global router keeps M7
+# open over the slices. A slice that routed its signals on M2 to M5 only, to leave M6 to the top, overflowed by
+# 35,546 tracks at its own global route (runs record 018).
+export SLICE_TOP_LAYER = M6
 SLICE_VARIANT ?= $(FLOW_VARIANT)
 SLICE_VIEWS = $(PROJECT)/build/flow/slice/results/asap7/depth_slice/$(SLICE_VARIANT)
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/depth_slice_parent.lef
@@ -26,6 +29,11 @@ export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds
 # scripts/slice_insertion.tcl on the routed slice with its extracted wires (358.3 ps, runs record 013); the top's
 # tree hangs each slice so that its registers meet the top's
 export SLICE_INSERTION = 358
+
+# Clock gates with more than 32 clock sinks are split into clones near their sinks before the tree
+# (flow/scripts/clone_gates.tcl): after the tree, 242 endpoints failed instead of 406 and hold repair took 9,633
+# buffers instead of 10,855, with the worst slack unchanged (runs record 018)
+export CLONE_GATE_FANOUT = 32
 
 # Hold repair after the tree needed 8,500 buffers at the top, past the default limit of 20% of the instances
 export REPAIR_BUFFER_PERCENT = 60
