@@ -161,7 +161,8 @@ early-top:
 # Layout picture of a database: make image IMAGE_DB=... IMAGE_PNG=runs/img/NAME.png [IMAGE_OUTLINE="x y ..."]
 image:
 	IMAGE_DB=$(IMAGE_DB) IMAGE_BOXES=$(BUILD)/image.boxes openroad -no_init -exit flow/scripts/image_boxes.tcl
-	IMAGE_BOXES=$(BUILD)/image.boxes IMAGE_PNG=$(IMAGE_PNG) IMAGE_OUTLINE="$(IMAGE_OUTLINE)" klayout -zz -r flow/scripts/layout_image.py
+	IMAGE_BOXES=$(BUILD)/image.boxes IMAGE_PNG=$(IMAGE_PNG) IMAGE_OUTLINE="$(IMAGE_OUTLINE)" \
+		IMAGE_CONGESTION="$(IMAGE_CONGESTION)" klayout -zz -r flow/scripts/layout_image.py
 
 # Release run: every level from its RTL to GDS, the slice's ECO included, then both whole sign-off runs and the
 # project's own checks. A failing step does not stop the later ones; the target fails if any of them failed.

@@ -118,3 +118,51 @@ and 579 endpoints failed; with the clones as well the worst slack was
 RTL stays frozen. What the arbiter needs is a registered choice: the
 round-robin result taken one cycle ahead of the send, which changes the L2
 request timing and the protocol model with it, and is not made here.
+
+Top on the slice with M6, gates cloned
+--------------------------------------
+
+The slice was then built again with its signals on M2 to M6, which repeats
+runs record 013's placement exactly (placed setup +3.54 ps), and its placed
+views written (``make slice-abstract``). The top was built again from its
+frozen RTL on those views with ``CLONE_GATE_FANOUT = 32`` (``make top-place
+top-grt``, 6 threads)::
+
+    hang_blocks: top registers' mean arrival 966.8 ps, slice pins aimed at 608.8 ps
+    final | 6 | 960 | 63 | 2 | 41 | +0.0% | -235.734 | -6830.9 | -9405.8 | 295 | arbiter/data_gate/cell_clone_6/ENA
+    final | 0 | 10613 | 0 | +0.4% | -1.905 | -6.419 | distributor/lanes[3].quad[3]$_DFF_P_/D
+
+The placement differs from the first build's, since the views differ, and
+the worst slack after the tree is -235.7 ps here against -385.8 ps there;
+it is still the arbiter's data gate. The global route buffered 128 nets in
+the channels and overflowed by 37,654 tracks (42,438 in runs record 015)::
+
+    top_grt: M6 blocked over 8 slices
+    top_grt: buffered 128 nets in a channel
+    M2    2058090   399117   19.39%   6 / 0 /   232
+    M3    2371566   515063   21.72%   1 / 8 /  1101
+    M4    1881842   305753   16.25%   3 / 1 /   767
+    M5    1744187   268599   15.40%   1 / 3 /  1014
+    M6    1383021   179735   13.00%   6 / 1 / 33420
+    M7    4570135   651837   14.26%   2 / 4 /  1120
+    Total 14008841 2320104   16.56%  19 / 17 / 37654
+    worst slack max -367.6
+    worst slack min -277.0
+
+By region (``make congestion-regions``)::
+
+    congestion_regions: FAIL spine: 1342 overflowing cells, overflow 1849 tracks, worst cell at 150% of capacity
+    congestion_regions: FAIL row channels: 34 overflowing cells, overflow 35 tracks, worst cell at 112% of capacity
+    congestion_regions: FAIL notch-south strip: 67 overflowing cells, overflow 115 tracks, worst cell at inf% of capacity
+    congestion_regions: FAIL over slices: 10562 overflowing cells, overflow 15821 tracks, worst cell at inf% of capacity
+    congestion_regions: pass west strip, south strip, east strip, north strip
+
+.. image:: img/top_grt_clones.png
+
+The picture (``make image`` on ``5_1_grt.odb`` with ``IMAGE_CONGESTION``
+set to the router's congestion report) shows the slices in grey, the top's
+cells in blue and the 12,005 overflowing grid cells in red. They sit over
+the slices on both sides of the spine, mostly in the two rows below the notch, and
+at the spine's ends in the row channels. Detailed routing was not started.
+The hold WNS of -277 ps at global route, against -1.9 ps after the tree,
+was not analysed.

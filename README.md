@@ -26,10 +26,16 @@ top has a GDS with its cells, the eight slice layouts and the grid, but no
 signal wires, because its global route still overflows. The router had
 closed M7 over the slices. With M7 open the overflow fell from 472,462 to
 42,438 tracks, now on M6 along the spine edges (runs records 014 and 015,
-DR-3 and R2-3 open). The top's whole run is on record too, and every check
-that needs extracted wires stops there. The slice's timing ECO routed clean
-but has not yet written a database (runs record 013), so `make signoff` has
-not been run as one target. The figures below come
+DR-3 and R2-3 open). With M6 open over the slices as well it fell to 2,765
+in a trial, but the slice does not route its own signals without M6 (runs
+records 016 and 018). The top's setup after the tree misses by 236 to
+386 ps in the L2 arbiter, whose clock gates are clocked far ahead of the
+registers that launch their enables; cloning the gates near their sinks
+cut the failing endpoints by 40% but not the worst slack (runs record 018).
+The top's whole run is on record too, and every check that needs extracted
+wires stops there. The slice's timing ECO routed clean and wrote its GDS
+(runs record 017), but its sign-off has not run, so `make signoff` has not
+been run as one target. The figures below come
 from commit 293e2fc and the runs it names. Every open item is in
 `signoff/pending`. The RTL is frozen (below).
 
