@@ -36,7 +36,8 @@ The top's whole run is on record too, and every check that needs extracted
 wires stops there. The slice's timing ECO routed clean and wrote its GDS
 (runs record 017), but its sign-off has not run, so `make signoff` has not
 been run as one target. The figures below come
-from commit 293e2fc and the runs it names. Every open item is in
+from commit 293e2fc and the runs it names, and the top's timing and
+congestion from commit 66da11e (runs record 018). Every open item is in
 `signoff/pending`. The RTL is frozen (below).
 
 | Target | Specification | Measured | Source |
@@ -45,13 +46,13 @@ from commit 293e2fc and the runs it names. Every open item is in
 | Hit rate at the clock | at least 140.8 Gsamples/s | 140.8 at 909 ps, once timing closes | bench and clock target |
 | Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` |
 | Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -128.3 ps, 591 endpoints; hold +7.0 ps (miss) | run 013, sign-off |
-| Core clock, top | 909 ps | not timed: no signal wires; -505.7 ps at global route (miss) | run 015 |
+| Core clock, top | 909 ps | not timed: no signal wires; -235.7 ps after the tree, -367.6 ps at global route (miss) | run 018 |
 | Slice cells | about 26,000 planned, bar 52,000 | 81,201 routed (miss) | run 013 |
 | Top cells | about 15,000 planned, bar 30,000 | 38,373 after the tree, 10,896 of them hold buffers (miss) | run 014 |
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
-| Top congestion by region | under 60% | spine, row channels, notch-south strip and slice edges overflow, 42,438 tracks in all (miss) | run 015 |
+| Top congestion by region | under 60% | spine, row channels, notch-south strip and slice edges overflow, 37,654 tracks in all (miss) | run 018 |
 | SLVT share | 28% or less | slice 25.4%, top 11.3% | runs 013, 014 |
 | Core skew across the hierarchy | 100 ps | 537.9 ps with the top at global route (miss) | run 014 |
 | Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.60%, VSS 1.30% (miss); top not measured | run 013 |
