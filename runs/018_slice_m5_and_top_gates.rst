@@ -165,4 +165,11 @@ cells in blue and the 12,005 overflowing grid cells in red. They sit over
 the slices on both sides of the spine, mostly in the two rows below the notch, and
 at the spine's ends in the row channels. Detailed routing was not started.
 The hold WNS of -277 ps at global route, against -1.9 ps after the tree,
-was not analysed.
+comes from the clock itself: timed on the global routes, 402 endpoints miss
+hold, the worst on the evict chain's registers in the arbiter, whose clock
+takes 213.6 ps through one leaf buffer (``clkbuf_leaf_25_clk``, 25.5 fF) and
+217.3 ps through a cloned gate (``chain[1].half_gate/cell_clone_3``, an
+ICGx1 whose input net carries 63.9 fF), on clock wires that the router
+detoured around the congested spine. So the congestion has to go before the
+top's timing can be read at global route, and the clones need a stronger
+gate or a place nearer their tree.
