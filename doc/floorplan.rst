@@ -292,7 +292,13 @@ longest insertion in its view, left the top's registers 170 ps behind the
 slices' (runs record 011). The skew across the hierarchy, 100 ps at most, is
 measured by ``make hierarchy-skew`` on the routed levels. Every register group is
 behind a ``clock_gate``, which synthesis maps to ``ICGx1_ASAP7_75t_R`` with
-``scan_en`` on its test enable.
+``scan_en`` on its test enable. The tree builder clocks a gate early by the
+depth of the subtree behind it, and that time comes off the gate's enable.
+At the top, each gate with more than 32 clock sinks is therefore split
+before the tree into clones near groups of its sinks
+(``flow/scripts/clone_gates.tcl``, ``CLONE_GATE_FANOUT``), which made the
+subtrees shallower and cut the failing endpoints after the tree by 40%
+(runs record 018).
 
 Scan
 ----
