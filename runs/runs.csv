@@ -32,3 +32,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 018_slice_m5_and_top_gates,top,clock tree (request gates opened on registered signals; rejected),-233.5,-29938,-3.6,,,,
 018_slice_m5_and_top_gates,top,clock tree (slice with M6; gates cloned),-235.7,-6831,-1.9,,,,
 018_slice_m5_and_top_gates,top,global route (slice with M6; gates cloned),-367.6,-57301,-277.0,37654,,,
+019_slice_rebuilt,slice,global route (rebuilt),-72.9,-10592,-1.1,0,,,81201
