@@ -27,3 +27,18 @@ after it, took 1 h 44 min (6,270 s, peak 3.1 GB)::
     M6    404109   151341   37.45%   0 / 0 / 0
     Total 2637270  974776   36.96%   0 / 0 / 0
     [INFO GRT-0018] Total wirelength: 699322 um
+
+The detailed route was then started on 14 threads (``make slice-route
+NUM_CORES=14``) to gain time, against runs record 013's 8. Its first
+iteration ended with the same count as runs record 013's::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 20990 violations.
+    [INFO DRT-0199]   Number of violations = 29363.
+
+It took about 37 minutes, no quicker than on 8 threads, with 26 GB in
+use. The route was stopped during its second iteration, so that the
+session's CI check could run on an idle machine, and this build has no
+routed slice, GDS or sign-off run. The slice's figures in the README
+still come from runs record 013. The slice ECO of runs record 017 has to
+run again on a routed build.
