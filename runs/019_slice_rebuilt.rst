@@ -36,8 +36,7 @@ iteration ended with the same count as runs record 013's::
         Completing 100% with 20990 violations.
     [INFO DRT-0199]   Number of violations = 29363.
 
-It took about 37 minutes, no quicker than on 8 threads, with 26 GB in
-use. The route was stopped during its second iteration, so that the
+That iteration took 38 minutes, and 26 GB were in use during the next. The route was stopped during its second iteration, so that the
 session's CI check could run on an idle machine, and this build has no
 routed slice, GDS or sign-off run. The slice's figures in the README
 still come from runs record 013. The slice ECO of runs record 017 has to
