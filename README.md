@@ -37,7 +37,10 @@ wires stops there. The slice's timing ECO routed clean and wrote its GDS
 (runs record 017), but its sign-off has not run, so `make signoff` has not
 been run as one target. The figures below come
 from commit 293e2fc and the runs it names, and the top's timing and
-congestion from commit 66da11e (runs record 018). Every open item is in
+congestion from commit 66da11e (runs record 018). The builds behind runs
+records 013 to 017 were lost when the machine was replaced; the slice was
+built again through global route and its first detailed-route iteration,
+with figures equal to runs record 013's (runs record 019). Every open item is in
 `signoff/pending`. The RTL is frozen (below).
 
 | Target | Specification | Measured | Source |
