@@ -101,8 +101,7 @@ the slice, the four-state reset simulation, the slice flow through placement
 with the placed-design and floorplan checks, the slice views and the top's
 synthesis, the scan shift simulation and SLVT share of the placed slice, and
 the early sign-off run of both levels. A clean clone of commit c9e147c
-passed it in 45 minutes on 8 threads with an empty HOME, most of it in
-the mutant runs.
+passed it in 45 minutes on 8 threads with an empty HOME.
 
 ## Make targets
 
