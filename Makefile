@@ -263,6 +263,11 @@ model:
 fourstate:
 	scripts/fourstate.sh
 
+# Random miter of the L2 arbiter against its copy at the RTL freeze
+.PHONY: arbiter-miter
+arbiter-miter:
+	scripts/arbiter_miter.sh
+
 # Continuous integration: model, function, slice placement and early sign-off
 .PHONY: ci ci-model ci-function ci-flow ci-early fourstate
 
