@@ -63,3 +63,49 @@ if {$moved} {
     pdngen
     global_connect
 }
+
+# Leave the parent a band of PARENT_BAND um along the pin edge on the top signal layer. The top's spine carries more
+# vertical wires than its tracks (runs records 015 and 016); in the band its wires leave the spine on this layer and
+# run along the slice on the layer above it. The band is obstructed between the supply straps, which stay where the
+# grid put them, with a margin of PARENT_BAND_MARGIN um to each strap.
+if {[info exists ::env(PARENT_BAND)] && $::env(PARENT_BAND) > 0} {
+    set units [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+    set die [$block getDieArea]
+    set x1 [$die xMax]
+    set x0 [expr {$x1 - round($::env(PARENT_BAND) * $units)}]
+    set margin [expr {round($::env(PARENT_BAND_MARGIN) * $units)}]
+    # The straps' extents across the band, merged
+    set straps {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [$sbox getTechLayer] ne $layer || [$sbox xMax] <= $x0 || [$sbox xMin] >= $x1} {
+                    continue
+                }
+                lappend straps [list [expr {[$sbox yMin] - $margin}] [expr {[$sbox yMax] + $margin}]]
+            }
+        }
+    }
+    set gaps 0
+    set y [$die yMin]
+    foreach strap [lsort -integer -index 0 $straps] {
+        lassign $strap low high
+        if {$low > $y} {
+            odb::dbObstruction_create $block $layer $x0 $y $x1 $low
+            incr gaps
+        }
+        set y [expr {max($y, $high)}]
+    }
+    if {$y < [$die yMax]} {
+        odb::dbObstruction_create $block $layer $x0 $y $x1 [$die yMax]
+        incr gaps
+    }
+    if {[llength $straps] == 0} {
+        error "pre_grt: found no supply strap on [$layer getName] in the parent's band"
+    }
+    puts "pre_grt: [$layer getName] obstructed in $gaps pieces over the parent's band of $::env(PARENT_BAND) um, between [llength $straps] straps"
+}

@@ -17,15 +17,27 @@ foreach box [$master getObstructions] {
         error "top_grt: the slice abstract obstructs $::env(SLICE_TOP_LAYER), which closes the layers above it over the slices; read depth_slice_parent.lef"
     }
 }
+# The blockage leaves open a band of SLICE_BAND um along each slice's pin edge, where the slice keeps its own wires
+# off that layer, so that the top's wires can leave the spine on that layer and run along the slice on the layer
+# above it.
+set band [expr {[info exists ::env(SLICE_BAND)] ? round($::env(SLICE_BAND) * [$block getDbUnitsPerMicron]) : 0}]
 set blocked 0
 foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $master} {
         set box [$inst getBBox]
-        odb::dbObstruction_create $block $slice_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        # The pins are on the master's east edge: R0 slices face east, MY slices west
+        switch [$inst getOrient] {
+            R0 { set x1 [expr {$x1 - $band}] }
+            MY { set x0 [expr {$x0 + $band}] }
+            default { error "top_grt: [$inst getName] is [$inst getOrient], expected R0 or MY" }
+        }
+        odb::dbObstruction_create $block $slice_layer $x0 [$box yMin] $x1 [$box yMax]
         incr blocked
     }
 }
-puts "top_grt: $::env(SLICE_TOP_LAYER) blocked over $blocked slices"
+puts "top_grt: $::env(SLICE_TOP_LAYER) blocked over $blocked slices, a band of [expr {$band / double([$block getDbUnitsPerMicron])}] um open at each pin edge"
 
 # Buffer in the nearest channel every net whose pins lie within one slice row on both sides of a slice. The router
 # starts such a net straight through the slice, where it has no horizontal track, and its few overflow iterations

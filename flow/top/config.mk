@@ -16,6 +16,8 @@ export FLOW_SDC = $(SDC_FILE)
 # open over the slices. A slice that routed its signals on M2 to M5 only, to leave M6 to the top, overflowed by
 # 35,546 tracks at its own global route (runs record 018).
 export SLICE_TOP_LAYER = M6
+# The slice leaves M6 to the top over a band along its pin edge, which the blockage leaves open
+export SLICE_BAND = $(SLICE_PARENT_BAND)
 SLICE_VARIANT ?= $(FLOW_VARIANT)
 SLICE_VIEWS = $(PROJECT)/build/flow/slice/results/asap7/depth_slice/$(SLICE_VARIANT)
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/depth_slice_parent.lef
