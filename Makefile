@@ -176,7 +176,7 @@ signoff:
 	$(MAKE) top-final SLICE_VARIANT=$(ECO_VARIANT)
 	status=0; \
 	signoff run signoff/depth_slice.toml -D variant=$(ECO_VARIANT) --out $(RELEASE)/depth_slice -j $(NUM_CORES) || status=1; \
-	signoff run signoff/depth_unit.toml --out $(RELEASE)/depth_unit -j $(NUM_CORES) || status=1; \
+	signoff run signoff/depth_unit.toml -D slice=$(ECO_VARIANT) --out $(RELEASE)/depth_unit -j $(NUM_CORES) || status=1; \
 	$(MAKE) handoff-slice VARIANT=$(ECO_VARIANT) || status=1; \
 	$(MAKE) handoff-top || status=1; \
 	$(MAKE) scan-shift-slice DB=$(ECO_SLICE)/6_final.odb || status=1; \

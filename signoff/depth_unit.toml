@@ -2,6 +2,10 @@
 include = "signoff/depth_unit.limits.toml"
 design = "design.json"
 
+# Flow variant of the slice inside the top: base, or eco after make slice-eco (signoff run ... -D slice=eco)
+[vars]
+slice = "base"
+
 [files]
 synth = "build/flow/top/results/asap7/depth_unit/base/1_2_yosys.v"
 odb = "build/flow/top/results/asap7/depth_unit/base/6_final.odb"
@@ -43,9 +47,9 @@ model = ["tb/models/fakeregfile_128x64.v"]
 # Hardened slice, placed eight times
 [[macro]]
 name = "depth_slice"
-lef = "build/flow/slice/results/asap7/depth_slice/base/depth_slice.lef"
-gds = "build/flow/slice/results/asap7/depth_slice/base/6_final.gds"
-lib = { slow = "build/flow/slice/results/asap7/depth_slice/base/depth_slice_slow.lib", typical = "build/flow/slice/results/asap7/depth_slice/base/depth_slice_typ.lib", fast = "build/flow/slice/results/asap7/depth_slice/base/depth_slice_fast.lib" }
+lef = "build/flow/slice/results/asap7/depth_slice/$slice/depth_slice.lef"
+gds = "build/flow/slice/results/asap7/depth_slice/$slice/6_final.gds"
+lib = { slow = "build/flow/slice/results/asap7/depth_slice/$slice/depth_slice_slow.lib", typical = "build/flow/slice/results/asap7/depth_slice/$slice/depth_slice_typ.lib", fast = "build/flow/slice/results/asap7/depth_slice/$slice/depth_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -323,22 +323,15 @@ module l2_arbiter (
         out_address <= read_grant ? chosen_address : beat_address;
     end
 
-    // Write data. The registers load each write beat out of reset, and clear
-    // in reset and in the cycle after a write beat that no other follows, so
-    // they hold 0 whenever out_write is low: 0 on reads, as before. Their
-    // gate's enable then needs no round-robin choice, which had been its
-    // worst path.
-    wire load_data = rst_n & send_write;
-
     clock_gate data_gate (
         .clk(clk),
-        .enable(!rst_n | send_write | out_write),
+        .enable(send),
         .test_enable(scan_en),
         .gated_clk(data_clock)
     );
 
     always @(posedge data_clock) begin
-        out_data <= load_data ? {evict_half, low_half} : 256'd0;
+        out_data <= send_write ? {evict_half, low_half} : 256'd0;
     end
 
     // L2 inputs, captured at the port. The L2 sends nothing before it sees
