@@ -59,11 +59,15 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Routing of the first full pass. Global routing of the top leaves the spine and the slice edges beside it far over
-# capacity (runs record 012), so detailed routing is not started: the top's GDS carries its cells, macros and grid
-# without signal wires, so that the whole sign-off can run on it and list what fails.
-export SKIP_DETAILED_ROUTE = 1
+# Global routing. With the slices' M6 bands open, what overflows is M6 at the band's spine side, where every top wire
+# that leaves the spine enters the band: M6 there carries only straight wires between the slices' straps, so its
+# adjustment is 5%, and M5 and M7, the spine's vertical layers above the cells' pins, get 10% (runs record 020).
+export GRT_LAYER_ADJUSTMENTS = M5 0.10 M6 0.05 M7 0.10
 export CLOCK_NDR_OFF = 1
+
+# Detailed routing, stopped after 30 iterations so that a route that does not converge still ends with its
+# violations listed
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Scan chains of the top: six core chains and the ring chain
 export SCAN_CORE_CHAINS = 32 33 34 35 36 37
