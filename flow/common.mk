@@ -63,4 +63,4 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/layer_rc.tcl
 
 # Band along the slice's pin edge where the slice keeps its signals off its top layer, M6, and the top routes there
 # (flow/scripts/pre_grt.tcl in the slice, flow/scripts/top_grt.tcl in the top)
-SLICE_PARENT_BAND = 40
+SLICE_PARENT_BAND = 20
