@@ -52,7 +52,10 @@ yet says so.
        tracks (runs record 015). Runs record 016 found the pattern table and
        most of the top's registers in the spine, and 2,765 tracks with M6
        open over the slices as well; runs record 018 found that the slice
-       does not route without M6, so this row stays open.
+       does not route without M6. Runs record 020 gives the top a 20 um band
+       of M6 along each slice's pin edge, which cut the overflow to 2,628
+       tracks with the slice still routing globally; the top has not been
+       routed in detail on it, so this row stays open.
    * - DR-4
      - The distributor leaves reset before the slice input registers, a
        quad sent in the first ready cycle is dropped and its credit never
@@ -160,7 +163,9 @@ yet says so.
        strip is widened, with the north strip resized to keep the notch a
        fifth.
      - The floorplan document's track budget and the top global route (runs
-       records 012 and 014), in which the notch-south strip overflows; open.
+       records 012 and 014), in which the notch-south strip overflows; with
+       the slices' M6 bands it still overflows by 12 tracks (runs record
+       020); open.
    * - R2-4
      - A ring reset clears the address and data of a write that the core is
        about to capture, so the core applies zeros or a torn word.

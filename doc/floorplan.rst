@@ -268,6 +268,25 @@ abstract, facing the row channels, cut the overflow of a placed top from
 31,223 to 9,165 tracks (runs record 015) and left the spine almost clear. That needs the pin
 sides of the plan and of ``scripts/check_floorplan.tcl`` changed first.
 
+M6 bands at the slices' pin edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M7 over a slice takes a top wire only if the wire can step sideways onto it,
+and over a slice no horizontal layer was left to the top. Each slice
+therefore keeps its own signals off M6 over the last 20 um at its pin edge
+(``SLICE_PARENT_BAND`` in ``flow/common.mk``; ``flow/scripts/pre_grt.tcl``
+obstructs M6 there between the slice's supply straps), and the top's M6
+blockage leaves that band open (``flow/scripts/top_grt.tcl``). A top wire
+then leaves the spine on M6 into the band, runs along the slice on M7 and
+comes back the same way. On the top's tree of runs record 018, with M6 at
+5% and M5 and M7 at 10% adjustment, the bands cut the global route's
+overflow from 37,654 tracks to 2,628; what remains sits on M6 at the bands'
+spine side in the two slice rows below the notch (runs record 020). Bands of
+40 um left 1,055, but the slice's own global route did not converge with
+them, since the band takes M6 where its 516 east-edge pins fan in; with
+20 um it converged. Keep the band, the slice's obstruction and the top's
+blockage together if any of them changes.
+
 Clocking
 --------
 

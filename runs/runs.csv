@@ -33,3 +33,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 018_slice_m5_and_top_gates,top,clock tree (slice with M6; gates cloned),-235.7,-6831,-1.9,,,,
 018_slice_m5_and_top_gates,top,global route (slice with M6; gates cloned),-367.6,-57301,-277.0,37654,,,
 019_slice_rebuilt,slice,global route (rebuilt),-72.9,-10592,-1.1,0,,,81201
+020_slice_m6_band,top,global route (12 um M6 bands),-539.2,,-214.7,12997,,,
+020_slice_m6_band,top,global route (20 um M6 bands),-652.9,,-219.5,6396,,,
+020_slice_m6_band,top,global route (40 um M6 bands),-479.4,-41031,-236.5,2660,,,
+020_slice_m6_band,top,global route (40 um M6 bands; M5 10% M6 5% M7 10%),-439.9,,-155.8,1055,,,
+020_slice_m6_band,top,global route (20 um M6 bands; M5 10% M6 5% M7 10%),-352.3,,-150.1,2628,,,
+020_slice_m6_band,top,clock tree (arbiter data gate change; taken back),-154.7,-26532,1.2,,,,
+020_slice_m6_band,slice,global route (40 um M6 band; stopped after five rounds),,,,,,,
+020_slice_m6_band,slice,global route (20 um M6 band),-78.9,-7286,,0,,,
+020_slice_m6_band,top,detailed route iteration 0 (40 um M6 bands; trial),,,,,21335,,

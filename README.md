@@ -18,29 +18,31 @@ the columns and in the channels beside the slices' pins.
 
 ## Status
 
-The design is **not signed off**. The slice is routed with no violation
-and has a GDS, and its whole `signoff run` is on record (runs record 013).
-It misses setup (-128.3 ps at SS), the clock check's port skew and clock
-slew, slew on 57 pins and the static drop on VSS (1.30% against 1.0%). The
-top has a GDS with its cells, the eight slice layouts and the grid, but no
-signal wires, because its global route still overflows. The router had
-closed M7 over the slices. With M7 open the overflow fell from 472,462 to
-42,438 tracks, now on M6 along the spine edges (runs records 014 and 015,
-DR-3 and R2-3 open). With M6 open over the slices as well it fell to 2,765
-in a trial, but the slice does not route its own signals without M6 (runs
-records 016 and 018). The top's setup after the tree misses by 236 to
-386 ps in the L2 arbiter, whose clock gates are clocked far ahead of the
-registers that launch their enables; cloning the gates near their sinks
-cut the failing endpoints by 40% but not the worst slack (runs record 018).
-The top's whole run is on record too, and every check that needs extracted
-wires stops there. The slice's timing ECO routed clean and wrote its GDS
-(runs record 017), but its sign-off has not run, so `make signoff` has not
-been run as one target. The figures below come
-from commit 293e2fc and the runs it names, and the top's timing and
-congestion from commit 66da11e (runs record 018). The builds behind runs
-records 013 to 017 were lost when the machine was replaced; the slice was
-built again through global route and its first detailed-route iteration,
-with figures equal to runs record 013's (runs record 019). Every open item is in
+The design is **not signed off**. The slice was routed with no violation,
+has a GDS, and its whole `signoff run` is on record (runs record 013). It
+misses setup (-128.3 ps at SS), the clock check's port skew and clock slew,
+slew on 57 pins and the static drop on VSS (1.30% against 1.0%). The top has
+a GDS with its cells, the eight slice layouts and the grid, but no signal
+wires. Its global route overflowed in the spine and on M6 beside it, because
+a top wire could reach M7 over a slice only from a row channel (runs records
+014 to 018, DR-3 and R2-3 open). Since runs record 020 each slice leaves the
+top a 20 um band of M6 along its pin edge, so that top wires step out of the
+spine and run along the slices on M7: the top's global route overflow fell
+from 37,654 to 2,628 tracks (1,055 with 40 um bands, on which the slice's own
+global route did not converge). The slice's global route with the 20 um band
+converged, but the slice has not been routed in detail with it, so the
+slice's routed figures below still come from runs record 013, before the
+band. A trial detailed route of the top on 40 um bands ended its first
+iteration with 21,335 violations (runs record 020). The top's setup after
+the tree misses by 236 ps in the L2 arbiter, whose clock gates are clocked
+far ahead of the registers that launch their enables (runs record 018); an
+RTL change on the data gate was tried and taken back (runs record 020). The
+top's whole run is on record, and every check that needs extracted wires
+stops there. The slice's timing ECO routed clean and wrote its GDS (runs
+record 017), but its sign-off has not run, so `make signoff` has not been
+run as one target. The figures below come from commit 293e2fc and the runs
+it names, the top's timing from commit 66da11e (runs record 018) and its
+congestion from commit 7c1ffe5 (runs record 020). Every open item is in
 `signoff/pending`. The RTL is frozen (below).
 
 | Target | Specification | Measured | Source |
@@ -55,7 +57,7 @@ with figures equal to runs record 013's (runs record 019). Every open item is in
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
-| Top congestion by region | under 60% | spine, row channels, notch-south strip and slice edges overflow, 37,654 tracks in all (miss) | run 018 |
+| Top congestion by region | under 60% | spine (52), row channels (16), notch-south strip (12) and slice edges (2,506) overflow, 2,628 tracks in all (miss) | run 020 |
 | SLVT share | 28% or less | slice 25.4%, top 11.3% | runs 013, 014 |
 | Core skew across the hierarchy | 100 ps | 537.9 ps with the top at global route (miss) | run 014 |
 | Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.60%, VSS 1.30% (miss); top not measured | run 013 |
@@ -73,10 +75,12 @@ come from the flow at global route, on wires estimated from its guides.
 The RTL is frozen at commit ed91407, the RTL of every run in this phase. A
 later RTL change needs a reason from a report, a review or a failing test,
 given in its commit message and run record. This phase's runs give two such
-reasons already, neither acted on yet: the enables of the clock gates lose
-about 200 ps to the gated subtrees behind them (runs record 010), and the
-spine's vertical demand, mostly the fill broadcast and evict data beside
-the slices' pins, exceeds its free tracks (runs record 015).
+reasons already: the enables of the clock gates lose about 200 ps to the
+gated subtrees behind them (runs records 010 and 018), and the spine's
+vertical demand, mostly the fill broadcast and evict data beside the
+slices' pins, exceeds its free tracks (runs record 015). One change on the
+first, to the arbiter's data gate, was tried and taken back, since it
+quadrupled the top's TNS after the tree (runs record 020).
 
 ## Tools you need
 
@@ -124,6 +128,7 @@ passed it in 45 minutes on 8 threads with an empty HOME.
 | `make early` | Early sign-off on both placed levels |
 | `make model` | Both Murphi models, under five minutes each |
 | `make fourstate` | Four-state reset simulation in Icarus |
+| `make arbiter-miter` | Random miter of the L2 arbiter against its copy at the RTL freeze (commit ed91407) |
 | `make ci` | The CI run |
 | `make signoff` | The release run: both levels to GDS, the ECO, hand-off, sign-off and the project's checks |
 
@@ -150,9 +155,12 @@ make handoff-slice VARIANT=eco
 make handoff-top
 ```
 
-The top's flow skips detailed routing until its global route is free of
-overflow (runs record 014), so its GDS holds cells, slices and grid without
-signal wires.
+Since commit 4c885a6 the top's flow routes in detail, stopping after 30
+iterations, although its global route still overflows by 2,628 tracks (runs
+record 020); its GDS on record (runs record 014) holds cells, slices and
+grid without signal wires. `make arbiter-miter` compares the L2 arbiter
+with its copy at the RTL freeze on random stimulus, for the next change to
+it.
 
 ## Contents
 
