@@ -177,8 +177,14 @@ The top on 20 um bands, with the adjustments above (variant ``band20b``)::
 
 The flow takes the 20 um band (commit 7c1ffe5): the slice then routes
 globally, and the top's overflow is 2,628 tracks against 37,654 without
-bands. The slice's band20 run went on into the flow's repair at global
-route; its figures are below.
+bands. The slice's band20 run went on through the flow's repair at global
+route, and the whole stage took 1 h 07 min (peak 3.3 GB)::
+
+    final | 1 | 1637 | 227 | 7 | 190 | +0.3% | -78.862 | -7285.8 | -15318.0 | 642 | decoder/beat_gate/cell/ENA
+    final | 0 |    3 |   0 | +1.5% | 10.324 | 0.000 | encoder/credits[6]$_SDFF_PN0_/D
+
+Against runs record 019 without the band, setup after repair is 6 ps worse
+(-78.9 against -72.9 ps) and hold is met (+10.3 against -1.1 ps).
 
 Top detailed route on 40 um bands (trial)
 -----------------------------------------
@@ -202,7 +208,18 @@ CI check for its first 40 minutes. Its first iteration took 1 h 06 min and
 The slice's first iteration had ended at 29,363 (runs record 019) and its
 route converged to none. By layer, the top's are mostly on M2 (7,457) and
 M3 (5,537), with 1,989 on M6 and 498 on M7; where they lie was not read.
-See the status at the end of this record.
+The second iteration, also 1 h 05 min (peak 18.7 GB), left 5,152::
+
+    [INFO DRT-0199]   Number of violations = 5152.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    149      0     92      0     22      0     40      0
+    EOL                  0    158      0     95      0    101      0     40      0     12      0      3
+    Metal Spacing        5     76      0    226      0     57      0     72      0     41      0      5
+    Recheck              1     80      0     73      0     10      0      0      0      0      0      0
+    Short                0    248     15   1404      2     99      4     81      3    134      8     56
+    eolKeepOut           0    699      0    283      0    453      0    215      0     63      0     27
+
+Shorts on M3 (1,404) lead. See the status at the end of this record.
 
 Status
 ------
@@ -213,7 +230,12 @@ At the time of this record's commit:
   adjustments. Neither level has been routed in detail on them, so the
   slice's routed figures and sign-off remain runs record 013's, and the top
   has no signal wires in its GDS.
-- The top's trial detailed route on 40 um bands was still running.
+- The top's trial detailed route on 40 um bands was in its third
+  iteration, after 21,335 and 5,152 violations.
+- The slice's global route with the 20 um band ran on 4 threads into
+  variant ``band20``, against the flow's pinned 8; its results were copied
+  into the base variant for the detailed route, which a rebuild at 8
+  threads has to confirm.
 - Next: the slice's detailed route, finish, ECO and sign-off on the 20 um
   band; the top's global and detailed route on the routed slice's views;
   then the top's sign-off. The top's timing is read on the routed slice's

@@ -40,5 +40,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 020_slice_m6_band,top,global route (20 um M6 bands; M5 10% M6 5% M7 10%),-352.3,,-150.1,2628,,,
 020_slice_m6_band,top,clock tree (arbiter data gate change; taken back),-154.7,-26532,1.2,,,,
 020_slice_m6_band,slice,global route (40 um M6 band; stopped after five rounds),,,,,,,
-020_slice_m6_band,slice,global route (20 um M6 band),-78.9,-7286,,0,,,
+020_slice_m6_band,slice,global route (20 um M6 band),-78.9,-7286,10.3,0,,,
 020_slice_m6_band,top,detailed route iteration 0 (40 um M6 bands; trial),,,,,21335,,
+020_slice_m6_band,top,detailed route iteration 1 (40 um M6 bands; trial),,,,,5152,,
