@@ -41,7 +41,8 @@ Fix
 - ``flow/scripts/top_grt.tcl``: with ``SLICE_BAND`` set, the top's M6
   blockage over each slice leaves that band open, on the east side of an R0
   slice and the west side of an MY one.
-- ``flow/common.mk``: ``SLICE_PARENT_BAND = 40`` feeds both.
+- ``flow/common.mk``: ``SLICE_PARENT_BAND`` feeds both; 40 um in the runs
+  below until the slice's result, 20 um in the flow since commit 7c1ffe5.
 
 The top still reads the parent abstract (M1 to M5 obstructed over the
 whole slice), so in the band it routes on M6 and M7 only, between the
@@ -51,8 +52,8 @@ Top global route by band width
 ------------------------------
 
 ``top_grt.tcl`` on the same tree, 4 threads, 10 overflow iterations. The
-first three runs keep the flow's 20% adjustment on every layer; the last
-adds the adjustments below. Overflow in tracks; regions from ``make
+first runs keep the flow's 20% adjustment on every layer; the one marked
+adds the adjustments below, and the 20 um run with them is further down. Overflow in tracks; regions from ``make
 congestion-regions`` (spine / row channels / notch-south strip / over the
 slices)::
 
