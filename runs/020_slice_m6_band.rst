@@ -220,7 +220,24 @@ The second iteration, also 1 h 05 min (peak 18.7 GB), left 5,152::
     Short                0    248     15   1404      2     99      4     81      3    134      8     56
     eolKeepOut           0    699      0    283      0    453      0    215      0     63      0     27
 
-Shorts on M3 (1,404) lead. See the status at the end of this record.
+Shorts on M3 (1,404) lead. The later iterations took 3 to 40 minutes
+each::
+
+    Iteration    2      3    4    5    6    7    8    9   10   11   12
+    Violations   4,139  986  609  469  419  383  267  242  242  216  203
+
+After the 12th iteration (peak 19.2 GB) the 203 left were mostly shorts, on
+M6 (71) and M3 (61)::
+
+    Viol/Layer          M2     M3     M4     M5     M6     V6
+    CutSpcTbl            0      0      0      0      0      1
+    EOL                  0      0      0      0      2      0
+    Metal Spacing        4      8      2      0      6      0
+    Short               16     61     15     17     71      0
+
+So the top does route in detail once the spine's wires can reach M7: with
+1,055 tracks of global-route overflow its violations fell to 203 in 12
+iterations, on the way to the flow's limit of 30.
 
 Status
 ------
@@ -231,8 +248,10 @@ At the time of this record's commit:
   adjustments. Neither level has been routed in detail on them, so the
   slice's routed figures and sign-off remain runs record 013's, and the top
   has no signal wires in its GDS.
-- The top's trial detailed route on 40 um bands was in its third
-  iteration, after 21,335 and 5,152 violations.
+- The top's trial detailed route on 40 um bands was in its 13th
+  iteration, with 203 violations after the 12th. It is a trial on a band
+  width the flow no longer uses, so its database is not a result of the
+  flow either way.
 - The slice's global route with the 20 um band ran on 4 threads into
   variant ``band20``, against the flow's pinned 8; its results were copied
   into the base variant for the detailed route, which a rebuild at 8

@@ -43,3 +43,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 020_slice_m6_band,slice,global route (20 um M6 band),-78.9,-7286,10.3,0,,,
 020_slice_m6_band,top,detailed route iteration 0 (40 um M6 bands; trial),,,,,21335,,
 020_slice_m6_band,top,detailed route iteration 1 (40 um M6 bands; trial),,,,,5152,,
+020_slice_m6_band,top,detailed route iteration 2 (40 um M6 bands; trial),,,,,4139,,
+020_slice_m6_band,top,detailed route iteration 12 (40 um M6 bands; trial),,,,,203,,

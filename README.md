@@ -32,8 +32,9 @@ from 37,654 to 2,628 tracks (1,055 with 40 um bands, on which the slice's own
 global route did not converge). The slice's global route with the 20 um band
 converged, but the slice has not been routed in detail with it, so the
 slice's routed figures below still come from runs record 013, before the
-band. A trial detailed route of the top on 40 um bands left 21,335 and then
-5,152 violations after its first two iterations (runs record 020). The top's setup after
+band. A trial detailed route of the top on 40 um bands went from 21,335
+violations after its first iteration to 203 after its 12th (runs record
+020). The top's setup after
 the tree misses by 236 ps in the L2 arbiter, whose clock gates are clocked
 far ahead of the registers that launch their enables (runs record 018); an
 RTL change on the data gate was tried and taken back (runs record 020). The
