@@ -57,7 +57,10 @@ slice-grt: slice-cts
 slice-route: slice-grt
 	$(SLICE) route
 
+# The GDS merge reads the results folder's LEFs, where views written earlier define the slice a second time: they go,
+# and make slice-abstract writes them again
 slice-final: slice-route
+	rm -f $(SLICE_RESULTS)/depth_slice.lef $(SLICE_RESULTS)/depth_slice_parent.lef
 	$(SLICE) finish
 
 # Timing ECO on a routed level, into variant ECO_VARIANT (copies of the earlier results), then its finish stage

@@ -21,6 +21,18 @@ foreach box [$master getObstructions] {
 # off that layer, so that the top's wires can leave the spine on that layer and run along the slice on the layer
 # above it.
 set band [expr {[info exists ::env(SLICE_BAND)] ? round($::env(SLICE_BAND) * [$block getDbUnitsPerMicron]) : 0}]
+# SLICE_BAND_ABOVE names layers above it that the top also keeps to the band over a slice, so that the router
+# plans no track on them that only the blocked layer below could reach
+set above_band {}
+if {[info exists ::env(SLICE_BAND_ABOVE)]} {
+    foreach name $::env(SLICE_BAND_ABOVE) {
+        set layer [[ord::get_db_tech] findLayer $name]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] <= [$slice_layer getRoutingLevel]} {
+            error "top_grt: SLICE_BAND_ABOVE names $name, not a routing layer above $::env(SLICE_TOP_LAYER)"
+        }
+        lappend above_band $layer
+    }
+}
 set blocked 0
 foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $master} {
@@ -34,10 +46,13 @@ foreach inst [$block getInsts] {
             default { error "top_grt: [$inst getName] is [$inst getOrient], expected R0 or MY" }
         }
         odb::dbObstruction_create $block $slice_layer $x0 [$box yMin] $x1 [$box yMax]
+        foreach layer $above_band {
+            odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]
+        }
         incr blocked
     }
 }
-puts "top_grt: $::env(SLICE_TOP_LAYER) blocked over $blocked slices, a band of [expr {$band / double([$block getDbUnitsPerMicron])}] um open at each pin edge"
+puts "top_grt: $::env(SLICE_TOP_LAYER) [lmap layer $above_band {$layer getName}] blocked over $blocked slices, a band of [expr {$band / double([$block getDbUnitsPerMicron])}] um open at each pin edge"
 
 # Buffer in the nearest channel every net whose pins lie within one slice row on both sides of a slice. The router
 # starts such a net straight through the slice, where it has no horizontal track, and its few overflow iterations
