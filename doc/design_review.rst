@@ -54,8 +54,12 @@ yet says so.
        open over the slices as well; runs record 018 found that the slice
        does not route without M6. Runs record 020 gives the top a 20 um band
        of M6 along each slice's pin edge, which cut the overflow to 2,628
-       tracks with the slice still routing globally; the top has not been
-       routed in detail on it, so this row stays open.
+       tracks with the slice still routing globally. Runs record 021
+       routed the slice in detail on it with no violation, but the top's
+       detailed route stopped at 1,406 violations after 11 iterations,
+       nearly all M6 shorts just past the bands' inner edges, where the
+       top's vertical wires step onto M7 over the slices; kept to the bands,
+       M7 overflowed by 53,241 tracks. This row stays open.
    * - DR-4
      - The distributor leaves reset before the slice input registers, a
        quad sent in the first ready cycle is dropped and its credit never
@@ -165,7 +169,8 @@ yet says so.
      - The floorplan document's track budget and the top global route (runs
        records 012 and 014), in which the notch-south strip overflows; with
        the slices' M6 bands it still overflows by 12 tracks (runs record
-       020); open.
+       020), and the top's stopped detailed route left 2 violations there
+       (runs record 021); open.
    * - R2-4
      - A ring reset clears the address and data of a write that the core is
        about to capture, so the core applies zeros or a torn word.

@@ -287,6 +287,15 @@ them, since the band takes M6 where its 516 east-edge pins fan in; with
 20 um it converged. Keep the band, the slice's obstruction and the top's
 blockage together if any of them changes.
 
+The slice routes in detail with the 20 um band, but the top does not yet:
+its detailed route stopped at 1,406 violations, nearly all M6 shorts within
+5 um past the bands' inner edges in the two slice rows below the notch
+(runs record 021). The top's vertical wires use M7 over the slices beyond
+the band, and step onto it there; with M7 kept to the band as well
+(``SLICE_BAND_ABOVE`` in ``flow/scripts/top_grt.tcl``, not set by the flow)
+the global route overflowed by 53,241 tracks. The top needs horizontal
+reach over the slices past the band, or less vertical demand in the spine.
+
 Clocking
 --------
 

@@ -45,3 +45,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 020_slice_m6_band,top,detailed route iteration 1 (40 um M6 bands; trial),,,,,5152,,
 020_slice_m6_band,top,detailed route iteration 2 (40 um M6 bands; trial),,,,,4139,,
 020_slice_m6_band,top,detailed route iteration 12 (40 um M6 bands; trial),,,,,203,,
+021_route_on_band,top,detailed route iteration 0 (20 um M6 bands),,,,,28758,,
+021_route_on_band,top,detailed route iteration 1 (20 um M6 bands),,,,,8162,,
+021_route_on_band,top,detailed route iteration 3 (20 um M6 bands),,,,,2668,,
+021_route_on_band,top,detailed route iteration 10 (20 um M6 bands; stopped),,,,,1406,,
+021_route_on_band,top,global route (20 um bands on M6 and M7; trial),-707.6,-139114.2,-181.9,53241,,,
+021_route_on_band,slice,detailed route (20 um M6 band),,,,,0,,
+021_route_on_band,slice,sign-off (20 um M6 band),-152.5,-27510,14.7,,0,10346,81315

@@ -2,18 +2,18 @@ name,figure,value
 depth_slice,bench_cycles,5607
 depth_slice,bench_hit_latency_cycles,11
 depth_slice,bench_hit_samples_per_cycle,128
-depth_slice,cell_area_um2,10329.4
+depth_slice,cell_area_um2,10345.8
 depth_slice,core_area_um2,21266.4
 depth_slice,die_area_um2,21934.7
 depth_slice,excepted_endpoints,0
 depth_slice,exceptions,4
-depth_slice,hold_slack_ns,0.007031
+depth_slice,hold_slack_ns,0.014683
 depth_slice,period_ns,0.909
-depth_slice,power_mw,37.5988
-depth_slice,setup_slack_ns,-0.128336
+depth_slice,power_mw,37.6099
+depth_slice,setup_slack_ns,-0.152495
 depth_slice,synth_cells,66943
 depth_slice,timed_endpoints,32636
-depth_slice,wire_length_um,571068
+depth_slice,wire_length_um,576576
 depth_unit,bench_cycles,5607
 depth_unit,bench_hit_latency_cycles,11
 depth_unit,bench_hit_samples_per_cycle,128

@@ -18,31 +18,28 @@ the columns and in the channels beside the slices' pins.
 
 ## Status
 
-The design is **not signed off**. The slice was routed with no violation,
-has a GDS, and its whole `signoff run` is on record (runs record 013). It
-misses setup (-128.3 ps at SS), the clock check's port skew and clock slew,
-slew on 57 pins and the static drop on VSS (1.30% against 1.0%). The top has
-a GDS with its cells, the eight slice layouts and the grid, but no signal
-wires. Its global route overflowed in the spine and on M6 beside it, because
-a top wire could reach M7 over a slice only from a row channel (runs records
-014 to 018, DR-3 and R2-3 open). Since runs record 020 each slice leaves the
-top a 20 um band of M6 along its pin edge, so that top wires step out of the
-spine and run along the slices on M7: the top's global route overflow fell
-from 37,654 to 2,628 tracks (1,055 with 40 um bands, on which the slice's own
-global route did not converge). The slice's global route with the 20 um band
-converged, but the slice has not been routed in detail with it, so the
-slice's routed figures below still come from runs record 013, before the
-band. A trial detailed route of the top on 40 um bands went from 21,335
-violations after its first iteration to 203 after its 12th (runs record
-020). The top's setup after
-the tree misses by 236 ps in the L2 arbiter, whose clock gates are clocked
-far ahead of the registers that launch their enables (runs record 018); an
-RTL change on the data gate was tried and taken back (runs record 020). The
-top's whole run is on record, and every check that needs extracted wires
-stops there. The slice's timing ECO routed clean and wrote its GDS (runs
-record 017), but its sign-off has not run, so `make signoff` has not been
-run as one target. The figures below come from commit 293e2fc and the runs
-it names, the top's timing from commit 66da11e (runs record 018) and its
+The design is **not signed off**. Since runs record 021 the slice, which
+leaves the top a 20 um band of M6 along its pin edge, is routed in detail
+with no violation, has a GDS, and its whole `signoff run` is on record. It
+misses setup (-152.5 ps at SS, 768 endpoints), output setup on evict_data,
+the clock check's port skew and clock slew, slew on 81 pins
+and the static drop on VSS (1.30% against 1.0%), and its mutant check caught
+25 of 30 against 26 (five new survivors, no bench items yet).
+The top has a GDS with its cells, the eight slice layouts and the grid, but
+no signal wires (runs record 014). With the 20 um bands its global route
+overflows by 2,628 tracks (37,654 without bands, runs records 018 and 020).
+Its detailed route on that global route was stopped after 11 iterations at
+1,406 violations, nearly all M6 shorts within 5 um past the bands' inner
+edges, where the top's vertical wires step onto M7 over the slices; kept to
+the bands, M7 overflowed by 53,241 tracks (runs record 021; DR-3 and R2-3
+open). The top's setup after the tree misses by 236 ps in the L2 arbiter,
+whose clock gates are clocked far ahead of the registers that launch their
+enables (runs record 018); an RTL change on the data gate was tried and
+taken back (runs record 020). The top's whole run is on record, and every
+check that needs extracted wires stops there. The slice's timing ECO has
+not run on the band's route, so `make signoff` has not been run as one
+target. The slice's figures below come from commit 46c723f (runs record
+021), the top's timing from commit 66da11e (runs record 018) and its
 congestion from commit 7c1ffe5 (runs record 020). Every open item is in
 `signoff/pending`. The RTL is frozen (below).
 
@@ -51,21 +48,21 @@ congestion from commit 7c1ffe5 (runs record 020). Every open item is in
 | Hit rate | at least 128 samples/cycle | 128.00 | bench `test=workload` (RTL and both netlists) |
 | Hit rate at the clock | at least 140.8 Gsamples/s | 140.8 at 909 ps, once timing closes | bench and clock target |
 | Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` |
-| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -128.3 ps, 591 endpoints; hold +7.0 ps (miss) | run 013, sign-off |
+| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -152.5 ps, 768 endpoints; hold +14.7 ps (miss) | run 021, sign-off |
 | Core clock, top | 909 ps | not timed: no signal wires; -235.7 ps after the tree, -367.6 ps at global route (miss) | run 018 |
-| Slice cells | about 26,000 planned, bar 52,000 | 81,201 routed (miss) | run 013 |
+| Slice cells | about 26,000 planned, bar 52,000 | 81,315 routed, without fill and taps (miss) | run 021 |
 | Top cells | about 15,000 planned, bar 30,000 | 38,373 after the tree, 10,896 of them hold buffers (miss) | run 014 |
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
 | Top congestion by region | under 60% | spine (52), row channels (16), notch-south strip (12) and slice edges (2,506) overflow, 2,628 tracks in all (miss) | run 020 |
-| SLVT share | 28% or less | slice 25.4%, top 11.3% | runs 013, 014 |
+| SLVT share | 28% or less | slice 25.4%, top 11.3% | runs 021, 014 |
 | Core skew across the hierarchy | 100 ps | 537.9 ps with the top at global route (miss) | run 014 |
-| Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.60%, VSS 1.30% (miss); top not measured | run 013 |
-| Power | about 0.5 W for the block | slice 37.6 mW on the workload at TT, 32.0 mW of it SRAM | run 013 |
-| Scan shift, every chain | every chain shifts | all 39 top chains and 4 slice chains pass on the final databases | runs 013, 014 |
+| Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.59%, VSS 1.30% (miss); top not measured | run 021 |
+| Power | about 0.5 W for the block | slice 37.6 mW on the workload at TT (32.0 mW of it SRAM in run 013) | run 021 |
+| Scan shift, every chain | every chain shifts | all 39 top chains and 4 slice chains pass on the final databases | runs 021, 014 |
 | Line and branch coverage | 90% | 99.75% lines, 98.85% branches | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 17 of 20, three survivors equivalent by reasoning | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 control | block: 29 of 30 and 17 of 20, three survivors equivalent by reasoning; slice: 25 of 30 (miss) | `signoff --only mutants`; run 021 |
 | Protocol models | no counterexample | both pass, each broken variant fails | `make model` |
 
 The slice's figures are sign-off's, on its extracted wires. The top's
@@ -159,8 +156,9 @@ make handoff-top
 
 Since commit 4c885a6 the top's flow routes in detail, stopping after 30
 iterations, although its global route still overflows by 2,628 tracks (runs
-record 020); its GDS on record (runs record 014) holds cells, slices and
-grid without signal wires. `make arbiter-miter` compares the L2 arbiter
+record 020). That route did not converge and was stopped (runs record 021),
+so the top's GDS on record (runs record 014) holds cells, slices and grid
+without signal wires. `make arbiter-miter` compares the L2 arbiter
 with its copy at the RTL freeze on random stimulus, for the next change to
 it.
 
