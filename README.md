@@ -102,9 +102,8 @@ command's lock, design, bench, coverage and mutant checks on the block and
 the slice, the four-state reset simulation, the slice flow through placement
 with the placed-design and floorplan checks, the slice views and the top's
 synthesis, the scan shift simulation and SLVT share of the placed slice, and
-the early sign-off run of both levels. A clean clone of commit 0e0f2d5
-passed it in 34 minutes on 8 threads with an empty HOME, while a detailed
-route of the top ran beside it.
+the early sign-off run of both levels. A clean clone of commit 1dbe50b
+passed it in 36 minutes on 8 threads with an empty HOME.
 
 ## Make targets
 
