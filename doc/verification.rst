@@ -56,7 +56,12 @@ Plusargs                         What the run checks
                                  victims as plane, base-delta and raw, clean victims, a miss on the
                                  tile just evicted, COMMAND flush, invalidate and both with their
                                  STATUS bits, and fill beats for an idle slice, which it must
-                                 ignore.
+                                 ignore. Then eight tiles on slice 0 at a fresh base test the
+                                 encoder's choice at its edges: a tile that one plane writes
+                                 except for one sample, a sample exactly 32,767 above the base
+                                 with a borrow from its low bits, and samples 36,864 above it at
+                                 six sample positions, each checked beat by beat against the
+                                 interface's encoding rules.
 ``+test=same_tile +seed=3``      Back-to-back quads on one quad address and on two, three and four
                                  alternating addresses at full rate, under every depth function
                                  with writes on and off, in D24 and D32F, a plane write

@@ -59,7 +59,11 @@ module depth_unit_tb;
   localparam int KIND_BUSY = 3;
   localparam int KIND_FORWARD = 4;
 
+  localparam logic [11:0] ADDRESS_CTRL = 12'h000;
+  localparam logic [11:0] ADDRESS_BASE = 12'h001;
+  localparam logic [11:0] ADDRESS_COMMAND = 12'h002;
   localparam logic [11:0] ADDRESS_STATUS = 12'h003;
+  localparam logic [11:0] ADDRESS_PATTERN = 12'h010;
   localparam logic [11:0] ADDRESS_DROPPED = 12'h01F;
 
   // Block ports
@@ -1520,8 +1524,154 @@ module depth_unit_tb;
     $display("FIGURE hit_latency_cycles %0d", worst);
   endtask
 
-  task automatic end_run();
-    wait_idle();
+  // Evict choice cases
+
+  // These run on slice 0 after the encodings program, at a base that no
+  // program uses. Every plane is flat, so a sample stores its plane's z0 in
+  // D24 whatever its offsets.
+  localparam int CHOICE_TILES = 8;
+  localparam logic [23:0] CHOICE_BASE = 24'h600000;
+  localparam logic [7:0] CHOICE_TILE_X = 8'd40;
+  localparam logic [7:0] CHOICE_TILE_Y = 8'd60;
+  localparam logic [31:0] UNIFORM_OFFSETS = 32'h622AE6AE;
+
+  logic [31:0] choice_samples [CHOICE_TILES][16][16];
+  bit choice_filled [CHOICE_TILES];
+  bit choice_recorded [CHOICE_TILES];
+  bit choice_broken [CHOICE_TILES];
+  logic [103:0] choice_plane [CHOICE_TILES];
+  logic [15:0] choice_fit_mask [CHOICE_TILES];
+  logic [103:0] choice_plane_table [4];
+  int choice_sequence;
+  logic [255:0] choice_beats [33];
+  int choice_beat_count;
+
+  function automatic logic [31:0] flat_d24(logic [103:0] plane);
+    logic signed [39:0] z;
+    z = plane[39:0];
+    if (z < 0) begin
+      return 32'd0;
+    end
+    if (z[38:32] != 0) begin
+      return 32'h00FFFFFF;
+    end
+    return {8'd0, z[31:8]};
+  endfunction
+
+  function automatic logic [15:0] choice_tile_address(int tile);
+    return {CHOICE_TILE_Y, CHOICE_TILE_X + 8'(tile)};
+  endfunction
+
+  function automatic logic [23:0] choice_slot(int tile);
+    return CHOICE_BASE + 24'(choice_tile_address(tile));
+  endfunction
+
+  task automatic choice_write(logic [11:0] address, logic [31:0] data);
+    ring_access({OP_RING_WRITE, WRITE_STATE, 4'd0, address, data, 128'd0});
+  endtask
+
+  task automatic choice_plane_write(logic [1:0] index, logic [23:0] depth);
+    logic [103:0] plane;
+    plane = {64'd0, 8'd0, depth, 8'd0};
+    choice_plane_table[index] = plane;
+    push_plane(index, plane, 0, 0);
+  endtask
+
+  // Send one quad of a case tile with the function always and writes on
+  task automatic choice_quad(int tile, int w, logic [15:0] coverage, logic [1:0] index);
+    logic [9:0] qx;
+    logic [9:0] qy;
+    logic [103:0] plane;
+
+    // Expect a fill at the tile's first quad
+    if (!choice_filled[tile]) begin
+      choice_filled[tile] = 1;
+      expected_fill[0][expected_fill_count[0]] = {4'(phase), choice_slot(tile)};
+      expected_fill_count[0]++;
+    end
+
+    // Expect every covered sample to pass
+    expected_mask[0][expected_count[0]] = {4'(phase), 6'(choice_sequence), coverage};
+    expected_count[0]++;
+    choice_sequence++;
+
+    // Store the covered samples
+    plane = choice_plane_table[index];
+    for (int k = 0; k < 16; k++) begin
+      if (coverage[k]) begin
+        choice_samples[tile][w][k] = flat_d24(plane);
+      end
+    end
+
+    // Follow the plane-fit rules
+    if (!choice_broken[tile]) begin
+      if (!choice_recorded[tile]) begin
+        choice_recorded[tile] = 1;
+        choice_plane[tile] = plane;
+      end
+      if (choice_plane[tile] != plane) begin
+        choice_broken[tile] = 1;
+        choice_fit_mask[tile] = '0;
+      end else if (coverage == 16'hFFFF) begin
+        choice_fit_mask[tile][w] = 1'b1;
+      end
+    end
+
+    qx = {CHOICE_TILE_X + 8'(tile), 2'(w % 4)};
+    qy = {CHOICE_TILE_Y, 2'(w / 4)};
+    push_quad(0, {2'b00, index, coverage, qy, qx}, 0, 0);
+  endtask
+
+  // Build the beats that the evict of a case tile must write
+  task automatic choice_expected_beats(int tile);
+    logic [31:0] base;
+    logic signed [32:0] delta;
+    bit fits;
+    for (int i = 0; i < 33; i++) begin
+      choice_beats[i] = '0;
+    end
+
+    // Choose plane for a tile that one plane wrote entirely under the uniform pattern
+    if (choice_fit_mask[tile] == 16'hFFFF && !choice_broken[tile]) begin
+      choice_beats[0][1:0] = 2'd2;
+      choice_beats[0][79:40] = choice_plane[tile][39:0];
+      choice_beats[0][111:80] = choice_plane[tile][71:40];
+      choice_beats[0][143:112] = choice_plane[tile][103:72];
+      choice_beats[0][175:144] = UNIFORM_OFFSETS;
+      choice_beat_count = 1;
+      return;
+    end
+
+    // Choose base-delta when every sample lies within 16 bits of the base
+    base = choice_samples[tile][0][0];
+    fits = 1;
+    for (int w = 0; w < 16; w++) begin
+      for (int k = 0; k < 16; k++) begin
+        delta = $signed({1'b0, choice_samples[tile][w][k]}) - $signed({1'b0, base});
+        if (delta < -33'sd32768 || delta > 33'sd32767) begin
+          fits = 0;
+        end
+        choice_beats[1 + w][16 * k +: 16] = delta[15:0];
+      end
+    end
+    if (fits) begin
+      choice_beats[0][1:0] = 2'd1;
+      choice_beats[0][63:32] = base;
+      choice_beat_count = 17;
+      return;
+    end
+
+    // Fall back to raw
+    choice_beats[0] = '0;
+    for (int w = 0; w < 16; w++) begin
+      for (int k = 0; k < 16; k++) begin
+        choice_beats[1 + 2 * w + k / 8][32 * (k % 8) +: 32] = choice_samples[tile][w][k];
+      end
+    end
+    choice_beat_count = 33;
+  endtask
+
+  task automatic check_arrivals();
     for (int lane = 0; lane < LANES; lane++) begin
       if (expected_index[lane] != expected_count[lane]) begin
         report_error($sformatf("lane %0d: %0d masks never arrived", lane, expected_count[lane] - expected_index[lane]));
@@ -1530,10 +1680,97 @@ module depth_unit_tb;
         report_error($sformatf("slice %0d: %0d fills of the model never happened", lane, expected_fill_count[lane] - expected_fill_index[lane]));
       end
     end
+  endtask
+
+  // Evicts that turn on one quad or one sample
+  task automatic evict_choice_cases();
+    logic [29:0] address;
+    logic [255:0] actual;
+    int outlier_quad [6] = '{5, 12, 0, 3, 15, 9};
+    int outlier_sample [6] = '{6, 14, 1, 10, 15, 3};
+
+    $display("[%0d] evict choice cases on slice 0 at base %06x", cycle, CHOICE_BASE);
+    for (int tile = 0; tile < CHOICE_TILES; tile++) begin
+      choice_filled[tile] = 0;
+      choice_recorded[tile] = 0;
+      choice_broken[tile] = 0;
+      choice_fit_mask[tile] = '0;
+      for (int w = 0; w < 16; w++) begin
+        for (int k = 0; k < 16; k++) begin
+          choice_samples[tile][w][k] = '0;
+        end
+      end
+      for (int beat = 0; beat < 64; beat++) begin
+        if (l2_memory.exists({choice_slot(tile), 6'd0} + 30'(beat))) begin
+          report_error($sformatf("bench: slot %06x of the evict choice cases is in use", choice_slot(tile)));
+        end
+      end
+    end
+
+    // Make pattern 0 uniform and active, write every covered sample, start at a fresh base
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      choice_write(ADDRESS_PATTERN + 12'(pixel), UNIFORM_OFFSETS);
+    end
+    choice_write(ADDRESS_CTRL, 32'h0000000F);
+    choice_write(ADDRESS_BASE, 32'(CHOICE_BASE));
+    choice_sequence = accepted[0];
+
+    // Write one tile with one plane, short of one sample in quad 2
+    $display("[%0d] tile %04x: one plane, quad 2 one sample short", cycle, choice_tile_address(0));
+    choice_plane_write(2'd0, 24'h007000);
+    for (int w = 0; w < 16; w++) begin
+      choice_quad(0, w, w == 2 ? 16'h7FFF : 16'hFFFF, 2'd0);
+    end
+
+    // Place a delta of +32767 whose lower 15 bits borrow from the base's
+    $display("[%0d] tile %04x: delta +32767 with a borrow", cycle, choice_tile_address(1));
+    choice_plane_write(2'd1, 24'h00EFFF);
+    choice_quad(1, 0, 16'hFFFF, 2'd0);
+    choice_quad(1, 9, 16'h0040, 2'd1);
+
+    // Place single samples 36864 above the base, also with a borrow, at several positions
+    choice_plane_write(2'd2, 24'h010000);
+    for (int tile = 2; tile < CHOICE_TILES; tile++) begin
+      $display("[%0d] tile %04x: quad %0d sample %0d out of the delta range", cycle, choice_tile_address(tile),
+               outlier_quad[tile - 2], outlier_sample[tile - 2]);
+      choice_quad(tile, 0, 16'hFFFF, 2'd0);
+      choice_quad(tile, outlier_quad[tile - 2], 16'(1) << outlier_sample[tile - 2], 2'd2);
+    end
+
+    // Flush and wait for the evicts
+    choice_write(ADDRESS_COMMAND, 32'h00000001);
+    make_room_in_ring_queue();
+    wait_ring(ring_enqueue(KIND_POLL, '0, ADDRESS_STATUS, 32'h00000002, '0, STATUS_OK, 0, '0, '0));
+    wait_idle();
+    check_arrivals();
+
+    // Compare every beat of each evict
+    for (int tile = 0; tile < CHOICE_TILES; tile++) begin
+      choice_expected_beats(tile);
+      address = {choice_slot(tile), 6'd0};
+      actual = l2_read(address);
+      $display("[%0d] tile %04x: encoding %0d written, %0d expected", cycle, choice_tile_address(tile), actual[1:0],
+               choice_beats[0][1:0]);
+      for (int beat = 0; beat < choice_beat_count; beat++) begin
+        actual = l2_read(address + 30'(beat));
+        if (actual != choice_beats[beat]) begin
+          report_error($sformatf("MISMATCH run %s evict of tile %04x beat %0d: expected %064x, got %064x", test_name,
+                                 choice_tile_address(tile), beat, choice_beats[beat], actual));
+        end
+      end
+    end
+  endtask
+
+  task automatic end_run();
+    wait_idle();
+    check_arrivals();
     check_image();
     report_hit_latency();
     if (latency_maximum > 0) begin
       $display("[%0d] mask latency from %0d to %0d cycles", cycle, latency_minimum, latency_maximum);
+    end
+    if (test_name == "encodings") begin
+      evict_choice_cases();
     end
     finish_run();
   endtask
