@@ -121,7 +121,12 @@ detailed_placement
 check_placement
 
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
+# TOP_GRT_ITERATIONS sets the router's overflow iterations (10 unless set), TOP_GRT_ARGS adds options of its own
+set iterations [expr {[info exists ::env(TOP_GRT_ITERATIONS)] ? $::env(TOP_GRT_ITERATIONS) : 10}]
+set extra [expr {[info exists ::env(TOP_GRT_ARGS)] ? $::env(TOP_GRT_ARGS) : ""}]
+puts "top_grt: global_route with $iterations overflow iterations $extra"
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations $iterations \
+    -allow_congestion -verbose {*}$extra
 
 # Report timing on the global routes
 set_propagated_clock [all_clocks]
