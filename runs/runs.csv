@@ -52,3 +52,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 021_route_on_band,top,global route (20 um bands on M6 and M7; trial),-707.6,-139114.2,-181.9,53241,,,
 021_route_on_band,slice,detailed route (20 um M6 band),,,,,0,,
 021_route_on_band,slice,sign-off (20 um M6 band),-152.5,-27510,14.7,,0,10346,81315
+022_mutants_and_top_grt_trials,slice,global route (20 um M6 band; 8 threads),-78.9,-7286,10.3,0,,,
+022_mutants_and_top_grt_trials,top,global route (20 um M6 bands; CUGR; rejected),-7968,,,80378,,,
+022_mutants_and_top_grt_trials,top,global route (30 um M6 bands at the top only; trial),-433.4,,-190.5,1330,,,

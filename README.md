@@ -23,8 +23,8 @@ leaves the top a 20 um band of M6 along its pin edge, is routed in detail
 with no violation, has a GDS, and its whole `signoff run` is on record. It
 misses setup (-152.5 ps at SS, 768 endpoints), output setup on evict_data,
 the clock check's port skew and clock slew, slew on 81 pins
-and the static drop on VSS (1.30% against 1.0%), and its mutant check caught
-25 of 30 against 26 (five new survivors, no bench items yet).
+and the static drop on VSS (1.30% against 1.0%). Its mutant check catches
+27 of 30 since the bench's evict choice cases (runs record 022).
 The top has a GDS with its cells, the eight slice layouts and the grid, but
 no signal wires (runs record 014). With the 20 um bands its global route
 overflows by 2,628 tracks (37,654 without bands, runs records 018 and 020).
@@ -62,7 +62,7 @@ congestion from commit 7c1ffe5 (runs record 020). Every open item is in
 | Power | about 0.5 W for the block | slice 37.6 mW on the workload at TT (32.0 mW of it SRAM in run 013) | run 021 |
 | Scan shift, every chain | every chain shifts | all 39 top chains and 4 slice chains pass on the final databases | runs 021, 014 |
 | Line and branch coverage | 90% | 99.75% lines, 98.85% branches | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | block: 29 of 30 and 17 of 20, three survivors equivalent by reasoning; slice: 25 of 30 (miss) | `signoff --only mutants`; run 021 |
+| Mutants caught | 26 of 30, 14 of 20 control | block: 29 of 30 and 17 of 20; slice: 27 of 30 and 18 of 20; survivors listed in `signoff/pending` | `signoff --only mutants`; run 022 |
 | Protocol models | no counterexample | both pass, each broken variant fails | `make model` |
 
 The slice's figures are sign-off's, on its extracted wires. The top's
@@ -98,8 +98,8 @@ make ci
 
 This is what `.ci/run` calls. It runs the model's unit tests and the
 protocol models, the sign-off
-command's lock, design, bench, coverage and mutant checks on the block and
-the slice, the four-state reset simulation, the slice flow through placement
+command's lock, design, bench, coverage and mutant checks on the block, its
+lock, design and bench checks on the slice, the four-state reset simulation, the slice flow through placement
 with the placed-design and floorplan checks, the slice views and the top's
 synthesis, the scan shift simulation and SLVT share of the placed slice, and
 the early sign-off run of both levels. A clean clone of commit 1dbe50b
