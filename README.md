@@ -32,12 +32,15 @@ Its detailed route on that global route was stopped after 11 iterations at
 1,406 violations, nearly all M6 shorts within 5 um past the bands' inner
 edges, where the top's vertical wires step onto M7 over the slices; kept to
 the bands, M7 overflowed by 53,241 tracks (runs record 021; DR-3 and R2-3
-open). The top's setup after the tree misses by 236 ps in the L2 arbiter,
+open). CUGR (80,378 tracks), more overflow iterations (no result in 3.5
+hours) and a 30 um band at the top alone (1,330 tracks, the slice not
+routed on it) were tried in runs record 022; at the bands' spine side M6
+shows 3 tracks a grid cell where about 8 fit. The top's setup after the tree misses by 236 ps in the L2 arbiter,
 whose clock gates are clocked far ahead of the registers that launch their
 enables (runs record 018); an RTL change on the data gate was tried and
 taken back (runs record 020). The top's whole run is on record, and every
-check that needs extracted wires stops there. The slice's timing ECO has
-not run on the band's route, so `make signoff` has not been run as one
+check that needs extracted wires stops there. The slice's timing ECO on the band's route
+did not finish (runs record 022), so `make signoff` has not been run as one
 target. The slice's figures below come from commit 46c723f (runs record
 021), the top's timing from commit 66da11e (runs record 018) and its
 congestion from commit 7c1ffe5 (runs record 020). Every open item is in
