@@ -273,7 +273,7 @@ M6 bands at the slices' pin edges
 
 M7 over a slice takes a top wire only if the wire can step sideways onto it,
 and over a slice no horizontal layer was left to the top. Each slice
-therefore keeps its own signals off M6 over the last 20 um at its pin edge
+therefore keeps its own signals off M6 over the last 30 um at its pin edge
 (``SLICE_PARENT_BAND`` in ``flow/common.mk``; ``flow/scripts/pre_grt.tcl``
 obstructs M6 there between the slice's supply straps), and the top's M6
 blockage leaves that band open (``flow/scripts/top_grt.tcl``). A top wire
@@ -284,8 +284,9 @@ overflow from 37,654 tracks to 2,628; what remains sits on M6 at the bands'
 spine side in the two slice rows below the notch (runs record 020). Bands of
 40 um left 1,055, but the slice's own global route did not converge with
 them, since the band takes M6 where its 516 east-edge pins fan in; with
-20 um it converged. Keep the band, the slice's obstruction and the top's
-blockage together if any of them changes.
+20 um it converged, and with 30 um too after 22 iterations (runs record
+023). Keep the band, the slice's obstruction and the top's blockage
+together if any of them changes.
 
 The slice routes in detail with the 20 um band, but the top does not yet:
 its detailed route stopped at 1,406 violations, nearly all M6 shorts within
@@ -295,6 +296,13 @@ the band, and step onto it there; with M7 kept to the band as well
 (``SLICE_BAND_ABOVE`` in ``flow/scripts/top_grt.tcl``, not set by the flow)
 the global route overflowed by 53,241 tracks. The top needs horizontal
 reach over the slices past the band, or less vertical demand in the spine.
+
+Runs record 023 found that the top's grid walled off the spine's sideways
+exits with a via stack from every rail up to each M7 strap, and changed it
+(section Power grid and drop). With the new grid the overflow was 1,948
+tracks on 20 um bands and 1,004 on 30 um bands: about 700 at the bands'
+spine side, in the grid-cell rows that the slices' M6 straps cover in
+part, and 235 past the bands' inner edges. The flow takes 30 um.
 
 Clocking
 --------
@@ -356,12 +364,17 @@ Slice          M1, M2     0.018 um     0.54 um      Rails
 Slice          M5         0.12 um      5.4 um       Straps, and 2.7 um over banks
 Slice          M6         0.288 um     5.4 um       Straps, supply pins
 Top            M1, M2     0.018 um     0.54 um      Rails in the strips
+Top            M3         0.090 um     10.8 um      Straps from the rails
+Top            M6         0.160 um     5.4 um       Jumpers from M3 to M7
 Top            M7         0.544 um     10.8 um      Straps, down to slice M6 pins
 Top            M8         1.6 um       30 um        Straps
 Top            M9         1.6 um       30 um        Straps, fed every 30 um
 ============== ========== ============ ============ ==============================
 
 Chip integration must feed the M9 straps at one point every 30 um in each
-direction for each rail. The vias from M6 to M7 and from M2 up to M7 use a
+direction for each rail. The vias from M6 to M7 use a
 cut pitch of 0.078 um, and those from M8 to M9 0.114 um, to meet the via
-spacing rules. The drop has not been analysed yet.
+spacing rules. In the strips the rails reach M7 through the M3 straps and
+short M6 jumpers, not through via stacks from every rail, which left pads
+on M3 to M6 across the path of every wire leaving the spine sideways (runs
+record 023). The drop has not been analysed yet.

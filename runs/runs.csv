@@ -55,3 +55,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 022_mutants_and_top_grt_trials,slice,global route (20 um M6 band; 8 threads),-78.9,-7286,10.3,0,,,
 022_mutants_and_top_grt_trials,top,global route (20 um M6 bands; CUGR; rejected),-7968,,,80378,,,
 022_mutants_and_top_grt_trials,top,global route (30 um M6 bands at the top only; trial),-433.4,,-190.5,1330,,,
+023_top_grid_and_30um_band,slice,global route (20 um M6 band; rebuilt),-78.9,-7286,,0,,,
+023_top_grid_and_30um_band,top,global route (20 um M6 bands; rebuilt),-352.3,-40141,-150.1,2628,,,
+023_top_grid_and_30um_band,top,global route (20 um M6 bands; M3 straps and M6 jumpers),-348.8,-41991,-185.1,1948,,,
+023_top_grid_and_30um_band,slice,global route (30 um M6 band),-93.1,-12403,,0,,,
+023_top_grid_and_30um_band,top,global route (30 um M6 bands; M3 straps and M6 jumpers),-369.9,-34660,-302.4,1004,,,

@@ -10,12 +10,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# The rails reach the M7 straps through M3 straps and short M6 jumpers every 5.4 um. Stacked vias from every rail
+# up to M7 left a pad on each of M3 to M6 at every rail (0.54 um) under each strap, across the path of every wire
+# that leaves the spine sideways; with the jumpers the top's global route overflowed by 1,948 tracks instead of
+# 2,628 (runs record 023).
+add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.486 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 30.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 30.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
-# Space the stacked cuts up to M7, because pdngen's default V6 arrays break the deck's spacing
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M6}
+# Space the V6 cuts, because pdngen's default V6 arrays break the deck's spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # Space the V8 cuts, because the default array breaks the layout checks
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -32,8 +32,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # M6 is left to the top over a band along the pin edge, between the supply straps, 0.1 um clear of each. With a 20 um
-# band the slice's global route converged after 13 overflow iterations; with 40 um it did not converge in five rounds
-# of 30 (runs record 020).
+# band the slice's global route converged after 13 overflow iterations, with 30 um after 22 (runs record 023); with
+# 40 um it did not converge in five rounds of 30 (runs record 020).
 export PARENT_BAND = $(SLICE_PARENT_BAND)
 export PARENT_BAND_MARGIN = 0.1
 
