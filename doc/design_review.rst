@@ -59,7 +59,12 @@ yet says so.
        detailed route stopped at 1,406 violations after 11 iterations,
        nearly all M6 shorts just past the bands' inner edges, where the
        top's vertical wires step onto M7 over the slices; kept to the bands,
-       M7 overflowed by 53,241 tracks. This row stays open.
+       M7 overflowed by 53,241 tracks. Runs record 022 counts 922 to
+       1,087 nets across a horizontal cut of the spine and bands, about
+       their whole vertical capacity. Runs record 023 took the via stacks
+       of the top's grid out of the spine's exits and widened the bands to
+       30 um: 1,004 tracks of overflow, about 700 at the bands' spine side
+       and 235 past their inner edges. This row stays open.
    * - DR-4
      - The distributor leaves reset before the slice input registers, a
        quad sent in the first ready cycle is dropped and its credit never

@@ -299,10 +299,12 @@ reach over the slices past the band, or less vertical demand in the spine.
 
 Runs record 023 found that the top's grid walled off the spine's sideways
 exits with a via stack from every rail up to each M7 strap, and changed it
-(section Power grid and drop). With the new grid the overflow was 1,948
-tracks on 20 um bands and 1,004 on 30 um bands: about 700 at the bands'
-spine side, in the grid-cell rows that the slices' M6 straps cover in
-part, and 235 past the bands' inner edges. The flow takes 30 um.
+(section Power grid and drop). With thin M3 straps the overflow was 1,948
+tracks on 20 um bands and 1,004 on 30 um bands, about 700 of it at the
+bands' spine side, in the grid-cell rows that the slices' M6 straps cover
+in part, and 235 past the bands' inner edges; that grid doubled the drop,
+and the flow's grid, with wider M3 straps, left 1,304 on 30 um bands. The
+flow takes 30 um.
 
 Clocking
 --------
@@ -364,7 +366,7 @@ Slice          M1, M2     0.018 um     0.54 um      Rails
 Slice          M5         0.12 um      5.4 um       Straps, and 2.7 um over banks
 Slice          M6         0.288 um     5.4 um       Straps, supply pins
 Top            M1, M2     0.018 um     0.54 um      Rails in the strips
-Top            M3         0.090 um     10.8 um      Straps from the rails
+Top            M3         0.234 um     5.4 um       Straps from the rails
 Top            M6         0.160 um     5.4 um       Jumpers from M3 to M7
 Top            M7         0.544 um     10.8 um      Straps, down to slice M6 pins
 Top            M8         1.6 um       30 um        Straps

@@ -62,7 +62,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/layer_rc.tcl
 
 # Band along the slice's pin edge where the slice keeps its signals off its top layer, M6, and the top routes there
-# (flow/scripts/pre_grt.tcl in the slice, flow/scripts/top_grt.tcl in the top). With the top's grid of runs record
-# 023, 30 um left the top's global route 1,004 tracks of overflow against 1,948 at 20 um, and the slice's own global
-# route still converged (runs record 023).
+# (flow/scripts/pre_grt.tcl in the slice, flow/scripts/top_grt.tcl in the top). On the top grid with thin M3 straps,
+# 30 um left the top's global route 1,004 tracks of overflow against 1,948 at 20 um, 1,304 on the flow's grid, and
+# the slice's own global route still converged (runs record 023).
 SLICE_PARENT_BAND = 30

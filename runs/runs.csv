@@ -60,3 +60,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 023_top_grid_and_30um_band,top,global route (20 um M6 bands; M3 straps and M6 jumpers),-348.8,-41991,-185.1,1948,,,
 023_top_grid_and_30um_band,slice,global route (30 um M6 band),-93.1,-12403,,0,,,
 023_top_grid_and_30um_band,top,global route (30 um M6 bands; M3 straps and M6 jumpers),-369.9,-34660,-302.4,1004,,,
+023_top_grid_and_30um_band,top,detailed route (30 um M6 bands; thin M3 straps; trial),,,,,165,,
+023_top_grid_and_30um_band,top,final report (30 um M6 bands; thin M3 straps; trial; placed slice views),-408.6,-40668,-230.2,,165,234699,
+023_top_grid_and_30um_band,top,global route (30 um M6 bands; 0.234 um M3 straps),-539.2,-49178,-244.3,1304,,,

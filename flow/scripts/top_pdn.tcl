@@ -12,9 +12,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The rails reach the M7 straps through M3 straps and short M6 jumpers every 5.4 um. Stacked vias from every rail
 # up to M7 left a pad on each of M3 to M6 at every rail (0.54 um) under each strap, across the path of every wire
-# that leaves the spine sideways; with the jumpers the top's global route overflowed by 1,948 tracks instead of
-# 2,628 (runs record 023).
-add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.486 -pitch 10.8 -offset 2.0
+# that leaves the spine sideways. One pair of 0.090 um M3 straps every 10.8 um doubled the worst drop on the tree
+# (22.3 mV against 11.1); 0.234 um straps every 2.7 um, alternating VDD and VSS, gave 8.9 mV (runs record 023).
+add_pdn_stripe -grid core -layer M3 -width 0.234 -spacing 2.466 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 30.0 -offset 5.0

@@ -62,8 +62,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Global routing. With the slices' M6 bands open, what overflows is M6 at the band's spine side, where every top wire
 # that leaves the spine enters the band: M6 there carries only straight wires between the slices' straps, so its
 # adjustment is 5%, and M5 and M7, the spine's vertical layers above the cells' pins, get 10%. With 20 um bands the
-# overflow was 2,628 tracks, against 37,654 without bands (runs record 020); with the grid of runs record 023 it was
-# 1,948 at 20 um and 1,004 at 30 um.
+# overflow was 2,628 tracks, against 37,654 without bands (runs record 020); with the grids of runs record 023 it was
+# 1,948 at 20 um and 1,004 at 30 um (thin M3 straps), and 1,304 at 30 um (the flow's grid).
 export GRT_LAYER_ADJUSTMENTS = M5 0.10 M6 0.05 M7 0.10
 export CLOCK_NDR_OFF = 1
 
