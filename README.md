@@ -19,7 +19,7 @@ the columns and in the channels beside the slices' pins.
 ## Status
 
 The design is **not signed off**. Since runs record 021 the slice, which
-leaves the top a 20 um band of M6 along its pin edge, is routed in detail
+left the top a 20 um band of M6 along its pin edge, is routed in detail
 with no violation, has a GDS, and its whole `signoff run` is on record. It
 misses setup (-152.5 ps at SS, 768 endpoints), output setup on evict_data,
 the clock check's port skew and clock slew, slew on 81 pins
@@ -35,15 +35,26 @@ the bands, M7 overflowed by 53,241 tracks (runs record 021; DR-3 and R2-3
 open). CUGR (80,378 tracks), more overflow iterations (no result in 3.5
 hours) and a 30 um band at the top alone (1,330 tracks, the slice not
 routed on it) were tried in runs record 022; at the bands' spine side M6
-shows 3 tracks a grid cell where about 8 fit. The top's setup after the tree misses by 236 ps in the L2 arbiter,
+shows 3 tracks a grid cell where about 8 fit. Runs record 023 found that
+the top's grid put a via stack from every rail up to each M7 strap across
+the spine's sideways exits, fed the rails through M3 straps and short M6
+jumpers instead, and widened the slices' band to 30 um, on which the
+slice's global route still converges. The top's global route then
+overflows by 1,304 tracks on the flow's grid (1,004 on a first grid with
+thin M3 straps, which doubled the drop), and a trial detailed route on the
+thin grid ended its 30 iterations at 165 violations, 120 of them M6 shorts
+just past the bands' inner edges. The slice has not been routed in detail
+on the 30 um band, so that trial has no GDS. The top's setup after the tree misses by 236 ps in the L2 arbiter,
 whose clock gates are clocked far ahead of the registers that launch their
 enables (runs record 018); an RTL change on the data gate was tried and
 taken back (runs record 020). The top's whole run is on record, and every
 check that needs extracted wires stops there. The slice's timing ECO on the band's route
-did not finish (runs record 022), so `make signoff` has not been run as one
-target. The slice's figures below come from commit 46c723f (runs record
-021), the top's timing from commit 66da11e (runs record 018) and its
-congestion from commit 7c1ffe5 (runs record 020). Every open item is in
+did not finish (runs record 022). `make signoff` was started in runs record
+023 and stopped in the slice's detailed route when the band changed, so it
+has not run to its end. The slice's figures below come from commit 46c723f
+(runs record 021, 20 um band), the top's timing from commits 66da11e (runs
+record 018) and 1aa2287 (runs record 023, the routed trial) and its
+congestion from commit da15d57 (runs record 023). Every open item is in
 `signoff/pending`. The RTL is frozen (below).
 
 | Target | Specification | Measured | Source |
@@ -52,13 +63,13 @@ congestion from commit 7c1ffe5 (runs record 020). Every open item is in
 | Hit rate at the clock | at least 140.8 Gsamples/s | 140.8 at 909 ps, once timing closes | bench and clock target |
 | Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` |
 | Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -152.5 ps, 768 endpoints; hold +14.7 ps (miss) | run 021, sign-off |
-| Core clock, top | 909 ps | not timed: no signal wires; -235.7 ps after the tree, -367.6 ps at global route (miss) | run 018 |
+| Core clock, top | 909 ps | not signed off: no signal wires in the GDS; -408.6 ps on the extracted wires of a routed trial with 165 violations (miss) | runs 018, 023 |
 | Slice cells | about 26,000 planned, bar 52,000 | 81,315 routed, without fill and taps (miss) | run 021 |
 | Top cells | about 15,000 planned, bar 30,000 | 38,373 after the tree, 10,896 of them hold buffers (miss) | run 014 |
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
-| Top congestion by region | under 60% | spine (52), row channels (16), notch-south strip (12) and slice edges (2,506) overflow, 2,628 tracks in all (miss) | run 020 |
+| Top congestion by region | under 60% | spine (57), row channels (4), notch-south strip (7) and over slices (1,223) overflow, 1,304 tracks in all (miss) | run 023 |
 | SLVT share | 28% or less | slice 25.4%, top 11.3% | runs 021, 014 |
 | Core skew across the hierarchy | 100 ps | 537.9 ps with the top at global route (miss) | run 014 |
 | Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.59%, VSS 1.30% (miss); top not measured | run 021 |
