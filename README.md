@@ -116,8 +116,9 @@ command's lock, design, bench, coverage and mutant checks on the block, its
 lock, design and bench checks on the slice, the four-state reset simulation, the slice flow through placement
 with the placed-design and floorplan checks, the slice views and the top's
 synthesis, the scan shift simulation and SLVT share of the placed slice, and
-the early sign-off run of both levels. A clean clone of commit 1dbe50b
-passed it in 36 minutes on 8 threads with an empty HOME.
+the early sign-off run of both levels. A clean clone of commit 1aa2287
+passed it in 33 minutes on 8 threads with an empty HOME, beside the
+top's detailed route.
 
 ## Make targets
 
