@@ -188,6 +188,7 @@ signoff:
 	$(MAKE) hierarchy-skew SLICE_NETLIST=$(ECO_SLICE)/6_final.v SLICE_SPEF=$(ECO_SLICE)/6_final.spef || status=1; \
 	$(MAKE) flat-timing SLICE_NETLIST=$(ECO_SLICE)/6_final.v SLICE_SPEF=$(ECO_SLICE)/6_final.spef || status=1; \
 	$(MAKE) congestion-regions || status=1; \
+	$(MAKE) drc-regions || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) model || status=1; \
@@ -215,6 +216,16 @@ congestion-regions:
 	printf 'read_db %s\nwrite_def %s\n' $(TOP_RESULTS)/5_1_grt.odb build/congestion/top.def > build/congestion/write_def.tcl
 	openroad -no_init -exit build/congestion/write_def.tcl
 	python3 scripts/congestion_regions.py $(BUILD)/top/reports/asap7/depth_unit/$(VARIANT)/congestion.rpt build/congestion/top.def
+
+# Detailed-route violations of the top by region, with those just past the slices' M6 bands counted by slice
+SLICE_PARENT_BAND := $(shell sed -n 's/^SLICE_PARENT_BAND = //p' flow/common.mk)
+.PHONY: drc-regions
+drc-regions:
+	mkdir -p build/congestion
+	printf 'read_db %s\nwrite_def %s\n' $(TOP_RESULTS)/5_route.odb build/congestion/top_route.def > build/congestion/write_route_def.tcl
+	openroad -no_init -exit build/congestion/write_route_def.tcl
+	python3 scripts/drc_regions.py $(BUILD)/top/reports/asap7/depth_unit/$(VARIANT)/5_route_drc.rpt \
+		build/congestion/top_route.def --band $(SLICE_PARENT_BAND)
 
 # Checks across the hierarchy, on the routed levels
 HIER = build/hiertiming

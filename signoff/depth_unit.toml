@@ -2,14 +2,16 @@
 include = "signoff/depth_unit.limits.toml"
 design = "design.json"
 
-# Flow variant of the slice inside the top: base, or eco after make slice-eco (signoff run ... -D slice=eco)
+# Flow variant of the slice inside the top: base, or eco after make slice-eco (signoff run ... -D slice=eco), and
+# the top's own flow variant (signoff run ... -D top=NAME)
 [vars]
 slice = "base"
+top = "base"
 
 [files]
-synth = "build/flow/top/results/asap7/depth_unit/base/1_2_yosys.v"
-odb = "build/flow/top/results/asap7/depth_unit/base/6_final.odb"
-gds = "build/flow/top/results/asap7/depth_unit/base/6_final.gds"
+synth = "build/flow/top/results/asap7/depth_unit/$top/1_2_yosys.v"
+odb = "build/flow/top/results/asap7/depth_unit/$top/6_final.odb"
+gds = "build/flow/top/results/asap7/depth_unit/$top/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -137,6 +137,7 @@ top's detailed route.
 | `make route-image LEVEL=slice IMAGE_PNG=...` | The flow's final routing picture, scaled for a run record |
 | `make vt-share` | SLVT share of the routed levels, 28% or less |
 | `make congestion-regions` | Overflow of the top's global route by region of the floorplan |
+| `make drc-regions` | The top's detailed-route violations by region, type and layer, and those just past the slices' M6 bands |
 | `make check-floorplan` | Floorplan and scan targets of both placed levels |
 | `make early` | Early sign-off on both placed levels |
 | `make model` | Both Murphi models, under five minutes each |
@@ -152,7 +153,7 @@ signoff` is the release run: it builds both levels from a clean checkout to
 GDS, with the slice's timing ECO (variant `eco`), makes the hand-off views,
 runs both whole sign-off runs into `build/release`, and then the project's
 own checks (scan shift, SLVT share, skew and flat timing across the
-hierarchy, congestion by region, floorplan checks, four-state simulation and
+hierarchy, congestion and route violations by region, floorplan checks, four-state simulation and
 the protocol models), and it fails while any of those fails. It has not yet
 been run as one target; its steps took about four and a half hours on 8
 threads in this pass (runs records 013 and 014). The same steps by hand:
