@@ -64,7 +64,10 @@ yet says so.
        their whole vertical capacity. Runs record 023 took the via stacks
        of the top's grid out of the spine's exits and widened the bands to
        30 um: 1,004 tracks of overflow, about 700 at the bands' spine side
-       and 235 past their inner edges. This row stays open.
+       and 235 past their inner edges. In runs record 024 the top's
+       detailed route on the flow's grid and these bands stopped at 206
+       violations, 164 of them M6 shorts within 5 um past the inner edges
+       of the four middle slices' bands. This row stays open.
    * - DR-4
      - The distributor leaves reset before the slice input registers, a
        quad sent in the first ready cycle is dropped and its credit never
@@ -175,7 +178,10 @@ yet says so.
        records 012 and 014), in which the notch-south strip overflows; with
        the slices' M6 bands it still overflows by 12 tracks (runs record
        020), and the top's stopped detailed route left 2 violations there
-       (runs record 021); open.
+       (runs record 021). With 30 um bands it overflows by 7 tracks at
+       global route (runs record 023), and the top's detailed route left no
+       violation in it (runs record 024); open while the global route
+       overflows there.
    * - R2-4
      - A ring reset clears the address and data of a write that the core is
        about to capture, so the core applies zeros or a torn word.

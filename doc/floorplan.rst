@@ -379,4 +379,7 @@ cut pitch of 0.078 um, and those from M8 to M9 0.114 um, to meet the via
 spacing rules. In the strips the rails reach M7 through the M3 straps and
 short M6 jumpers, not through via stacks from every rail, which left pads
 on M3 to M6 across the path of every wire leaving the spine sideways (runs
-record 023). The drop has not been analysed yet.
+record 023). On the routed top the flow's own analysis reads a worst drop
+of 1.79% on VDD and 2.11% on VSS, and the sign-off's static analysis, fed
+at the 15 M9 pin shapes of each supply, 3.11% and 3.41%, against 2.0%
+(runs record 024).

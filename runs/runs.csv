@@ -63,3 +63,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 023_top_grid_and_30um_band,top,detailed route (30 um M6 bands; thin M3 straps; trial),,,,,165,,
 023_top_grid_and_30um_band,top,final report (30 um M6 bands; thin M3 straps; trial; placed slice views),-408.6,-40668,-230.2,,165,234699,
 023_top_grid_and_30um_band,top,global route (30 um M6 bands; 0.234 um M3 straps),-539.2,-49178,-244.3,1304,,,
+024_routed_levels_and_signoff,slice,detailed route (30 um M6 band),,,,,0,,
+024_routed_levels_and_signoff,slice,sign-off (30 um M6 band),-163.1,-38380,3.7,,0,10400,82056
+024_routed_levels_and_signoff,top,detailed route (flow's grid; 30 um M6 bands; placed slice views),,,,,206,,
+024_routed_levels_and_signoff,top,sign-off (routed slice; GDS with signal wires),-646.7,-107600,-186.4,,206,4858,38166
+024_routed_levels_and_signoff,flat,flat timing func SS (both routed levels),-646.7,-454164,-115.4,,,,

@@ -18,69 +18,66 @@ the columns and in the channels beside the slices' pins.
 
 ## Status
 
-The design is **not signed off**. Since runs record 021 the slice, which
-left the top a 20 um band of M6 along its pin edge, is routed in detail
-with no violation, has a GDS, and its whole `signoff run` is on record. It
-misses setup (-152.5 ps at SS, 768 endpoints), output setup on evict_data,
-the clock check's port skew and clock slew, slew on 81 pins
-and the static drop on VSS (1.30% against 1.0%). Its mutant check catches
-27 of 30 since the bench's evict choice cases (runs record 022).
-The top has a GDS with its cells, the eight slice layouts and the grid, but
-no signal wires (runs record 014). With the 20 um bands its global route
-overflows by 2,628 tracks (37,654 without bands, runs records 018 and 020).
-Its detailed route on that global route was stopped after 11 iterations at
-1,406 violations, nearly all M6 shorts within 5 um past the bands' inner
-edges, where the top's vertical wires step onto M7 over the slices; kept to
-the bands, M7 overflowed by 53,241 tracks (runs record 021; DR-3 and R2-3
-open). CUGR (80,378 tracks), more overflow iterations (no result in 3.5
-hours) and a 30 um band at the top alone (1,330 tracks, the slice not
-routed on it) were tried in runs record 022; at the bands' spine side M6
-shows 3 tracks a grid cell where about 8 fit. Runs record 023 found that
-the top's grid put a via stack from every rail up to each M7 strap across
-the spine's sideways exits, fed the rails through M3 straps and short M6
-jumpers instead, and widened the slices' band to 30 um, on which the
-slice's global route still converges. The top's global route then
-overflows by 1,304 tracks on the flow's grid (1,004 on a first grid with
-thin M3 straps, which doubled the drop), and a trial detailed route on the
-thin grid ended its 30 iterations at 165 violations, 120 of them M6 shorts
-just past the bands' inner edges. The slice has not been routed in detail
-on the 30 um band, so that trial has no GDS. The top's setup after the tree misses by 236 ps in the L2 arbiter,
-whose clock gates are clocked far ahead of the registers that launch their
-enables (runs record 018); an RTL change on the data gate was tried and
-taken back (runs record 020). The top's whole run is on record, and every
-check that needs extracted wires stops there. The slice's timing ECO on the band's route
-did not finish (runs record 022). `make signoff` was started in runs record
-023 and stopped in the slice's detailed route when the band changed, so it
-has not run to its end. The slice's figures below come from commit 46c723f
-(runs record 021, 20 um band), the top's timing from commits 66da11e (runs
-record 018) and 1aa2287 (runs record 023, the routed trial) and its
-congestion from commit da15d57 (runs record 023). Every open item is in
-`signoff/pending`. The RTL is frozen (below).
+The design is **not signed off**. Both levels are routed in detail and have
+a GDS with signal wires, and both whole `signoff run`s are on record (runs
+record 024). The slice, on the 30 um M6 band that it leaves the top along
+its pin edge, routed with no violation. Its run ends SIGNOFF OPEN: every
+miss is on the pending list, namely setup (-163.1 ps at SS, 951
+endpoints), output setup on evict_data, the clock check's port skew and
+clock slew, slew on 107 pins and the static drop on VSS (1.30% against
+1.0%). Its mutant check catches 28 of 30.
+
+The top was routed on the flow's grid and 30 um bands on the placed
+slice's abstract, and its route stopped at its iteration limit with 206
+violations, 164 of them M6 shorts just past the bands' inner edges of the
+four middle slices, where its global route overflows (1,304 tracks; DR-3
+and R2-3 open). It was then finished on the routed slice. Its run ends
+SIGNOFF FAIL. Seven checks failed only on pending rows of runs record 014
+that their checks no longer need; those rows are gone. The macros check
+finds that the routed slice's abstract obstructs M1 to M5 up to the slice's
+edges, where the placed one that the top was routed on did not, and the
+DRC deck finds the route's M6 shorts; both now have rows. Open: routing,
+LVS (2 shorts, one VDD to VSS), static drop (3.11% VDD, 3.41% VSS against
+2.0%), setup -646.7 ps and hold -186.4 ps, clocks, electrical and the
+slice's level. Across the hierarchy, on the flat routed design, the core
+clock's skew is 592.1 ps against 100 ps. The top's setup misses in the L2
+arbiter, whose clock gates are clocked far ahead of the registers that
+launch their enables (runs record 018).
+
+The release run (`make signoff`), which builds the top on the routed
+slice's views from its synthesis on, has not run to its end. The slice's
+timing ECO on the 30 um route was started in runs record 024 and did not
+finish. The figures below come from commit 07cabf1 (runs record 024)
+unless the table names another run, and the top's congestion from commit
+da15d57 (runs record 023). Every open item is in `signoff/pending`. The
+RTL is frozen (below).
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Hit rate | at least 128 samples/cycle | 128.00 | bench `test=workload` (RTL and both netlists) |
-| Hit rate at the clock | at least 140.8 Gsamples/s | 140.8 at 909 ps, once timing closes | bench and clock target |
+| Hit rate at the clock | at least 140.8 Gsamples/s | 140.81 at 909 ps, once timing closes | run 024, sign-off |
 | Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` |
-| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -152.5 ps, 768 endpoints; hold +14.7 ps (miss) | run 021, sign-off |
-| Core clock, top | 909 ps | not signed off: no signal wires in the GDS; -408.6 ps on the extracted wires of a routed trial with 165 violations (miss) | runs 018, 023 |
-| Slice cells | about 26,000 planned, bar 52,000 | 81,315 routed, without fill and taps (miss) | run 021 |
-| Top cells | about 15,000 planned, bar 30,000 | 38,373 after the tree, 10,896 of them hold buffers (miss) | run 014 |
+| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -163.1 ps, 951 endpoints; hold +3.7 ps (miss) | run 024, sign-off |
+| Core clock, top | 909 ps | setup -646.7 ps, 1,244 endpoints; hold -186.4 ps at FF (miss); routed on the placed slice's abstract with 206 route violations | run 024, sign-off |
+| Slice cells | about 26,000 planned, bar 52,000 | 82,056 routed, without fill and taps (miss) | run 024 |
+| Top cells | about 15,000 planned, bar 30,000 | 38,166 routed, without fill and taps (miss) | run 024 |
+| Route violations | none at either level | slice 0; top 206 at the iteration limit, and 997 DRC markers on 612 of its 3,060 windows (miss) | run 024 |
+| Flat timing across the hierarchy | 909 ps at every corner and mode | func SS setup -646.7 ps (-528.7 ps across the hierarchy), hold -115.4 ps; FF hold -186.4 ps; shift hold -23.7 to -110.1 ps (miss) | run 024, `make flat-timing` |
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
 | Top congestion by region | under 60% | spine (57), row channels (4), notch-south strip (7) and over slices (1,223) overflow, 1,304 tracks in all (miss) | run 023 |
-| SLVT share | 28% or less | slice 25.4%, top 11.3% | runs 021, 014 |
-| Core skew across the hierarchy | 100 ps | 537.9 ps with the top at global route (miss) | run 014 |
-| Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.59%, VSS 1.30% (miss); top not measured | run 021 |
-| Power | about 0.5 W for the block | slice 37.6 mW on the workload at TT (32.0 mW of it SRAM in run 013) | run 021 |
-| Scan shift, every chain | every chain shifts | all 39 top chains and 4 slice chains pass on the final databases | runs 021, 014 |
+| SLVT share | 28% or less | slice 25.1%, top 11.2% | run 024 |
+| Core skew across the hierarchy | 100 ps | 592.1 ps at SS on the flat routed design (miss) | run 024 |
+| Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.59%, VSS 1.30% (miss); top VDD 3.11%, VSS 3.41% (miss) | run 024, sign-off |
+| Power | about 0.5 W for the block | 310.8 mW for the block on the workload at TT, 37.66 mW of it each slice | run 024, sign-off |
+| Scan shift, every chain | every chain shifts | all 39 top chains and 4 slice chains pass on the routed final databases | run 024 |
 | Line and branch coverage | 90% | 99.75% lines, 98.85% branches | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | block: 29 of 30 and 17 of 20; slice: 27 of 30 and 18 of 20; survivors listed in `signoff/pending` | `signoff --only mutants`; run 022 |
+| Mutants caught | 26 of 30, 14 of 20 control | block: 29 of 30 and 17 of 20; slice: 28 of 30 and 18 of 20; survivors listed in `signoff/pending` | run 024, sign-off |
 | Protocol models | no counterexample | both pass, each broken variant fails | `make model` |
 
-The slice's figures are sign-off's, on its extracted wires. The top's
-come from the flow at global route, on wires estimated from its guides.
+The sign-off figures are on each level's extracted wires; the top's
+congestion comes from the flow at global route.
 
 ## RTL freeze
 
@@ -169,11 +166,13 @@ make handoff-slice VARIANT=eco
 make handoff-top
 ```
 
-Since commit 4c885a6 the top's flow routes in detail, stopping after 30
-iterations, although its global route still overflows by 2,628 tracks (runs
-record 020). That route did not converge and was stopped (runs record 021),
-so the top's GDS on record (runs record 014) holds cells, slices and grid
-without signal wires. `make arbiter-miter` compares the L2 arbiter
+The top's flow routes in detail and stops after 30 iterations, so that a
+route that does not converge still ends with its violations listed. In
+runs record 024 the slice and the top were routed side by side, the top on
+the placed slice's views and its finish on the routed slice's (variants
+`sband30` and `pdnm6wb30`, signed off with `-D variant=sband30` and `-D
+top=pdnm6wb30 -D slice=sband30`); the release run takes the routed slice's
+views from the top's synthesis on. `make arbiter-miter` compares the L2 arbiter
 with its copy at the RTL freeze on random stimulus, for the next change to
 it.
 
