@@ -178,6 +178,12 @@ The open checks, each with its row::
     electrical  slew/func/SS 1222 pins over 0.32 ns, worst arbiter/data_gate/cell_clone_2/SE 1.174 ns; capacitance 17 pins, _169_/Y 117.9 fF
     levels      the slice's run (above) is open
 
+A second run with the pending list of this record (``--out
+build/signoff_top_b30b``, not recorded in ``runs/signoff.csv``) ended
+SIGNOFF OPEN with the same figures: 21 checks passed, and the nine open
+ones, macros, routing, drop, DRC, LVS, slack, clocks, electrical and
+levels, are all on the pending list.
+
 The sign-off's drop is about 1.7 times the flow's own figure on the same
 route (above): the sign-off feeds each supply at its 15 M9 pin shapes, and
 its worst points lie inside slices 0 and 6; the cause of the difference was
@@ -221,6 +227,15 @@ SRAM banks' clock pins arrive first (706 ps), as the slice's own port skew
 check shows. The skew across the hierarchy was 537.9 ps with the top at
 global route (runs record 014).
 
+Hand-off views
+--------------
+
+``make handoff-slice VARIANT=sband30`` and ``make handoff-top
+VARIANT=pdnm6wb30 SLICE_VARIANT=sband30`` wrote the first hand-off views of
+both routed levels under ``build/handoff`` in 4 minutes: GDS, LEF, Liberty
+at the slow, fast and typical corners (one corner a session), netlist, SPEF
+and both modes' SDC. The top's views carry every miss of its sign-off above.
+
 Slice ECO on the new route
 --------------------------
 
@@ -237,8 +252,9 @@ resized 2,406 instances, inserted 361 buffers and left 101 endpoints
 failing, worst -136.9 ps at ``decoder/beat_gate/cell/ENA``, a clock gate
 enable; the hold repair inserted 117 buffers. The ECO then routes the whole
 slice again in detail (78,027 nets), which takes about as long as the
-slice's own route, and it was still in its first iteration when this
-record was written; it has no result here.
+slice's own route. It was stopped at 80% of its first iteration (20,454
+violations so far), since it could not end before this record, to give the
+machine to the second run of the top's sign-off (below); it has no result.
 
 Open after this record
 ----------------------

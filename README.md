@@ -36,7 +36,8 @@ SIGNOFF FAIL. Seven checks failed only on pending rows of runs record 014
 that their checks no longer need; those rows are gone. The macros check
 finds that the routed slice's abstract obstructs M1 to M5 up to the slice's
 edges, where the placed one that the top was routed on did not, and the
-DRC deck finds the route's M6 shorts; both now have rows. Open: routing,
+DRC deck finds the route's M6 shorts; both now have rows, and a second run
+on the new pending list ends SIGNOFF OPEN (21 checks pass). Open: routing,
 LVS (2 shorts, one VDD to VSS), static drop (3.11% VDD, 3.41% VSS against
 2.0%), setup -646.7 ps and hold -186.4 ps, clocks, electrical and the
 slice's level. Across the hierarchy, on the flat routed design, the core
@@ -44,8 +45,10 @@ clock's skew is 592.1 ps against 100 ps. The top's setup misses in the L2
 arbiter, whose clock gates are clocked far ahead of the registers that
 launch their enables (runs record 018).
 
-The release run (`make signoff`), which builds the top on the routed
-slice's views from its synthesis on, has not run to its end. The slice's
+The first hand-off views of both routed levels (`make handoff-slice`,
+`make handoff-top`) were written from these databases. The release run
+(`make signoff`), which builds the top on the routed slice's views from its
+synthesis on, has not run to its end. The slice's
 timing ECO on the 30 um route was started in runs record 024 and did not
 finish. The figures below come from commit 07cabf1 (runs record 024)
 unless the table names another run, and the top's congestion from commit
@@ -113,9 +116,9 @@ command's lock, design, bench, coverage and mutant checks on the block, its
 lock, design and bench checks on the slice, the four-state reset simulation, the slice flow through placement
 with the placed-design and floorplan checks, the slice views and the top's
 synthesis, the scan shift simulation and SLVT share of the placed slice, and
-the early sign-off run of both levels. A clean clone of commit 1aa2287
-passed it in 33 minutes on 8 threads with an empty HOME, beside the
-top's detailed route.
+the early sign-off run of both levels. A clean clone of commit 499ed5e
+passed it in 30 minutes on 8 threads with an empty HOME, beside the top's
+sign-off run.
 
 ## Make targets
 
