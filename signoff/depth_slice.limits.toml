@@ -29,3 +29,8 @@ top_layer = "M6"
 # Static power assumed for each depth SRAM bank
 [power.macro_mw]
 fakeregfile_128x64 = 4.0
+
+# Outline at RTL freeze: 204.12 x 107.46 um, the core at 54% utilization with a 1.08 um pin margin
+[[goal]]
+figure = "die_area_um2"
+max = 21935

@@ -110,3 +110,8 @@ min = 140.8
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: the L in a 448.2 x 677.43 um bounding box, northeast fifth cut out
+[[goal]]
+figure = "die_area_um2"
+max = 303625
