@@ -185,6 +185,7 @@ signoff:
 	$(MAKE) scan-shift-slice DB=$(ECO_SLICE)/6_final.odb || status=1; \
 	$(MAKE) scan-shift-top DB=$(TOP_RESULTS)/6_final.odb SLICE_DB=$(ECO_SLICE)/6_final.odb || status=1; \
 	$(MAKE) vt-share VT_DBS="$(ECO_SLICE)/6_final.odb $(TOP_RESULTS)/6_final.odb" || status=1; \
+	$(MAKE) cell-classes CLASS_DBS="$(ECO_SLICE)/6_final.odb $(TOP_RESULTS)/6_final.odb" || status=1; \
 	$(MAKE) hierarchy-skew SLICE_NETLIST=$(ECO_SLICE)/6_final.v SLICE_SPEF=$(ECO_SLICE)/6_final.spef || status=1; \
 	$(MAKE) flat-timing SLICE_NETLIST=$(ECO_SLICE)/6_final.v SLICE_SPEF=$(ECO_SLICE)/6_final.spef || status=1; \
 	$(MAKE) congestion-regions || status=1; \
@@ -252,6 +253,13 @@ hierarchy-skew: $(SLICE_SPEF) $(TOP_SPEF)
 vt-share:
 	status=0; for db in $(VT_DBS); do VT_DB=$$db openroad -no_init -exit scripts/vt_share.tcl || status=1; done; exit $$status
 
+# Cells by class (logic, clock tree, hold and setup repair, port buffers), so that repair buffers stand apart from
+# the planned size
+.PHONY: cell-classes
+CLASS_DBS ?= $(VT_DBS)
+cell-classes:
+	status=0; for db in $(CLASS_DBS); do CLASS_DB=$$db openroad -no_init -exit scripts/cell_classes.tcl || status=1; done; exit $$status
+
 # Skew across the hierarchy before the top is routed: the routed slice with its extracted wires, and the top at
 # global route with wires estimated from its guides
 SLOW_CELL_LIBS = $(filter-out %FAKE.lib %_SRAM_SS_nldm_211120.lib.gz %_SRAM_SS_nldm_220122.lib.gz %_SRAM_SS_nldm_220123.lib, \
@@ -282,14 +290,14 @@ fourstate:
 arbiter-miter:
 	scripts/arbiter_miter.sh
 
-# Continuous integration: model, function, slice placement and early sign-off
+# Continuous integration: reference model, function, slice placement and early sign-off. The protocol models
+# (make model) run in the release run only.
 .PHONY: ci ci-model ci-function ci-flow ci-early fourstate
 
 ci: ci-model ci-function fourstate ci-flow ci-early
 
 ci-model:
 	python3 -m pytest model -q
-	$(MAKE) model
 
 ci-function:
 	signoff run signoff/depth_unit.toml --only lock,design,bench,coverage,mutants --out build/ci/unit_function -j $(NUM_CORES)

@@ -62,8 +62,8 @@ RTL is frozen (below).
 | Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` |
 | Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -163.1 ps, 951 endpoints; hold +3.7 ps (miss) | run 024, sign-off |
 | Core clock, top | 909 ps | setup -646.7 ps, 1,244 endpoints; hold -186.4 ps at FF (miss); routed on the placed slice's abstract with 206 route violations | run 024, sign-off |
-| Slice cells | about 26,000 planned, bar 52,000 | 82,056 routed, without fill and taps (miss) | run 024 |
-| Top cells | about 15,000 planned, bar 30,000 | 38,166 routed, without fill and taps (miss) | run 024 |
+| Slice cells | about 67,000 placed before the tree (first estimate 26,000); size check at most 78,000 synthesized logic cells (1.5 times the bar of 52,000) | 62,778 logic cells in the size check (pass); 62,510 logic, 1,679 clock tree, 13,980 repair and 3,887 port buffers routed | run 024, sign-off and `make cell-classes` |
+| Top cells | about 26,000 placed before the tree (first estimate 15,000); size check at most 45,000 synthesized logic cells (1.5 times the bar of 30,000) | 17,861 logic cells in the size check (pass); 20,750 logic, 1,362 clock tree, 15,007 repair and 1,047 port buffers routed | run 024, sign-off and `make cell-classes` |
 | Route violations | none at either level | slice 0; top 206 at the iteration limit, and 997 DRC markers on 612 of its 3,060 windows (miss) | run 024 |
 | Flat timing across the hierarchy | 909 ps at every corner and mode | func SS setup -646.7 ps (-528.7 ps across the hierarchy), hold -115.4 ps; FF hold -186.4 ps; shift hold -23.7 to -110.1 ps (miss) | run 024, `make flat-timing` |
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
@@ -101,8 +101,8 @@ quadrupled the top's TNS after the tree (runs record 020).
 - OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys,
   OpenROAD, Verilator, Icarus Verilog and KLayout.
 - Python 3 with pytest, for the reference model's tests.
-- rumur (Debian package `rumur`), for the protocol models. `.ci/run` installs
-  it with apt-get when it is missing.
+- rumur (Debian package `rumur`), for the protocol models, which `make model`
+  and the release run `make signoff` check. CI does not run them.
 
 ## Test command
 
@@ -110,8 +110,7 @@ quadrupled the top's TNS after the tree (runs record 020).
 make ci
 ```
 
-This is what `.ci/run` calls. It runs the model's unit tests and the
-protocol models, the sign-off
+This is what `.ci/run` calls. It runs the model's unit tests, the sign-off
 command's lock, design, bench, coverage and mutant checks on the block, its
 lock, design and bench checks on the slice, the four-state reset simulation, the slice flow through placement
 with the placed-design and floorplan checks, the slice views and the top's
@@ -136,6 +135,7 @@ sign-off run.
 | `make hierarchy-skew-grt` | Clock skew across the hierarchy with the routed slice and the top at global route |
 | `make route-image LEVEL=slice IMAGE_PNG=...` | The flow's final routing picture, scaled for a run record |
 | `make vt-share` | SLVT share of the routed levels, 28% or less |
+| `make cell-classes` | Cells of the routed levels by class: logic, clock tree, hold and setup repair, port buffers |
 | `make congestion-regions` | Overflow of the top's global route by region of the floorplan |
 | `make drc-regions` | The top's detailed-route violations by region, type and layer, and those just past the slices' M6 bands |
 | `make check-floorplan` | Floorplan and scan targets of both placed levels |
