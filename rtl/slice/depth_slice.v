@@ -99,6 +99,27 @@ module depth_slice #(
 
     assign pattern_loaded = pattern_complete;
 
+    // Depth settings, registered beside their pins. They change only while
+    // every slice is drained, so the copy follows them while the slice is
+    // idle and is one cycle behind the pins.
+    wire       settings_clock;
+    reg  [2:0] depth_function;
+    reg        depth_write;
+    reg        depth_format;
+
+    clock_gate settings_gate (
+        .clk         (clk),
+        .enable      (!rst_n | idle),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clock)
+    );
+
+    always @(posedge settings_clock) begin
+        depth_function <= cfg_func;
+        depth_write <= cfg_write;
+        depth_format <= cfg_format;
+    end
+
     // A pattern is uniform when every pixel has the offsets of pixel 0
     wire pattern_uniform = (pattern[63:32] == pattern[31:0]) & (pattern[95:64] == pattern[31:0]) & (pattern[127:96] == pattern[31:0]);
 
@@ -532,7 +553,7 @@ module depth_slice #(
                 .pixel_base (pixel_base[40 * PIXEL +: 40]),
                 .slope_x    (pixel_slopes[64 * PIXEL +: 32]),
                 .slope_y    (pixel_slopes[64 * PIXEL + 32 +: 32]),
-                .format     (cfg_format),
+                .format     (depth_format),
                 .depth      (lane_depth[i])
             );
         end
@@ -541,8 +562,8 @@ module depth_slice #(
     // S5 to S7: banks; plane rebuild quads test with always and write.
     // The depth state is static while quads are in flight, so the banks
     // register it with each quad.
-    wire [2:0]   test_function = s5_internal ? 3'b111 : cfg_func;
-    wire         write_enable = s5_internal | cfg_write;
+    wire [2:0]   test_function = s5_internal ? 3'b111 : depth_function;
+    wire         write_enable = s5_internal | depth_write;
     wire         read_enable = s4_valid | read_window;
     wire         read_load = s3_valid | read_window;
     wire [6:0]   read_address = s3_valid ? {s3_slot, s3_quad} : read_next;
