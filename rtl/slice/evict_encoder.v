@@ -18,7 +18,7 @@ module evict_encoder (
     input          evict_credit,
     output         credit_available,
     output reg     evict_valid,
-    output [127:0] evict_data
+    output reg [127:0] evict_data
 );
 
     localparam ENCODING_DELTA = 2'd1;
@@ -28,12 +28,14 @@ module evict_encoder (
     reg          fits;
     reg  [6:0]   credits;
     reg  [127:0] evict_half;
+    reg          half_valid;
     wire [7:0]   sample_fits;
     wire [127:0] delta_half;
     wire         base_clock;
     wire         fit_clock;
     wire         credit_clock;
     wire         half_clock;
+    wire         output_clock;
 
     // Base sample
     clock_gate base_gate (
@@ -107,7 +109,7 @@ module evict_encoder (
 
     clock_gate credit_gate (
         .clk         (clk),
-        .enable      (!rst_n | evict_credit | send_half | evict_valid),
+        .enable      (!rst_n | evict_credit | send_half | half_valid),
         .test_enable (scan_en),
         .gated_clk   (credit_clock)
     );
@@ -115,16 +117,16 @@ module evict_encoder (
     always @(posedge credit_clock) begin
         if (!rst_n) begin
             credits <= 7'd0;
-            evict_valid <= 1'b0;
+            half_valid <= 1'b0;
         end else begin
             credits <= evict_credit ? credits_kept + 7'd1 : credits_kept;
-            evict_valid <= send_half;
+            half_valid <= send_half;
         end
     end
 
     assign credit_available = credits != 7'd0;
 
-    // Evict output register
+    // Evict half register
     clock_gate half_gate (
         .clk         (clk),
         .enable      (send_half),
@@ -136,7 +138,24 @@ module evict_encoder (
         evict_half <= send_header ? header_half : data_half;
     end
 
-    // Drive zeros when idle, because the chain ORs every slice
-    assign evict_data = evict_half & {128{evict_valid}};
+    // Output register at the pins. It drives zeros when idle, because the
+    // chain ORs every slice. It is a stage of its own, so that the wire to
+    // the pin edge has a cycle without the packing logic.
+    clock_gate output_gate (
+        .clk         (clk),
+        .enable      (!rst_n | half_valid | evict_valid),
+        .test_enable (scan_en),
+        .gated_clk   (output_clock)
+    );
+
+    always @(posedge output_clock) begin
+        if (!rst_n) begin
+            evict_valid <= 1'b0;
+            evict_data <= 128'd0;
+        end else begin
+            evict_valid <= half_valid;
+            evict_data <= half_valid ? evict_half : 128'd0;
+        end
+    end
 
 endmodule
