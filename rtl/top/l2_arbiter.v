@@ -35,9 +35,15 @@ module l2_arbiter (
     reg          link_up;
     reg  [7:0]   half_credit;
     reg  [7:0]   pending;
+    reg  [7:0]   pending_write;
     reg          credit_in;
     reg          burst;
     reg  [2:0]   owner;
+    reg          choice_read;
+    reg          choice_write;
+    reg  [2:0]   choice_slice;
+    reg  [29:0]  choice_address;
+    reg  [5:0]   choice_length;
     reg  [6:0]   beats_to_credit;
     reg  [6:0]   beats_to_send;
     reg          credit_high;
@@ -56,13 +62,13 @@ module l2_arbiter (
     reg  [2:0]   chosen;
     reg  [2:0]   candidate;
     integer      offset;
-    wire [7:0]   pending_write;
     wire [239:0] pending_address;
     wire [47:0]  pending_length;
     wire [1:0]   chain_valid;
     wire [255:0] chain_data;
     wire         pending_clock;
     wire         arbiter_clock;
+    wire         choice_clock;
     wire         burst_clock;
     wire         low_clock;
     wire         control_clock;
@@ -73,9 +79,12 @@ module l2_arbiter (
 
     // Slice requests, captured beside the arbiter. A slice holds its request
     // until the grant, so the captured copy is stale for two cycles after it.
+    // The valid and write lines are captured in every cycle once the link is
+    // up, because an enable taken from the slices' pins would reach the gate
+    // after its early clock.
     clock_gate pending_gate (
         .clk(clk),
-        .enable(!rst_n | (request_valid != 8'd0) | (pending != 8'd0)),
+        .enable(!rst_n | link_up),
         .test_enable(scan_en),
         .gated_clk(pending_clock)
     );
@@ -83,8 +92,10 @@ module l2_arbiter (
     always @(posedge pending_clock) begin
         if (!rst_n) begin
             pending <= 8'd0;
+            pending_write <= 8'd0;
         end else begin
             pending <= request_valid;
+            pending_write <= request_write;
         end
     end
 
@@ -92,7 +103,6 @@ module l2_arbiter (
     generate
         for (slice = 0; slice < 8; slice = slice + 1) begin : requests
             wire        request_clock;
-            reg         write;
             reg  [29:0] address;
             reg  [5:0]  length;
 
@@ -104,12 +114,10 @@ module l2_arbiter (
             );
 
             always @(posedge request_clock) begin
-                write <= request_write[slice];
                 address <= request_address[30 * slice +: 30];
                 length <= request_length[6 * slice +: 6];
             end
 
-            assign pending_write[slice] = write;
             assign pending_address[30 * slice +: 30] = address;
             assign pending_length[6 * slice +: 6] = length;
         end
@@ -129,12 +137,29 @@ module l2_arbiter (
         end
     end
 
-    wire        grant_now = !burst & (eligible != 8'd0);
+    // Choose nothing between a write's choice and the end of its burst
+    wire        grant_now = !burst & !choice_write & (eligible != 8'd0);
     wire        chosen_write = pending_write[chosen];
     wire        read_grant = grant_now & !chosen_write;
     wire        write_grant = grant_now & chosen_write;
     wire [29:0] chosen_address = pending_address[30 * chosen +: 30];
     wire [5:0]  chosen_length = pending_length[6 * chosen +: 6];
+
+    // Choice register. The granted request's fields are taken a cycle ahead
+    // of the send, so that the send and the gates of the port registers
+    // start from flops near the port.
+    clock_gate choice_gate (
+        .clk(clk),
+        .enable(pending != 8'd0),
+        .test_enable(scan_en),
+        .gated_clk(choice_clock)
+    );
+
+    always @(posedge choice_clock) begin
+        choice_slice <= chosen;
+        choice_address <= chosen_address;
+        choice_length <= chosen_length;
+    end
 
     // Evict chain, registered once beside rows 0 and 1 and once beside rows
     // 2 to 4. Every slice but the burst owner drives zeros, so each stage
@@ -204,13 +229,13 @@ module l2_arbiter (
     wire receive_low = evict_present & !receive_high;
     wire send_write = evict_present & receive_high;
     wire last_beat = beats_to_send == 7'd1;
-    wire send = read_grant | send_write;
+    wire send = choice_read | send_write;
     wire reserve = read_grant | credit_low;
 
     // Grants and credits
     clock_gate arbiter_gate (
         .clk(clk),
-        .enable(!rst_n | !link_up | (pending != 8'd0) | (granted != 8'd0) | (granted_before != 8'd0) | credit_in | burst),
+        .enable(!rst_n | !link_up | (pending != 8'd0) | (granted != 8'd0) | (granted_before != 8'd0) | credit_in | burst | choice_read | choice_write),
         .test_enable(scan_en),
         .gated_clk(arbiter_clock)
     );
@@ -223,12 +248,16 @@ module l2_arbiter (
             credits <= 4'd0;
             link_up <= 1'b0;
             half_credit <= 8'd0;
+            choice_read <= 1'b0;
+            choice_write <= 1'b0;
         end else begin
             granted <= {7'd0, grant_now} << chosen;
             granted_before <= granted;
             credits <= credits + {3'd0, credit_in} - {3'd0, reserve};
             link_up <= 1'b1;
             half_credit <= owner_select & {8{credit_pulse}};
+            choice_read <= read_grant;
+            choice_write <= write_grant;
 
             if (grant_now) begin
                 last <= chosen;
@@ -239,7 +268,7 @@ module l2_arbiter (
     // Write burst
     clock_gate burst_gate (
         .clk(clk),
-        .enable(!rst_n | write_grant | burst),
+        .enable(!rst_n | choice_write | burst),
         .test_enable(scan_en),
         .gated_clk(burst_clock)
     );
@@ -248,9 +277,9 @@ module l2_arbiter (
         if (!rst_n) begin
             burst <= 1'b0;
             owner <= 3'd0;
-        end else if (write_grant) begin
+        end else if (choice_write) begin
             burst <= 1'b1;
-            owner <= chosen;
+            owner <= choice_slice;
         end else if (send_write & last_beat) begin
             burst <= 1'b0;
         end
@@ -258,12 +287,12 @@ module l2_arbiter (
 
     // Beat counters and address
     always @(posedge burst_clock) begin
-        if (write_grant) begin
-            beats_to_credit <= {1'b0, chosen_length} + 7'd1;
-            beats_to_send <= {1'b0, chosen_length} + 7'd1;
+        if (choice_write) begin
+            beats_to_credit <= {1'b0, choice_length} + 7'd1;
+            beats_to_send <= {1'b0, choice_length} + 7'd1;
             credit_high <= 1'b0;
             receive_high <= 1'b0;
-            beat_address <= chosen_address;
+            beat_address <= choice_address;
         end else begin
             credit_high <= credit_low;
             receive_high <= receive_high ^ evict_present;
@@ -307,8 +336,8 @@ module l2_arbiter (
         end else begin
             out_valid <= send;
             out_write <= send_write;
-            out_length <= read_grant ? chosen_length : 6'd0;
-            out_id <= read_grant ? chosen : owner;
+            out_length <= choice_read ? choice_length : 6'd0;
+            out_id <= choice_read ? choice_slice : owner;
         end
     end
 
@@ -320,7 +349,7 @@ module l2_arbiter (
     );
 
     always @(posedge address_clock) begin
-        out_address <= read_grant ? chosen_address : beat_address;
+        out_address <= choice_read ? choice_address : beat_address;
     end
 
     clock_gate data_gate (
@@ -371,7 +400,7 @@ module l2_arbiter (
     assign fill_valid = fill_held;
     assign fill_id = fill_slice;
     assign fill_data = fill_beat;
-    assign idle = !burst & !out_valid;
+    assign idle = !burst & !out_valid & !choice_read & !choice_write;
     assign l2_link_up = link_up;
     assign l2_req_valid = out_valid;
     assign l2_req_write = out_write;
