@@ -39,6 +39,7 @@ module l2_arbiter (
     reg          credit_in;
     reg          burst;
     reg  [2:0]   owner;
+    reg  [1:0]   chain_open;
     reg          choice_read;
     reg          choice_write;
     reg  [2:0]   choice_slice;
@@ -188,9 +189,12 @@ module l2_arbiter (
                 end
             end
 
+            // Open the stage on the registered burst flag of its group, and
+            // not on the slices' valid lines, which arrive after the gate's
+            // early clock
             clock_gate valid_gate (
                 .clk(clk),
-                .enable(!rst_n | arriving | valid),
+                .enable(!rst_n | chain_open[group]),
                 .test_enable(scan_en),
                 .gated_clk(valid_clock)
             );
@@ -205,7 +209,7 @@ module l2_arbiter (
 
             clock_gate half_gate (
                 .clk(clk),
-                .enable(arriving),
+                .enable(chain_open[group]),
                 .test_enable(scan_en),
                 .gated_clk(half_clock)
             );
@@ -266,6 +270,8 @@ module l2_arbiter (
     end
 
     // Write burst
+    wire [7:0] choice_select = 8'd1 << choice_slice;
+
     clock_gate burst_gate (
         .clk(clk),
         .enable(!rst_n | choice_write | burst),
@@ -277,11 +283,15 @@ module l2_arbiter (
         if (!rst_n) begin
             burst <= 1'b0;
             owner <= 3'd0;
+            chain_open <= 2'b00;
         end else if (choice_write) begin
             burst <= 1'b1;
             owner <= choice_slice;
+            chain_open[0] <= (choice_select & CHAIN_GROUPS[7:0]) != 8'd0;
+            chain_open[1] <= (choice_select & CHAIN_GROUPS[15:8]) != 8'd0;
         end else if (send_write & last_beat) begin
             burst <= 1'b0;
+            chain_open <= 2'b00;
         end
     end
 
