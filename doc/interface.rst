@@ -413,6 +413,14 @@ mask credits only after it sees ``mask_link_up``.
 Commands: ``idle`` is registered. The top waits two cycles after a command
 pulse, then waits for ``idle`` from every slice.
 
+Settings: the slice copies ``cfg_func``, ``cfg_write`` and ``cfg_format`` into
+a register at the end of every cycle in which ``idle`` is 1 or ``rst_n`` is 0,
+and its quads use that copy. The top changes them only while every slice is
+idle, at least 7 cycles before a quad first uses them (see the specification,
+section State changes). ``cfg_base`` is read when a miss or a command starts.
+
 L2: a write burst is granted once, then the slice sends ``2(len+1)`` halves,
 one for each ``evict_credit`` pulse that it has received, low half of each beat
-first. A read is granted once, and its beats arrive later on ``fill_*``.
+first. ``evict_valid`` and ``evict_data`` are driven from the slice's output
+register, and ``evict_data`` is 0 in every cycle in which ``evict_valid`` is 0.
+A read is granted once, and its beats arrive later on ``fill_*``.
