@@ -36,7 +36,7 @@ that passes the cycle limit given in its program.
 Runs
 ----
 
-The twelve runs together take about 110,000 core cycles and about 12 s of RTL
+The twelve runs together take about 123,000 core cycles and 15 to 20 s of RTL
 simulation.
 
 ================================ ===============================================================
@@ -47,10 +47,12 @@ Plusargs                         What the run checks
                                  ``FIGURE hit_samples_per_cycle`` (16 samples for every quad
                                  accepted over 300 cycles of the steady stream) and
                                  ``FIGURE hit_latency_cycles``, the worst over the eight lanes of
-                                 the latency of one hit per lane on an idle block (accept edge
-                                 to ``rop_*`` transfer edge). The run fails if a lane takes
-                                 more than the specification's limit of 12 cycles. It is the activity run for
-                                 power.
+                                 the latency (accept edge to ``rop_*`` transfer edge) of one hit
+                                 per lane on an idle block, and of one hit per lane accepted
+                                 in the first ready cycle after a DEPTH_CTRL write. The run
+                                 fails if a lane's latency differs from the specification's
+                                 pipeline table or passes its limit of 12 cycles. It is the
+                                 activity run for power.
 ``+test=encodings +seed=2``      Misses of every encoding: fills from raw, base-delta, plane,
                                  encoding 3 and never-written slots, and evictions of dirty
                                  victims as plane, base-delta and raw, clean victims, a miss on the
@@ -61,7 +63,9 @@ Plusargs                         What the run checks
                                  except for one sample, a sample exactly 32,767 above the base
                                  with a borrow from its low bits, and samples 36,864 above it at
                                  six sample positions, each checked beat by beat against the
-                                 interface's encoding rules.
+                                 interface's encoding rules. Throughout the run the last beat
+                                 of every read is followed in the next cycle by a beat for the
+                                 same slice, which has no read outstanding and must ignore it.
 ``+test=same_tile +seed=3``      Back-to-back quads on one quad address and on two, three and four
                                  alternating addresses at full rate, under every depth function
                                  with writes on and off, in D24 and D32F, a plane write
@@ -83,8 +87,18 @@ Plusargs                         What the run checks
                                  while quads keep arriving, reads during traffic, ERROR and BUSY
                                  status, and ring packets with ``hop`` above 0 and responses
                                  forwarded one ring cycle later while a read is outstanding.
+                                 Finally a function, write enable, base and format write is
+                                 each followed by one quad on every lane, which is accepted in
+                                 the first ready cycle. The function and write enable steps
+                                 alternate so that the quad's mask, or the next one's,
+                                 differs if it used the old setting. After the base and format
+                                 writes the quads miss and their fills show the setting used.
 ``+test=backpressure +seed=6``   Random ``rop_ready`` (60% low), ``rop_ready`` held low for 300
-                                 cycles, one L2 credit and gaps between fill beats.
+                                 cycles, one L2 credit and gaps between fill beats. Then every
+                                 lane dirties one tile, plane, base-delta and raw in turn, and
+                                 COMMAND flush evicts all eight at once while the L2 holds back
+                                 its single credit for random gaps and ``rop_ready`` is held
+                                 low. Misses with dirty victims follow.
 ``+test=dr1 +seed=7``            Review case DR-1: tiles plane-fit under one uniform pattern, the
                                  pattern changed while they are dirty, evicted by misses and by
                                  COMMAND, refilled, and tested with EQUAL so that a wrong encoding
@@ -131,6 +145,10 @@ The bench checks these in every run:
 * The fills of every slice, in order: each read of a slot's header beat (beat 0)
   starts a fill, and the slots must follow the model's misses, victim choice and
   LRU order. ``l2_req_id`` names the slice, and slice i serves lane i.
+* ``rast_ready`` of every lane and ``rast_plane_ready`` fall at the same edge.
+  After a drain every quad credit is back, so every lane must be ready in the
+  cycle that ``rast_plane_ready`` rises. The run prints how many lanes accept a
+  quad in that cycle.
 * During a core reset, from the second edge on, ``rast_ready``,
   ``rast_plane_ready``, ``rop_valid``, ``l2_req_valid`` and ``l2_link_up`` are 0.
   During a ring reset and in the cycle after it, ``ring_out_valid`` is 0.
@@ -164,9 +182,12 @@ L2
   written read as 0. Requests enter a buffer and are applied in order after the
   run's latency, one a cycle. A write is applied then; a read copies its beats at
   that point and returns them in address order, reads in request order, with
-  random gaps. A credit is returned for each request taken out. The L2 shares the
+  random gaps. A credit is returned for each request taken out, at once or after
+  random gaps. The L2 shares the
   core reset but leaves it at the run's offset from the block, and grants its
   credits, one a cycle, only once it is out of reset and has seen ``l2_link_up``.
+  When asked, it follows the last beat of a read with one beat of random data for
+  the same slice, unless the L2 already holds that slice's next read.
 
 Ring master
   Sends requests with ``hop`` 0 and keeps one outstanding, except in the BUSY
@@ -230,6 +251,8 @@ Operation           Fields
 12 BUSY pair        a read of b (expected c) and, one ring cycle later, a write of data
                     [31:0] to data [43:32], which must be answered BUSY
 13 note             data is 16 characters printed as progress
+14 L2 pace          c L2 latency, a percent of cycles in which a due credit is held
+                    back, b percent of reads followed by a beat after their last
 00 end              Wait idle and compare the L2 image
 =================== ===================================================================
 
@@ -273,8 +296,11 @@ Where the documents leave a choice, the model takes the following one.
 What the bench does not cover
 -----------------------------
 
-Scan shifting and clock gating in test mode are not simulated yet. Four-state
-behaviour after reset is covered by the simulation below. A quad accepted in the very cycle that a register write is captured
+The bench holds ``scan_en`` and ``test_mode`` at 0, because the RTL has no scan
+chains. Shifting through every chain, with every clock gate opened by its test
+enable, is simulated on the placed netlists (``make scan-shift-slice`` and
+``make scan-shift-top``). Four-state behaviour after reset is covered by the
+simulation below. A quad accepted in the very cycle that a register write is captured
 is not produced, because the bench holds quads before a state change. Writes
 to STATUS and COMMAND writes with neither bit set are not made.
 

@@ -28,6 +28,7 @@ OP_RING_FORWARD = 0x0F
 OP_SPURIOUS_FILL = 0x10
 OP_RING_BUSY = 0x12
 OP_PRINT = 0x13
+OP_L2_PACE = 0x14
 
 WRITE_STATE = 0x01
 WRITE_ON_RESPONSE = 0x02
@@ -222,6 +223,9 @@ class Case:
 
     def spurious_fill(self, lane, count):
         self.records.append(record(OP_SPURIOUS_FILL, a=lane, b=count))
+
+    def l2_pace(self, latency, credit_gap=0, trailing=0):
+        self.records.append(record(OP_L2_PACE, a=credit_gap, b=trailing, c=latency))
 
     def ring_reset(self, delay, ring_cycles, dropped_write=None):
         flags = 0 if dropped_write is None else 1
@@ -440,6 +444,16 @@ def case_workload():
         assert len(case.fills) == fills
         case.wait_idle()
 
+    # Every lane's quad waits through the drain and is accepted in the first ready cycle
+    case.note("latency, ready")
+    fills = len(case.fills)
+    case.ctrl(dm.FUNC_LESS_EQUAL)
+    for lane in range(8):
+        qx, qy = tile_quad(tiles[lane][0], 6)
+        case.quad(lane, qx, qy, 0xFFFF, 1, tag=True)
+    assert len(case.fills) == fills
+    case.wait_idle()
+
     case.note("steady hits")
     case.random_traffic(range(8), tiles, 400, full=0.8)
     case.measure(160, 300)
@@ -465,7 +479,9 @@ def case_encodings():
     tiles[7] = lane_tiles(7, 6)
     backgrounds(case, tiles, [gentle, other], kinds=("plane", "delta", "delta", "plane", "raw"))
 
+    # Follow the last beat of every read with a beat for the same slice, which it must ignore
     case.note("set-up")
+    case.l2_pace(30, trailing=100)
     case.setup(dm.FUNC_LESS)
     case.plane(0, gentle)
     case.plane(2, other)
@@ -802,8 +818,43 @@ def case_state():
     case.command(3)
     case.read(dm.STATUS, flags=READ_WAIT)
     case.random_traffic(range(8), tiles, 10)
+    first_ready_cycle(case, tiles)
     case.finish()
     return case
+
+
+def first_ready_cycle(case, tiles):
+    """Follow each setting write with one quad on every lane. The quads wait through
+    the drain, so each is accepted in the first cycle that rast_ready rises, and
+    its mask or a later one differs if it used the old setting."""
+    case.note("first ready cycle")
+    base = 0x30000
+    centre = region_centre()
+    near = plane_through(0.55, centre[0], centre[1], 1 << 12, -(1 << 12))
+    far = plane_through(0.65, centre[0], centre[1], -(1 << 12), 1 << 12)
+    low = plane_through(0.45, centre[0], centre[1], 1 << 11, 1 << 11)
+    for lane in range(8):
+        case.background(base, tiles[lane][0], case.rng.choice(["plane", "delta"]), fraction=0.6,
+                        depth_format=dm.FORMAT_D32F)
+    case.plane(0, near)
+    case.plane(1, far)
+    case.plane(2, low)
+
+    steps = [
+        (lambda: case.ctrl(dm.FUNC_ALWAYS, 1), 0),
+        (lambda: case.ctrl(dm.FUNC_NEVER, 1), 1),
+        (lambda: case.ctrl(dm.FUNC_EQUAL, 1), 0),
+        (lambda: case.ctrl(dm.FUNC_ALWAYS, 0), 1),
+        (lambda: case.ctrl(dm.FUNC_EQUAL, 1), 0),
+        (lambda: case.ctrl(dm.FUNC_LESS, 1), 2),
+        (lambda: case.write(dm.DEPTH_BASE, base), 0),
+        (lambda: case.ctrl(dm.FUNC_LESS, 1, depth_format=dm.FORMAT_D24), 2),
+    ]
+    for change, index in steps:
+        change()
+        for lane in range(8):
+            qx, qy = tile_quad(tiles[lane][0], 5)
+            case.quad(lane, qx, qy, 0xFFFF, index)
 
 
 def case_backpressure():
@@ -841,6 +892,36 @@ def case_backpressure():
     for lane in range(8):
         for tile in tiles[lane][-3:]:
             full_write(case, lane, tile, 0)
+
+    # Dirty one tile on every lane, of the three encodings in turn, then evict them all
+    # at once while the L2 returns its one credit late and the ROP holds its masks
+    case.note("evicts, held")
+    extra = {lane: lane_tiles(lane, 1, row=1) for lane in range(8)}
+    backgrounds(case, extra, crossing_planes, kinds=("plane", "delta"))
+    case.command(1)
+    case.l2_pace(8, credit_gap=50)
+    case.rop_hold(250)
+    kinds = [dm.ENCODING_PLANE, dm.ENCODING_BASE_DELTA, dm.ENCODING_RAW]
+    for lane in range(8):
+        tile = extra[lane][0]
+        if kinds[lane % 3] == dm.ENCODING_PLANE:
+            full_write(case, lane, tile, 1)
+        elif kinds[lane % 3] == dm.ENCODING_BASE_DELTA:
+            case.tile_quads(lane, tile, 2, order=range(0, 16, 2))
+            case.tile_quads(lane, tile, 3, order=range(1, 16, 2))
+        else:
+            case.plane(0, steep_plane(rng, tile, 0.6))
+            case.tile_quads(lane, tile, 0, order=rng.sample(range(16), 10))
+    case.command(1)
+    for lane in range(8):
+        assert evictions_of(case, lane)[extra[lane][0]] == kinds[lane % 3]
+
+    case.note("misses, held")
+    case.l2_pace(3)
+    case.rop_hold(150)
+    case.ctrl(dm.FUNC_LESS, 1)
+    case.random_traffic(range(8), {lane: tiles[lane] + extra[lane] for lane in range(8)}, 4,
+                        indices=[1, 2, 3])
     case.finish()
     return case
 

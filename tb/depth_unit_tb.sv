@@ -18,6 +18,11 @@ module depth_unit_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int HIT_LATENCY_LIMIT = 12;
 
+  // Hit latency of the specification's pipeline; lanes 5 to 7 have the repeater stage
+  localparam int HIT_LATENCY_NEAR = 10;
+  localparam int HIT_LATENCY_REPEATED = 11;
+  localparam int FIRST_REPEATED_LANE = 5;
+
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_CONFIG = 8'h01;
   localparam logic [7:0] OP_QUAD = 8'h02;
@@ -37,6 +42,7 @@ module depth_unit_tb;
   localparam logic [7:0] OP_SPURIOUS_FILL = 8'h10;
   localparam logic [7:0] OP_RING_BUSY = 8'h12;
   localparam logic [7:0] OP_PRINT = 8'h13;
+  localparam logic [7:0] OP_L2_PACE = 8'h14;
 
   localparam logic [7:0] WRITE_STATE = 8'h01;
   localparam logic [7:0] WRITE_ON_RESPONSE = 8'h02;
@@ -206,6 +212,9 @@ module depth_unit_tb;
   int hit_latency [LANES];
   bit rop_stalled [LANES];
   logic [21:0] rop_stalled_mask [LANES];
+  bit plane_ready_before;
+  bit draining;
+  int drains;
 
   // Raster lanes and plane writes
   logic [57:0] lane_fifo [LANES][FIFO_DEPTH];
@@ -249,12 +258,18 @@ module depth_unit_tb;
   int l2_queue_tail;
   logic [2:0] fill_id_queue [FILL_DEPTH];
   logic [255:0] fill_data_queue [FILL_DEPTH];
+  bit fill_last_queue [FILL_DEPTH];
   int fill_head;
   int fill_tail;
   int spurious_lane;
   int spurious_left;
   int l2_reads;
   int l2_writes;
+  int credit_gap_percent;
+  int trailing_percent;
+  bit trailing;
+  logic [2:0] trailing_id;
+  int trailing_beats;
 
   // Ring master
   int ring_op_kind [RING_QUEUE_DEPTH];
@@ -308,6 +323,8 @@ module depth_unit_tb;
   logic [31:0] rop_random;
   logic [31:0] fill_random;
   logic [31:0] ring_random;
+  logic [31:0] credit_random;
+  logic [31:0] trailing_random;
 
   function automatic logic [31:0] step_random(logic [31:0] state);
     logic [31:0] next;
@@ -333,6 +350,9 @@ module depth_unit_tb;
     finished = 1;
     $display("[%0d] summary: %0d quads accepted, %0d masks checked, %0d L2 reads, %0d L2 writes, %0d ring operations",
              cycle, accepted_total, checked_total, l2_reads, l2_writes, ring_operations);
+    if (drains > 0 || trailing_beats > 0) begin
+      $display("[%0d] %0d drains for state changes, %0d fill beats after the end of a read", cycle, drains, trailing_beats);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -407,6 +427,9 @@ module depth_unit_tb;
     checked_total = 0;
     latency_minimum = 1 << 30;
     latency_maximum = 0;
+    plane_ready_before = 0;
+    draining = 0;
+    drains = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       accepted[lane] = 0;
       received[lane] = 0;
@@ -452,6 +475,11 @@ module depth_unit_tb;
     spurious_left = 0;
     l2_reads = 0;
     l2_writes = 0;
+    credit_gap_percent = 0;
+    trailing_percent = 0;
+    trailing = 0;
+    trailing_id = '0;
+    trailing_beats = 0;
 
     ring_op_head = 0;
     ring_op_tail = 0;
@@ -497,6 +525,8 @@ module depth_unit_tb;
     rop_random = 32'h9E3779B9 ^ seed;
     fill_random = 32'h7F4A7C15 ^ (seed << 3);
     ring_random = 32'h2545F491 ^ (seed << 7);
+    credit_random = 32'h5851F42D ^ (seed << 11);
+    trailing_random = 32'h14057B7E ^ (seed << 5);
   endtask
 
   // Core-side monitor: transfers, mask checks, reset checks and the L2 request side
@@ -510,6 +540,7 @@ module depth_unit_tb;
 
     if (rst_n) begin
       cycles_since_release++;
+      check_drain();
       sample_raster();
       sample_masks();
       if (l2_link_up) begin
@@ -523,6 +554,8 @@ module depth_unit_tb;
       end
     end else begin
       reset_edges++;
+      draining = 0;
+      plane_ready_before = 0;
       if (reset_edges >= 2) begin
         if (rast_ready != 0 || rast_plane_ready || rop_valid != 0 || l2_req_valid || l2_link_up) begin
           report_error($sformatf("outputs not held low in core reset: rast_ready %b plane_ready %b rop_valid %b l2_req_valid %b l2_link_up %b",
@@ -533,6 +566,30 @@ module depth_unit_tb;
 
     sample_l2();
   end
+
+  // Every lane and the plane port close and open at the same edge. After a drain
+  // every quad credit is back, so each lane must be ready in the cycle that the
+  // plane port opens, and a quad held through the drain is accepted then.
+  task automatic check_drain();
+    int first;
+    if (plane_ready_before && !rast_plane_ready) begin
+      draining = 1;
+      drains++;
+      if (rast_ready != 0) begin
+        report_error($sformatf("rast_ready %b still high in the cycle that rast_plane_ready fell", rast_ready));
+      end
+    end else if (!plane_ready_before && rast_plane_ready && draining) begin
+      draining = 0;
+      if (rast_ready != '1) begin
+        report_error($sformatf("rast_ready %b in the cycle that rast_plane_ready rose after a drain", rast_ready));
+      end
+      first = $countones(rast_valid & rast_ready);
+      if (first > 0) begin
+        $display("[%0d] ready after a drain, %0d lanes accept a quad in the first ready cycle", cycle, first);
+      end
+    end
+    plane_ready_before = rast_plane_ready;
+  endtask
 
   task automatic sample_raster();
     logic [57:0] entry;
@@ -662,6 +719,7 @@ module depth_unit_tb;
         for (int beat = 0; beat <= int'(l2_queue_length[slot]); beat++) begin
           fill_id_queue[fill_tail % FILL_DEPTH] = l2_queue_id[slot];
           fill_data_queue[fill_tail % FILL_DEPTH] = l2_read(l2_queue_address[slot] + 30'(beat));
+          fill_last_queue[fill_tail % FILL_DEPTH] = beat == int'(l2_queue_length[slot]);
           fill_tail++;
         end
         l2_reads++;
@@ -670,6 +728,21 @@ module depth_unit_tb;
       l2_credit_pending++;
     end
   endtask
+
+  // A read of this slice that the L2 holds or has not finished returning
+  function automatic bit read_waiting(logic [2:0] id);
+    for (int i = l2_queue_head; i != l2_queue_tail; i++) begin
+      if (!l2_queue_write[i % L2_QUEUE_DEPTH] && l2_queue_id[i % L2_QUEUE_DEPTH] == id) begin
+        return 1;
+      end
+    end
+    for (int i = fill_head + 1; i != fill_tail; i++) begin
+      if (fill_id_queue[i % FILL_DEPTH] == id) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
 
   // A read of a slot's header beat starts the fill of that tile, in the model's order for each slice
   task automatic check_fill(int slice, logic [23:0] slot);
@@ -763,6 +836,7 @@ module depth_unit_tb;
     l2_queue_head = l2_queue_tail;
     fill_head = fill_tail;
     spurious_left = 0;
+    trailing = 0;
     l2_release_countdown = -1;
     l2_req_credit = 0;
     l2_fill_valid = 0;
@@ -844,15 +918,32 @@ module depth_unit_tb;
       l2_credit_pending += l2_credits;
     end
     if (l2_credit_pending > 0) begin
-      l2_req_credit = 1;
-      l2_credit_pending--;
+      if (credit_gap_percent > 0) begin
+        credit_random = step_random(credit_random);
+      end
+      if (credit_gap_percent == 0 || int'(credit_random % 100) >= credit_gap_percent) begin
+        l2_req_credit = 1;
+        l2_credit_pending--;
+      end
     end
     fill_random = step_random(fill_random);
-    if (fill_head != fill_tail) begin
+    if (trailing) begin
+      // The slice's read has ended and it has no other, so it must ignore this beat
+      trailing = 0;
+      trailing_beats++;
+      l2_fill_valid = 1;
+      l2_fill_id = trailing_id;
+      l2_fill_data = ~{8{fill_random}};
+    end else if (fill_head != fill_tail) begin
       if (int'(fill_random % 100) >= fill_gap_percent) begin
         l2_fill_valid = 1;
         l2_fill_id = fill_id_queue[fill_head % FILL_DEPTH];
         l2_fill_data = fill_data_queue[fill_head % FILL_DEPTH];
+        if (fill_last_queue[fill_head % FILL_DEPTH] && trailing_percent > 0) begin
+          trailing_random = step_random(trailing_random);
+          trailing = int'(trailing_random % 100) < trailing_percent && !read_waiting(l2_fill_id);
+          trailing_id = l2_fill_id;
+        end
         fill_head++;
       end
     end else if (spurious_left > 0) begin
@@ -1493,9 +1584,10 @@ module depth_unit_tb;
     $display("[%0d] L2 image: %0d beats compared, %0d slots excluded, %0d mismatches", cycle, compared, excluded.num(), mismatches);
   endtask
 
-  // Hold every lane's hit latency to the specification's limit and report the worst lane
+  // Hold every lane's hit latency to the specification's pipeline and limit, and report the worst lane
   task automatic report_hit_latency();
     int worst;
+    int pipeline;
     bit any;
     string line;
     worst = -1;
@@ -1511,10 +1603,14 @@ module depth_unit_tb;
     line = "";
     for (int lane = 0; lane < LANES; lane++) begin
       line = {line, $sformatf(" %0d", hit_latency[lane])};
+      pipeline = lane < FIRST_REPEATED_LANE ? HIT_LATENCY_NEAR : HIT_LATENCY_REPEATED;
       if (hit_latency[lane] < 0) begin
         report_error($sformatf("lane %0d: no hit latency measured", lane));
       end else if (hit_latency[lane] > HIT_LATENCY_LIMIT) begin
         report_error($sformatf("lane %0d: hit latency %0d cycles over the limit of %0d", lane, hit_latency[lane], HIT_LATENCY_LIMIT));
+      end else if (hit_latency[lane] != pipeline) begin
+        report_error($sformatf("lane %0d: hit latency %0d cycles, where the specification's pipeline gives %0d", lane,
+                               hit_latency[lane], pipeline));
       end
       if (hit_latency[lane] > worst) begin
         worst = hit_latency[lane];
@@ -1852,6 +1948,13 @@ module depth_unit_tb;
         OP_PRINT: begin
           text = entry[127:0];
           $display("[%0d] %s", cycle, text);
+        end
+        OP_L2_PACE: begin
+          l2_latency = int'(entry[159:128]);
+          credit_gap_percent = int'(entry[183:176]);
+          trailing_percent = int'(entry[175:160]);
+          $display("[%0d] L2 latency %0d, credit gaps %0d%%, beats after a read %0d%%", cycle, l2_latency,
+                   credit_gap_percent, trailing_percent);
         end
         OP_END: begin
           end_run();
