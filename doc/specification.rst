@@ -32,11 +32,12 @@ ring_node          Ring packet decode and forward on ``ring_clk``, and the ring
                    side of the handshake
 mask_merge         Eight mask lanes with a buffer each, output registers at
                    the notch edges, mask credits to the slices
-l2_arbiter         Request registers and a round-robin arbiter of the
-                   slices' requests onto the L2 port, the 128-bit evict chain
-                   with a register stage beside rows 0 and 1 and one beside
-                   rows 2 to 4, packed into 256-bit beats in the next cycle,
-                   the 256-bit fill broadcast, the L2 credit counter
+l2_arbiter         Request registers, a round-robin arbiter of the slices'
+                   requests onto the L2 port with its choice registered a
+                   cycle before the send, the 128-bit evict chain with a
+                   register stage beside rows 0 and 1 and one beside rows 2
+                   to 4, packed into 256-bit beats in the next cycle, the
+                   256-bit fill broadcast, the L2 credit counter
 ================== ============================================================
 
 Wrappers keep every technology cell behind a module: ``clock_gate`` (an
@@ -62,7 +63,8 @@ depth_bank           One SRAM bank with the compare, select, forward and read
                      bypass of its two samples (8 per slice)
 miss_sequencer       Drain, victim choice, evict, fill, replay, flush and
                      invalidate
-evict_encoder        Encoding choice and beat packing for the evict chain
+evict_encoder        Encoding choice, beat packing, and the output register
+                     that drives the evict chain
 fill_decoder         Raw and base-delta words into the banks, plane headers
                      into internal quads
 mask_output          Mask FIFO and mask credits
@@ -193,6 +195,15 @@ returned credit can be spent one cycle after its pulse at the earliest. The L2
 credit loop is one cycle longer than its wires, which the L2's request buffer
 absorbs.
 
+The arbiter registers its round-robin choice with the chosen request's
+address and length, and sends from that register in the next cycle, so that
+the port registers and their clock gates load from flops beside the port. A
+read's credit is taken when the choice is made. A slice's request therefore
+leaves on ``l2_req_valid`` three cycles after the slice raises it, and the
+grant reaches the slice one cycle before that. An evict half leaves the slice
+from an output register of its own, passes one chain stage and is packed into
+its beat in the next cycle.
+
 Every credit counter is zero after a reset. The sender of data raises a
 registered link-up signal in the second cycle after its own reset ends, and
 the receiver grants its initial credits, one a cycle, only after it sees that
@@ -216,6 +227,30 @@ The accept enable passes a register beside each lane and the plane port, so
 settings, command pulses and pattern words pass one register stage beside the
 slice rows (one for rows 0 to 2, one for rows 3 and 4). The sequencer's waits
 count one cycle for each of these stages.
+
+Each slice registers the depth function, write enable and format beside its
+pins in every cycle in which it is idle, because they reach the compare of
+every bank and the S5 register of every lane. The base goes straight to the
+sequencer's own copy, which is taken when a miss or a command starts. The
+register costs no cycle, because every setting is in place long before a quad
+can use it. The table counts edges of ``clk`` from the edge R at which
+``rast_ready`` rises after a state change, with the first quad accepted at
+R+1 on lanes 0 to 4. Lanes 5 to 7 use every setting one cycle later.
+
+========== =========== ============== =========================================
+Setting    Slice pins  Slice copy     First use
+========== =========== ============== =========================================
+func       R-1         R              R+8, test bits registered with the read
+                                      data at the end of S5
+write_en   R-1         R              R+8, with the test bits
+format     R-1         R              R+7, S5 register of each lane at the end
+                                      of S4
+base       R-1         not registered R+4, the sequencer's copy at a miss, at
+                                      the end of S1
+========== =========== ============== =========================================
+
+Every setting is therefore in place at least 7 cycles before its first use.
+When a pattern load follows the write, R comes later and the margin grows.
 
 Resets
 ------
