@@ -98,7 +98,13 @@ Plusargs                         What the run checks
                                  lane dirties one tile, plane, base-delta and raw in turn, and
                                  COMMAND flush evicts all eight at once while the L2 holds back
                                  its single credit for random gaps and ``rop_ready`` is held
-                                 low. Misses with dirty victims follow.
+                                 low. Misses with dirty victims follow. Last, every slice
+                                 misses on a clean victim while the L2 holds its credit, so
+                                 all eight wait with a read, and once the credit returns the
+                                 next eight reads must go round in slice order from the
+                                 slice granted last. This reads the specification's
+                                 round-robin arbiter as slice order. The interface leaves the
+                                 order free for the L2, which must not rely on it.
 ``+test=dr1 +seed=7``            Review case DR-1: tiles plane-fit under one uniform pattern, the
                                  pattern changed while they are dirty, evicted by misses and by
                                  COMMAND, refilled, and tested with EQUAL so that a wrong encoding
@@ -253,6 +259,7 @@ Operation           Fields
 13 note             data is 16 characters printed as progress
 14 L2 pace          c L2 latency, a percent of cycles in which a due credit is held
                     back, b percent of reads followed by a beat after their last
+15 round robin      the next b reads must follow the last one in slice order
 00 end              Wait idle and compare the L2 image
 =================== ===================================================================
 

@@ -29,6 +29,7 @@ OP_SPURIOUS_FILL = 0x10
 OP_RING_BUSY = 0x12
 OP_PRINT = 0x13
 OP_L2_PACE = 0x14
+OP_ROUND_ROBIN = 0x15
 
 WRITE_STATE = 0x01
 WRITE_ON_RESPONSE = 0x02
@@ -226,6 +227,9 @@ class Case:
 
     def l2_pace(self, latency, credit_gap=0, trailing=0):
         self.records.append(record(OP_L2_PACE, a=credit_gap, b=trailing, c=latency))
+
+    def round_robin(self, count):
+        self.records.append(record(OP_ROUND_ROBIN, b=count))
 
     def ring_reset(self, delay, ring_cycles, dropped_write=None):
         flags = 0 if dropped_write is None else 1
@@ -922,6 +926,22 @@ def case_backpressure():
     case.ctrl(dm.FUNC_LESS, 1)
     case.random_traffic(range(8), {lane: tiles[lane] + extra[lane] for lane in range(8)}, 4,
                         indices=[1, 2, 3])
+
+    # Every slice misses on a clean victim while the L2 holds its one credit, so all
+    # eight wait with a read. Once the credit returns, the reads must go round
+    # in slice order from the slice granted last.
+    case.note("round robin")
+    waiting = {lane: lane_tiles(lane, 1, row=2) for lane in range(8)}
+    backgrounds(case, waiting, crossing_planes, kinds=("delta",))
+    case.command(1)
+    case.ctrl(dm.FUNC_LESS, 0)
+    case.l2_pace(40, credit_gap=100)
+    for lane in range(8):
+        qx, qy = tile_quad(waiting[lane][0], 3)
+        case.quad(lane, qx, qy, 0xFFFF, 1)
+    case.delay(200)
+    case.round_robin(8)
+    case.l2_pace(40)
     case.finish()
     return case
 

@@ -43,6 +43,7 @@ module depth_unit_tb;
   localparam logic [7:0] OP_RING_BUSY = 8'h12;
   localparam logic [7:0] OP_PRINT = 8'h13;
   localparam logic [7:0] OP_L2_PACE = 8'h14;
+  localparam logic [7:0] OP_ROUND_ROBIN = 8'h15;
 
   localparam logic [7:0] WRITE_STATE = 8'h01;
   localparam logic [7:0] WRITE_ON_RESPONSE = 8'h02;
@@ -270,6 +271,8 @@ module depth_unit_tb;
   bit trailing;
   logic [2:0] trailing_id;
   int trailing_beats;
+  logic [2:0] last_read_id;
+  int robin_left;
 
   // Ring master
   int ring_op_kind [RING_QUEUE_DEPTH];
@@ -480,6 +483,8 @@ module depth_unit_tb;
     trailing = 0;
     trailing_id = '0;
     trailing_beats = 0;
+    last_read_id = '0;
+    robin_left = 0;
 
     ring_op_head = 0;
     ring_op_tail = 0;
@@ -693,6 +698,7 @@ module depth_unit_tb;
         if (!l2_req_write && l2_req_addr[5:0] == 0) begin
           check_fill(int'(l2_req_id), l2_req_addr[29:6]);
         end
+        check_round_robin();
       end
     end
 
@@ -726,6 +732,25 @@ module depth_unit_tb;
       end
       l2_queue_head++;
       l2_credit_pending++;
+    end
+  endtask
+
+  // While every slice waits with a read, grants go round in slice order from the last one
+  task automatic check_round_robin();
+    if (robin_left > 0) begin
+      if (l2_req_write) begin
+        report_error("bench: write request while every slice should wait with a read");
+      end else if (l2_req_id != last_read_id + 3'd1) begin
+        report_error($sformatf("round robin: read of slice %0d after slice %0d, where slice order gives slice %0d",
+                               l2_req_id, last_read_id, last_read_id + 3'd1));
+      end
+      robin_left--;
+      if (robin_left == 0) begin
+        $display("[%0d] round robin: reads checked in slice order", cycle);
+      end
+    end
+    if (!l2_req_write) begin
+      last_read_id = l2_req_id;
     end
   endtask
 
@@ -1948,6 +1973,10 @@ module depth_unit_tb;
         OP_PRINT: begin
           text = entry[127:0];
           $display("[%0d] %s", cycle, text);
+        end
+        OP_ROUND_ROBIN: begin
+          robin_left = int'(entry[175:160]);
+          $display("[%0d] the next %0d reads must go round in slice order", cycle, robin_left);
         end
         OP_L2_PACE: begin
           l2_latency = int'(entry[159:128]);
