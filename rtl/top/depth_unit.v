@@ -99,6 +99,9 @@ module depth_unit (
     wire           fill_valid;
     wire [2:0]     fill_id;
     wire [255:0]   fill_data;
+    wire           fill_low_valid;
+    wire [2:0]     fill_low_id;
+    wire [255:0]   fill_low_data;
     wire           arbiter_idle;
     wire           ring_request;
     wire           ring_request_write;
@@ -341,6 +344,9 @@ module depth_unit (
         .fill_valid(fill_valid),
         .fill_id(fill_id),
         .fill_data(fill_data),
+        .fill_low_valid(fill_low_valid),
+        .fill_low_id(fill_low_id),
+        .fill_low_data(fill_low_data),
         .idle(arbiter_idle),
         .l2_link_up(l2_link_up),
         .l2_req_valid(l2_req_valid),
@@ -391,9 +397,9 @@ module depth_unit (
         .evict_credit(evict_credit[0]),
         .evict_valid(evict_valid[0]),
         .evict_data(evict_data[127:0]),
-        .fill_valid(fill_valid),
-        .fill_id(fill_id),
-        .fill_data(fill_data)
+        .fill_valid(fill_low_valid),
+        .fill_id(fill_low_id),
+        .fill_data(fill_low_data)
     );
 
     depth_slice slice_1 (
@@ -431,9 +437,9 @@ module depth_unit (
         .evict_credit(evict_credit[1]),
         .evict_valid(evict_valid[1]),
         .evict_data(evict_data[255:128]),
-        .fill_valid(fill_valid),
-        .fill_id(fill_id),
-        .fill_data(fill_data)
+        .fill_valid(fill_low_valid),
+        .fill_id(fill_low_id),
+        .fill_data(fill_low_data)
     );
 
     depth_slice slice_2 (
@@ -591,9 +597,9 @@ module depth_unit (
         .evict_credit(evict_credit[5]),
         .evict_valid(evict_valid[5]),
         .evict_data(evict_data[767:640]),
-        .fill_valid(fill_valid),
-        .fill_id(fill_id),
-        .fill_data(fill_data)
+        .fill_valid(fill_low_valid),
+        .fill_id(fill_low_id),
+        .fill_data(fill_low_data)
     );
 
     depth_slice slice_6 (
@@ -631,9 +637,9 @@ module depth_unit (
         .evict_credit(evict_credit[6]),
         .evict_valid(evict_valid[6]),
         .evict_data(evict_data[895:768]),
-        .fill_valid(fill_valid),
-        .fill_id(fill_id),
-        .fill_data(fill_data)
+        .fill_valid(fill_low_valid),
+        .fill_id(fill_low_id),
+        .fill_data(fill_low_data)
     );
 
     depth_slice slice_7 (

@@ -14,6 +14,9 @@ module l2_arbiter (
     output wire          fill_valid,
     output wire [2:0]    fill_id,
     output wire [255:0]  fill_data,
+    output wire          fill_low_valid,
+    output wire [2:0]    fill_low_id,
+    output wire [255:0]  fill_low_data,
     output wire          idle,
     output wire          l2_link_up,
     output wire          l2_req_valid,
@@ -60,6 +63,9 @@ module l2_arbiter (
     reg          fill_held;
     reg  [2:0]   fill_slice;
     reg  [255:0] fill_beat;
+    reg          fill_low_held;
+    reg  [2:0]   fill_low_slice;
+    reg  [255:0] fill_low_beat;
     reg  [2:0]   chosen;
     reg  [2:0]   candidate;
     integer      offset;
@@ -77,6 +83,8 @@ module l2_arbiter (
     wire         data_clock;
     wire         input_clock;
     wire         fill_data_clock;
+    wire         fill_low_clock;
+    wire         fill_low_data_clock;
 
     // Slice requests, captured beside the arbiter. A slice holds its request
     // until the grant, so the captured copy is stale for two cycles after it.
@@ -405,11 +413,44 @@ module l2_arbiter (
         fill_beat <= l2_fill_data;
     end
 
+    // Fill broadcast, registered once more beside rows 0 and 1, whose slices
+    // lie too far from the port for one cycle
+    clock_gate fill_low_gate (
+        .clk(clk),
+        .enable(!rst_n | link_up),
+        .test_enable(scan_en),
+        .gated_clk(fill_low_clock)
+    );
+
+    always @(posedge fill_low_clock) begin
+        if (!rst_n) begin
+            fill_low_held <= 1'b0;
+            fill_low_slice <= 3'd0;
+        end else begin
+            fill_low_held <= fill_held;
+            fill_low_slice <= fill_slice;
+        end
+    end
+
+    clock_gate fill_low_data_gate (
+        .clk(clk),
+        .enable(fill_held),
+        .test_enable(scan_en),
+        .gated_clk(fill_low_data_clock)
+    );
+
+    always @(posedge fill_low_data_clock) begin
+        fill_low_beat <= fill_beat;
+    end
+
     assign grant = granted;
     assign evict_credit = half_credit;
     assign fill_valid = fill_held;
     assign fill_id = fill_slice;
     assign fill_data = fill_beat;
+    assign fill_low_valid = fill_low_held;
+    assign fill_low_id = fill_low_slice;
+    assign fill_low_data = fill_low_beat;
     assign idle = !burst & !out_valid & !choice_read & !choice_write;
     assign l2_link_up = link_up;
     assign l2_req_valid = out_valid;
