@@ -37,7 +37,8 @@ l2_arbiter         Request registers, a round-robin arbiter of the slices'
                    cycle before the send, the 128-bit evict chain with a
                    register stage beside rows 0 and 1 and one beside rows 2
                    to 4, packed into 256-bit beats in the next cycle, the
-                   256-bit fill broadcast, the L2 credit counter
+                   256-bit fill broadcast with one more register stage for
+                   rows 0 and 1, the L2 credit counter
 ================== ============================================================
 
 Wrappers keep every technology cell behind a module: ``clock_gate`` (an
@@ -202,7 +203,9 @@ read's credit is taken when the choice is made. A slice's request therefore
 leaves on ``l2_req_valid`` three cycles after the slice raises it, and the
 grant reaches the slice one cycle before that. An evict half leaves the slice
 from an output register of its own, passes one chain stage and is packed into
-its beat in the next cycle.
+its beat in the next cycle. A fill beat reaches the slices of rows 2 to 4 one
+cycle after the port, and those of rows 0 and 1 two cycles after it, from a
+second register beside those rows.
 
 Every credit counter is zero after a reset. The sender of data raises a
 registered link-up signal in the second cycle after its own reset ends, and
