@@ -176,8 +176,9 @@ the placed slice's views and its finish on the routed slice's (variants
 `sband30` and `pdnm6wb30`, signed off with `-D variant=sband30` and `-D
 top=pdnm6wb30 -D slice=sband30`); the release run takes the routed slice's
 views from the top's synthesis on. `make arbiter-miter` compares the L2 arbiter
-with its copy at the RTL freeze on random stimulus, for the next change to
-it.
+with its copy at the RTL freeze on random stimulus, cycle by cycle. It fails
+since the arbiter's choice was registered a cycle ahead of the send (commit
+7f398b6), which is listed in `signoff/pending`.
 
 ## Contents
 
