@@ -10,8 +10,54 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Add a strap pair at each row end beside a bank that lies over 1 um from the regular pair. The rows cut short at a
+# bank's halo were fed from one side only, and a clock buffer on the 4.4 um stub of VSS rail west of bank 1 dropped
+# 9.1 mV where its VDD, on a full row, dropped 4.2 mV (runs record 024).
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set core_low [expr {[[$block getCoreArea] xMin] / $units}]
+set core_high [expr {[[$block getCoreArea] xMax] / $units}]
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set row_ends {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] / $units < $core_high} {
+        lappend row_ends [list west [expr {[$box xMax] / $units}]]
+    }
+    if {[$box xMin] / $units > $core_low} {
+        lappend row_ends [list east [expr {[$box xMin] / $units}]]
+    }
+}
+foreach row_end [lsort -unique $row_ends] {
+    lassign $row_end side edge
+
+    # Find the gap from the rail's end to the nearest regular pair on the row's side
+    set first [expr {$core_low + $strap_offset - $strap_width / 2}]
+    if {$side eq "west"} {
+        set index [expr {floor(($edge - $pair_width - $first) / $strap_pitch)}]
+        set gap [expr {$edge - ($first + $index * $strap_pitch + $pair_width)}]
+        set pair_low [expr {$edge - 0.1 - $pair_width}]
+    } else {
+        set index [expr {ceil(($edge - $first) / $strap_pitch)}]
+        set gap [expr {$first + $index * $strap_pitch - $edge}]
+        set pair_low [expr {$edge + 0.1}]
+    }
+    if {$gap <= 1.0} {
+        continue
+    }
+    set offset [expr {round(($pair_low + $strap_width / 2 - $core_low) * 1000) / 1000.0}]
+    puts "slice_pdn: strap pair at x = [format %.3f $pair_low] um, the $side end of the rows at [format %.3f $edge] um was [format %.2f $gap] um from a strap"
+    add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $offset \
+        -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
