@@ -68,6 +68,7 @@ if {[info exists ::sram_clock_pins]} {
     }
 }
 puts "post_cts: hung $hung SRAM clock pins on the tree"
+if {[info exists ::env(SLICE_CLOCK_TCL)]} { source $::env(SLICE_CLOCK_TCL) }
 
 # Hang the slices so that their registers come near the top's
 if {[info exists ::block_clock_pins] && [llength $::block_clock_pins]} {

@@ -36,3 +36,4 @@ puts "pre_cts: took [llength $::block_clock_pins] slice clock pins off the clock
 if {[info exists ::env(CLONE_GATE_FANOUT)]} {
     source [file join [file dirname [info script]] clone_gates.tcl]
 }
+if {[info exists ::env(SLICE_CLOCK_GATES_TCL)]} { source $::env(SLICE_CLOCK_GATES_TCL) }

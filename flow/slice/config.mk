@@ -40,6 +40,12 @@ export PARENT_BAND_MARGIN = 0.1
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Clock tree. Each clock gate drives the registers of one bank column, every tree buffer stands beside its sinks,
+# the gates' registers are balanced to their common mean, and each SRAM bank hangs on a branch of its own sized to
+# that mean (flow/scripts/slice_clock_gates.tcl before the tree, slice_clock.tcl after it).
+export SLICE_CLOCK_GATES_TCL = $(PROJECT)/flow/scripts/slice_clock_gates.tcl
+export SLICE_CLOCK_TCL = $(PROJECT)/flow/scripts/slice_clock.tcl
+
 # Scan chains of the slice
 export SCAN_CORE_CHAINS = 0 1 2 3
 

@@ -1,0 +1,515 @@
+# Slice clock tree after the tree builder
+
+source [file join [file dirname [info script]] slice_clock_banks.tcl]
+
+set block [ord::get_db_block]
+set ::slice_units [expr {double([$block getDbUnitsPerMicron])}]
+bank_columns $block
+set_propagated_clock [all_clocks]
+
+# Recognise tree buffers
+proc tree_buffer {inst} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set input [$inst findITerm A]
+    expr {$input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"}
+}
+
+# Recognise the builder's dummy loads, which drive nothing
+proc dummy_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc clock_gate {inst} {
+    string match ICG* [[$inst getMaster] getName]
+}
+
+proc register {inst} {
+    set master [$inst getMaster]
+    expr {[$master isSequential] && ![$master isBlock] && ![clock_gate $inst]}
+}
+
+proc plain {name} {
+    string map {\\ {}} $name
+}
+
+proc tidy {name} {
+    string map {\\ {} [ _ ] {} . _ / _} $name
+}
+
+proc centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]
+}
+
+proc distance {a b} {
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc clock_net {block name} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc new_buffer {block master name x y} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Insert a buffer ahead of a pin
+proc buffer_ahead {block iterm master name} {
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set buffer [new_buffer $block $master $name $x $y]
+    [$buffer findITerm A] connect $net
+    set output [clock_net $block "${name}_net"]
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    return $buffer
+}
+
+# Read a late arrival at the slow corner, the first loaded
+proc late_arrival {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set value [get_property [get_pins $name] arrival_max_rise]
+    if {$value eq ""} {
+        error "slice_clock: no clock arrival at $name"
+    }
+    return $value
+}
+
+# Collect the registers' late arrivals by name
+proc register_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            continue
+        }
+        dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+proc average {values} {
+    expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}
+}
+
+# Find the register clock pins below a gate
+proc gate_registers {gate} {
+    set found {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[tree_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[register $inst]} {
+                lappend found "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $found
+}
+
+# Trim each stage's drive to its target
+proc trim_drives {stages} {
+    set drives {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+        BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    set trials {}
+    foreach drive $drives {
+        foreach {stage pins target} $stages {
+            $stage swapMaster [[ord::get_db] findMaster $drive]
+        }
+        estimate_parasitics -placement
+        foreach {stage pins target} $stages {
+            set mean [average [lmap pin $pins {get_property [get_pins [string map {[ \\[ ] \\]} $pin]] arrival_max_rise}]]
+            dict set trials $stage $drive [expr {abs($mean - $target)}]
+        }
+    }
+    foreach {stage pins target} $stages {
+        set drive [lindex [lsort -real -index 1 [lmap {name value} [dict get $trials $stage] {list $name $value}]] 0 0]
+        $stage swapMaster [[ord::get_db] findMaster $drive]
+    }
+}
+
+# Take the banks' clock pins off the tree
+set banks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            lappend pins $iterm
+            $iterm disconnect
+        }
+    }
+    if {![llength $pins]} {
+        error "slice_clock: [$inst getName] has no clock pin on the tree"
+    }
+    dict set banks $inst $pins
+}
+
+# Cluster far sinks by reach and side
+proc far_clusters {driver sinks reach} {
+    set clusters {}
+    while {[llength $sinks]} {
+        set seed [lindex [lsort -real -decreasing -index 1 [lmap sink $sinks {list $sink [distance $driver $sink]}]] 0 0]
+        lassign [$seed getAvgXY] found seed_x seed_y
+        set members {}
+        set rest {}
+        foreach sink $sinks {
+            lassign [$sink getAvgXY] found x y
+            if {[distance $seed $sink] <= $reach && ![crosses_bank $seed_x $seed_y $x $y]} {
+                lappend members $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        lappend clusters $members
+        set sinks $rest
+    }
+    return $clusters
+}
+
+# Bring every tree buffer near its sinks and to their side of the banks. The builder legalises a buffer that lands on
+# a bank to the bank's nearest edge, often the far one, and let one buffer drive registers 65 um away. Far sinks get
+# a buffer of their own on the same input net, so the depth stays, and the passes repeat up the tree.
+set reach [expr {20 * $::slice_units}]
+set moved 0
+set added 0
+for {set pass 1} {$pass <= 6} {incr pass} {
+    set changes 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} {
+            continue
+        }
+        set buffer [$driver getInst]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set near 0
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [dummy_load [$iterm getInst]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {[crosses_bank $driver_x $driver_y $x $y] \
+                || ([register [$iterm getInst]] && [distance $driver $iterm] > $reach)} {
+                lappend far $iterm
+            } else {
+                incr near
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+        incr changes
+        set clusters [far_clusters $driver $far $reach]
+        if {!$near && [llength $clusters] == 1} {
+            $buffer setLocation {*}[centre $far]
+            incr moved
+            continue
+        }
+        set input [[$buffer findITerm A] getNet]
+        foreach sinks $clusters {
+            incr added
+            set copy [new_buffer $block [[$buffer getMaster] getName] "[$buffer getName]_side_$added" {*}[centre $sinks]]
+            [$copy findITerm A] connect $input
+            set side [clock_net $block "[$net getName]_side_$added"]
+            [$copy findITerm Y] connect $side
+            foreach sink $sinks {
+                $sink disconnect
+                $sink connect $side
+            }
+        }
+    }
+    puts "slice_clock: pass $pass changed $changes nets"
+    if {!$changes} {
+        break
+    }
+}
+puts "slice_clock: $moved tree buffers moved and $added added near their sinks in $pass passes"
+detailed_placement
+
+# Move a gate's clock pin by whole levels: below buffers of its own, or up the tree
+proc set_gate_level {block gate home level delays} {
+    set clock [$gate findITerm CLK]
+    foreach delay $delays {
+        set output [[$delay findITerm Y] getNet]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output
+    }
+    $clock disconnect
+    $clock connect $home
+    set delays {}
+    if {$level > 0} {
+        for {set index 1} {$index <= $level} {incr index} {
+            lappend delays [buffer_ahead $block $clock BUFx4_ASAP7_75t_L "[tidy [$gate getName]]_clock_delay_$index"]
+        }
+        return [list $level $delays]
+    }
+    set net $home
+    set reached 0
+    while {$reached > $level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        incr reached -1
+    }
+    $clock disconnect
+    $clock connect $net
+    list $reached $delays
+}
+
+# Balance the gates' registers to their common mean. The builder's own latency balance left the means of the gates'
+# registers 81 ps apart at SS, so early gates get buffers ahead and late ones hang a level up.
+set half_stage 10.0
+set gates {}
+foreach inst [$block getInsts] {
+    if {[clock_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        set pins [gate_registers $inst]
+        if {[llength $pins]} {
+            dict set gates $inst [list $pins [[$inst findITerm CLK] getNet] 0 {} {}]
+        }
+    }
+}
+set settled {}
+for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [register_arrivals]
+    set mean [average [dict values $arrivals]]
+    set changes 0
+    dict for {gate entry} $gates {
+        if {[dict exists $settled $gate]} {
+            continue
+        }
+        lassign $entry pins home level delays history
+        set error [expr {[average [lmap pin $pins {dict get $arrivals $pin}]] - $mean}]
+        dict set history $level $error
+        if {abs($error) <= $half_stage} {
+            dict set settled $gate 1
+            dict set gates $gate [list $pins $home $level $delays $history]
+            continue
+        }
+        set next [expr {$error < 0 ? $level + 1 : $level - 1}]
+        if {[dict exists $history $next]} {
+            set next [lindex [lsort -real -index 1 [lmap {key value} $history {list $key [expr {abs($value)}]}]] 0 0]
+            dict set settled $gate 1
+        }
+        lassign [set_gate_level $block $gate $home $next $delays] reached delays
+        if {$reached != $next} {
+            dict set settled $gate 1
+        }
+        dict set gates $gate [list $pins $home $reached $delays $history]
+        incr changes
+    }
+    puts [format "slice_clock: round %d, registers' mean %.1f ps, %d gates moved" $round $mean $changes]
+    if {!$changes} {
+        break
+    }
+}
+set levels {}
+dict for {gate entry} $gates {
+    dict incr levels [lindex $entry 2]
+}
+puts "slice_clock: gates by levels off their place in the tree: [lsort -integer -stride 2 $levels]"
+
+# Find the nets above the clock gates
+proc gate_nets {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![clock_gate $inst]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [tree_buffer [$driver getInst]]} {
+            dict set found [$net getName] $net
+        }
+    }
+    dict values $found
+}
+
+# Build a bank's branch from its tap to the pins
+proc build_branch {block bank tap pins masters end} {
+    lassign [[$tap getFirstOutput] getAvgXY] found start_x start_y
+    lassign $end end_x end_y
+    set count [llength $masters]
+    set input $tap
+    set stages {}
+    set nets {}
+    for {set index 0} {$index < $count} {incr index} {
+        set share [expr {$count == 1 ? 1.0 : double($index) / ($count - 1)}]
+        set x [expr {$start_x + $share * ($end_x - $start_x)}]
+        set y [expr {$start_y + $share * ($end_y - $start_y)}]
+        set stage [new_buffer $block [lindex $masters $index] "${bank}_clock_stage_$index" $x $y]
+        [$stage findITerm A] connect $input
+        set input [clock_net $block "${bank}_clock_$index"]
+        [$stage findITerm Y] connect $input
+        lappend stages $stage
+        lappend nets $input
+    }
+    foreach pin $pins {
+        $pin connect $input
+    }
+    list $stages $nets
+}
+
+proc remove_branch {branch pins} {
+    lassign $branch stages nets
+    foreach pin $pins {
+        $pin disconnect
+    }
+    foreach stage $stages {
+        odb::dbInst_destroy $stage
+    }
+    foreach net $nets {
+        odb::dbNet_destroy $net
+    }
+}
+
+# Hang every bank on a branch of its own, tapped near it above the gates and sized to the registers' mean. On the
+# builder's nets the banks' 25 fF clock pins slowed the balanced tree and were clocked 55 to 180 ps early at SS.
+# The banks get no lead, because the fill data into them has about 10 ps of setup to spare at SS; their read data
+# keeps over 180 ps of hold margin, and the hold repair meets the 50 ps hold at their inputs.
+set taps [gate_nets $block]
+set branches {}
+dict for {inst pins} $banks {
+    lassign [centre $pins] pin_x pin_y
+    set box [$inst getBBox]
+    set step [expr {int($::slice_units)}]
+    set pin_x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - $step : [$box xMax] + $step}]
+    set best {}
+    set best_distance 1e30
+    foreach net $taps {
+        lassign [[$net getFirstOutput] getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance && ![crosses_bank $x $y $pin_x $pin_y]} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    if {$best eq ""} {
+        error "slice_clock: no tap for [$inst getName] on its side of the banks"
+    }
+    set bank [tidy [$inst getName]]
+    set masters {BUFx12_ASAP7_75t_L}
+    set end [list $pin_x $pin_y]
+    dict set branches $bank [list $inst $pins $best $masters [build_branch $block $bank $best $pins $masters $end] $end]
+}
+
+# Size the branches by whole stages
+set stage_master BUFx4_ASAP7_75t_L
+estimate_parasitics -placement
+set target [average [dict values [register_arrivals]]]
+puts [format "slice_clock: registers' mean late arrival %.1f ps at SS" $target]
+set history {}
+set settled {}
+for {set round 0} {$round < 10} {incr round} {
+    set changes 0
+    dict for {bank entry} $branches {
+        if {[dict exists $settled $bank]} {
+            continue
+        }
+        lassign $entry inst pins tap masters branch end
+        set error [expr {[late_arrival [lindex $pins 0]] - $target}]
+        set key [list [$tap getName] [llength $masters]]
+        if {[dict exists $history $bank $key]} {
+            set best [lindex [lsort -real -index 1 [lmap {setting value} [dict get $history $bank] \
+                {list $setting [expr {abs($value)}]}]] 0 0]
+            lassign $best tap_name stages
+            set tap [$block findNet $tap_name]
+            set masters [concat [lrepeat [expr {$stages - 1}] $stage_master] BUFx12_ASAP7_75t_L]
+            dict set settled $bank 1
+        } else {
+            dict set history $bank $key $error
+            if {abs($error) <= $half_stage} {
+                dict set settled $bank 1
+                continue
+            }
+            if {$error < 0} {
+                set masters [linsert $masters 0 $stage_master]
+            } elseif {[llength $masters] > 1} {
+                set masters [lrange $masters 1 end]
+            } else {
+                set driver [[$tap getFirstOutput] getInst]
+                set parent [[$driver findITerm A] getNet]
+                if {![tree_buffer $driver] || [$parent getFirstOutput] eq "NULL"} {
+                    dict set settled $bank 1
+                    continue
+                }
+                set tap $parent
+            }
+        }
+        remove_branch $branch $pins
+        dict set branches $bank [list $inst $pins $tap $masters [build_branch $block $bank $tap $pins $masters $end] $end]
+        incr changes
+    }
+    if {!$changes} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
+# Legalise and trim the stage drives
+detailed_placement
+set stages {}
+dict for {gate entry} $gates {
+    lassign $entry pins home level delays
+    if {[llength $delays]} {
+        lappend stages [lindex $delays end] $pins $target
+    }
+}
+dict for {bank entry} $branches {
+    lassign $entry inst pins tap masters branch
+    if {[llength $masters] > 1} {
+        lappend stages [lindex $branch 0 0] [list "[plain [$inst getName]]/[[[lindex $pins 0] getMTerm] getName]"] $target
+    }
+}
+trim_drives $stages
+
+# Legalise and report
+detailed_placement
+estimate_parasitics -placement
+set arrivals [register_arrivals]
+set mean [average [dict values $arrivals]]
+set means [lsort -real [lmap {gate entry} $gates {average [lmap pin [lindex $entry 0] {dict get $arrivals $pin}]}]]
+puts [format "slice_clock: registers' mean %.1f ps at SS, gates' means %+.1f to %+.1f ps from it" $mean \
+    [expr {[lindex $means 0] - $mean}] [expr {[lindex $means end] - $mean}]]
+dict for {bank entry} $branches {
+    lassign $entry inst pins tap masters branch
+    set stage_names [lmap stage [lindex $branch 0] {[$stage getMaster] getName}]
+    set arrival [late_arrival [lindex $pins 0]]
+    puts [format "slice_clock: %s on %s through %s, %.1f ps, %+.1f ps from the registers' mean" [$inst getName] \
+        [$tap getName] $stage_names $arrival [expr {$arrival - $mean}]]
+}
+global_connect
