@@ -17,7 +17,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M3 -width 0.234 -spacing 2.466 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 30.0 -offset 5.0
+# Run M8 at its widest every 10 um, because the slices draw their current through M8 from M9 straps 30 um apart.
+# With 1.6 um every 30 um the slices' pins dropped 3.1% on VDD and 3.4% on VSS (runs record 024).
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 30.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
@@ -28,9 +30,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 # Space the V8 cuts, because the default array breaks the layout checks
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Slice grid: M7 straps down to the slices' M6 supply pins
+# Slice grid: M7 straps down to the slices' M6 supply pins, with one pair straddling each slice's middle. The
+# sign-off draws a slice's current at the middle of its M6 pins, where the nearest straps stood 1.8 and 2.9 um off.
+set slice_width [expr {[[[ord::get_db] findMaster depth_slice] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set slice_strap_width 0.544
+set slice_strap_spacing 0.512
+set slice_strap_pitch 10.8
+set slice_strap_offset [expr {fmod($slice_width / 2 - ($slice_strap_width + $slice_strap_spacing) / 2, $slice_strap_pitch)}]
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells depth_slice -halo {1.0 1.08 1.0 1.08}
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid slices -layer M7 -width $slice_strap_width -spacing $slice_strap_spacing -pitch $slice_strap_pitch \
+    -offset [format %.3f $slice_strap_offset]
 # Space the V6 cuts onto the slice pins, for the same spacing rule
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
