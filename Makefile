@@ -81,6 +81,12 @@ top-eco:
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_FROM=$(VARIANT)
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) finish
 
+# Slice clock tree at the tree stage: register spread, port registers, SRAM clock pins and clock slew at each corner
+.PHONY: slice-clock-report
+slice-clock-report:
+	for corner in SS TT FF; do SLICE_CLOCK_CORNER=$$corner SLICE_CLOCK_DB=$(SLICE_RESULTS)/4_cts.odb \
+		openroad -no_init -exit -threads 1 flow/scripts/slice_clock_report.tcl || exit 1; done
+
 # Slice views for the top, one corner a session, from placement (CI) or from the routed slice (ABSTRACT_STAGE=6_final)
 ABSTRACT_STAGE ?= 3_place
 VIEWS_RUN = run RUN_SCRIPT=$(PROJECT)/flow/scripts/views.tcl VIEW_STAGE=$(ABSTRACT_STAGE)
