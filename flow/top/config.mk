@@ -59,6 +59,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Raster and pass-mask port registers held beside their pins through global placement
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/top_port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/top_port_registers.tcl
+
 # Global routing. With the slices' M6 bands open, what overflows is M6 at the band's spine side, where every top wire
 # that leaves the spine enters the band: M6 there carries only straight wires between the slices' straps, so its
 # adjustment is 5%, and M5 and M7, the spine's vertical layers above the cells' pins, get 10%. With 20 um bands the
