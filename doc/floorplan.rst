@@ -101,6 +101,17 @@ south and M6 straps (0.288 um, 5.4 um pitch) run east to west. The M6
 straps are the slice's supply pins, which the top reaches from M7. Over each
 bank, M5 straps at a 2.7 um pitch cross the bank's M4 supply rails.
 
+The rows beside a bank end at its halo. Where the regular M5 pair stands
+more than 1 um inside such a row end, ``flow/scripts/slice_pdn.tcl`` places
+one more pair just inside it, so that no rail is fed from one end only. That
+adds seven pairs, at every row end but the one east of bank 1. Without them
+the rails beside the banks ran up to 4.4 um past their last strap, and the
+clock buffer ``clkbuf_3_1_0_clk``, on such a VSS stub west of bank 1, dropped
+9.08 mV (1.30%) while its VDD, on a full row, dropped 4.15 mV (runs record
+024). On a copy of that route with only the grid rebuilt, the sign-off reads
+0.52% on VDD and 0.50% on VSS, both at ``clkbuf_3_5_0_clk`` in the central
+band.
+
 Top
 ---
 
@@ -369,17 +380,43 @@ Top            M1, M2     0.018 um     0.54 um      Rails in the strips
 Top            M3         0.234 um     5.4 um       Straps from the rails
 Top            M6         0.160 um     5.4 um       Jumpers from M3 to M7
 Top            M7         0.544 um     10.8 um      Straps, down to slice M6 pins
-Top            M8         1.6 um       30 um        Straps
+Top            M8         2.0 um       10 um        Straps
 Top            M9         1.6 um       30 um        Straps, fed every 30 um
 ============== ========== ============ ============ ==============================
 
-Chip integration must feed the M9 straps at one point every 30 um in each
-direction for each rail. The vias from M6 to M7 use a
-cut pitch of 0.078 um, and those from M8 to M9 0.114 um, to meet the via
-spacing rules. In the strips the rails reach M7 through the M3 straps and
-short M6 jumpers, not through via stacks from every rail, which left pads
-on M3 to M6 across the path of every wire leaving the spine sideways (runs
-record 023). On the routed top the flow's own analysis reads a worst drop
-of 1.79% on VDD and 2.11% on VSS, and the sign-off's static analysis, fed
-at the 15 M9 pin shapes of each supply, 3.11% and 3.41%, against 2.0%
-(runs record 024).
+Chip integration must feed every M9 strap where it crosses an M8 strap of
+the same rail, at one point every 30 um in each direction, or 275 points a
+rail. ``scripts/feed_points.tcl`` finds these points in a routed top and
+writes them to ``signoff/depth_unit.feed.toml``, which the sign-off reads as
+its sources. Regenerate that file whenever the grid changes. The vias from
+M6 to M7 use a cut pitch of 0.078 um, and those from M8 to M9 0.114 um, to
+meet the via spacing rules. In the strips the rails reach M7 through the M3
+straps and short M6 jumpers, not through via stacks from every rail, which
+left pads on M3 to M6 across the path of every wire leaving the spine
+sideways (runs record 023).
+
+The sign-off counts each slice's current (37.66 mW in the slice's own run)
+as one load at the middle of the slice's M6 pins, and the top's worst drop
+is at those points. The slices draw it through M8 from M9 straps 30 um
+apart, so M8 is as wide as the rules allow (2.0 um) and repeats every
+10 um. Over each slice one pair of M7 straps straddles its middle, 0.53 um
+to either side, where the nearest straps had stood 1.8 um (VDD) and 2.9 um
+(VSS) away. The routed top of runs record 024 and copies of it with only
+the grid rebuilt read:
+
+=============================================== ======= =======
+Grid                                            VDD     VSS
+=============================================== ======= =======
+M8 1.6 um every 30 um, fed at the 15 pin shapes 3.11%   3.41%
+M8 1.6 um every 30 um, fed at the 275 points    3.11%   3.41%
+M8 2.0 um every 10 um                           2.03%   2.15%
+M8 2.0 um every 10 um, M7 pair over the middle  1.62%   1.57%
+=============================================== ======= =======
+
+All but the first row are fed at the 275 points, and the sign-off takes
+each figure at the typical corner, as a share of its 0.7 V. The last row is
+the grid that ``flow/scripts/top_pdn.tcl`` builds, against the limit of
+2.0%. Its worst points are the middles of slices 0 and 1, and
+on VSS a cell in the spine at 9.6 mV. The flow's own analysis in the finish
+read 1.79% and 2.11% on the routed top, because the slice's Liberty view
+carries no power, so it leaves the slices out.
