@@ -322,3 +322,109 @@ fails if any control output (``rast_ready``, ``rast_plane_ready``,
 ``scan_out``) is unknown. It passes on the RTL. ``scripts/fourstate.sh
 --fault`` removes the reset of the mask buffer count in a copy of the RTL,
 and the simulation then fails with ``rop_valid`` unknown on every lane.
+
+Mutants
+-------
+
+The sign-off's mutant check runs the twelve runs on mutated copies of the RTL.
+Each run starts with every flop at ones and holds ``scan_en`` and ``test_mode``
+at 0, as the bench drives them. The mutants that survive it are covered as the
+table shows. They are named by their text, because their numbers follow the
+draw and move when the RTL changes.
+
+========= ============================================ ===============================================
+Level     Mutant                                       Covered by
+========= ============================================ ===============================================
+slice     ``tile_tags``: the age gate's enable loses   The encodings run, from a start of zeros or of
+          its reset term (``!rst_n`` stuck at 0)       random values
+slice     ``quad_base``: the clock gate of pixel 3     The scan shift simulation of the placed slice
+          ignores ``scan_en``
+block     ``miss_sequencer``: ``l2_req_addr[0]``       Proofs ``request_address`` and
+          cleared when the request register opens      ``arbiter_fields``
+          without a load
+block     ``miss_sequencer``: ``l2_req_len`` reloaded  Proofs ``request_length`` and
+          when the request register opens without a    ``arbiter_fields``
+          load
+block     ``miss_sequencer``: ``miss_tile`` reloaded   Proofs ``miss_tile`` and ``head_hold``
+          from the FIFO head in every cycle of a
+          sequence
+========= ============================================ ===============================================
+
+Tag ages
+~~~~~~~~
+
+From the check's start every age is 7, and the mutant keeps them through the
+reset. After a reset every slot is free, so the victim is the lowest free slot
+until all eight are filled, and each fill makes its slot the most recent. The
+eight fills leave a true recency order whatever the ages held before, so no
+run can see the mutant from that start. From a start of zeros the ages stay
+equal after the reset, and the least recently used slot is always slot 0. You
+see the encodings run fail on the mutant when you build the bench on a copy of
+the RTL with the mutant, with ``--x-initial unique``, and start it from zeros
+or from random values::
+
+    obj_dir/bench +verilator+rand+reset+0 +test=encodings +seed=2 +period_ns=0.909
+
+It reports wrong fill slots on slice 2 (``expected slot 000405, got slot
+000408``). From ones it passes, and the unchanged RTL passes from every start. The gate-level simulation
+starts from random values, so it would catch the same fault in a netlist.
+
+Test enable of a clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the RTL, ``scan_en`` does nothing but hold every clock gate open, and the
+runs hold it at 0 as functional mode does. The test enable matters in scan
+shift. In a copy of the placed slice (``3_place.odb`` of variant ``base``) with
+the scan enable pin of ``origin/pixel[3].pixel_gate/cell`` tied low, the scan
+shift simulation (the steps of ``scripts/scan_shift.sh``) fails chains 2 and 3
+from every start, with 65 and 74 mismatches in 130 bits, and it passes on the
+unchanged database.
+
+Proofs
+~~~~~~
+
+``tb/proofs/mutant_proofs.py`` proves the block's three survivors equivalent at
+the block ports, in five parts that SymbiYosys (engine ``abc pdr``) closes in
+about seven minutes together::
+
+    python3 tb/proofs/mutant_proofs.py [--out DIR] [--only NAME ...] [--fault]
+
+Each proof pairs a copy of the RTL with a mutated or constrained copy on the
+same inputs and asserts that their outputs agree. Every register starts at
+zero, as in the check's own proofs, and ``scan_en`` and ``test_mode`` are held
+at 0, as the sign-off's ``[[inserted]]`` table holds them in functional mode.
+With ``scan_en`` free the request-field mutants differ, because the test
+enable opens the request register's clock gate in every cycle. The proofs
+clock each register group on ``clk`` with its gate's enable as a register
+enable, which is the gate's behaviour with its test enable low.
+
+================== ===========================================================================
+Proof              Statement
+================== ===========================================================================
+request_address    The mutated sequencer's outputs equal the RTL's in every cycle, except
+                   ``l2_req_addr`` and ``l2_req_len`` while ``l2_req_valid`` is low
+request_length     The same for the mutant that reloads ``l2_req_len``
+arbiter_fields     The arbiter's outputs do not change when the address and length of every
+                   slice whose request line is low are replaced by arbitrary values
+miss_tile          With the tag store in the loop, and a FIFO head that keeps its tile while
+                   it is not popped, the mutated sequencer's outputs equal the RTL's in every
+                   cycle, except ``miss_tile`` outside the fill and the rebuild's issue
+head_hold          ``slice_input``, fed only against the credits it has granted since its
+                   reset, keeps its head's tile and valid bit at every edge that does not
+                   pop it
+================== ===========================================================================
+
+Before a proof the script checks in Yosys that the design uses these signals
+only as the proof assumes: the sequencer's request fields leave the slice
+unread, the slices' request fields reach only the arbiter, ``miss_tile`` is read
+only by the tag store and by logic that ``issue_internal`` selects, and the tag
+store reads its fill tile only through each slot's ``filling`` term. A reader
+outside these fails the check. The first two proofs with ``arbiter_fields``
+cover the request-field mutants, and the last two cover ``miss_tile`` under the
+interface's credit rule (section Slice partition ports). That the quad
+distributor keeps the rule is not proved here.
+
+``--fault`` runs a broken variant of each proof, which must fail: the address
+and length mutated while a request is up, the arbiter's fields replaced while
+the request line is high, and the last two proofs without the head rule and
+without the credit rule.
