@@ -167,6 +167,11 @@ early-slice:
 early-top:
 	signoff run signoff/depth_unit.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff_early_top -j $(NUM_CORES)
 
+# Feed points of the top's M9 straps for the sign-off's drop analysis, from a routed top
+.PHONY: feed-points
+feed-points:
+	FEED_DB=$(TOP_RESULTS)/6_final.odb FEED_OUT=signoff/depth_unit.feed.toml openroad -no_init -exit scripts/feed_points.tcl
+
 # Layout picture of a database: make image IMAGE_DB=... IMAGE_PNG=runs/img/NAME.png [IMAGE_OUTLINE="x y ..."]
 image:
 	IMAGE_DB=$(IMAGE_DB) IMAGE_BOXES=$(BUILD)/image.boxes openroad -no_init -exit flow/scripts/image_boxes.tcl

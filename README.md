@@ -136,6 +136,7 @@ sign-off run.
 | `make route-image LEVEL=slice IMAGE_PNG=...` | The flow's final routing picture, scaled for a run record |
 | `make vt-share` | SLVT share of the routed levels, 28% or less |
 | `make slice-clock-report` | The slice's clock tree at the tree stage at SS, TT and FF: register spread, port registers, SRAM clock pins, clock slew |
+| `make feed-points` | The top's M9 feed points for the sign-off (`signoff/depth_unit.feed.toml`), from a routed top |
 | `make cell-classes` | Cells of the routed levels by class: logic, clock tree, hold and setup repair, port buffers |
 | `make congestion-regions` | Overflow of the top's global route by region of the floorplan |
 | `make drc-regions` | The top's detailed-route violations by region, type and layer, and those just past the slices' M6 bands |
