@@ -10,61 +10,104 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 # abstract without that layer's obstruction, because the global router closes a layer over a block obstructed on the
 # layer below it; with the blockage here the layers above it stay open over the slices.
 set block [ord::get_db_block]
-set slice_layer [[ord::get_db_tech] findLayer $::env(SLICE_TOP_LAYER)]
+set tech [ord::get_db_tech]
+set units [$block getDbUnitsPerMicron]
+set slice_layer [$tech findLayer $::env(SLICE_TOP_LAYER)]
 set master [[ord::get_db] findMaster depth_slice]
 foreach box [$master getObstructions] {
     if {[[$box getTechLayer] getRoutingLevel] >= [$slice_layer getRoutingLevel]} {
         error "top_grt: the slice abstract obstructs $::env(SLICE_TOP_LAYER), which closes the layers above it over the slices; read depth_slice_parent.lef"
     }
 }
+set slices {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $master} {
+        lappend slices $inst
+    }
+}
+
+# Route on a copy of the abstract without its obstruction on the layer below, which becomes a blockage of the top's
+# own too. The router keeps only about 40% of the tracks of the layer just above a block's highest obstruction: M6
+# in the bands had 2.8 tracks a grid cell where its wires have 7.3. The copy takes the master's name in a library
+# of its own, so that the timer keeps the slice's timing view, and the slices go back onto the real abstract before
+# the database is written.
+set below_layer [$tech findRoutingLayer [expr {[$slice_layer getRoutingLevel] - 1}]]
+set abstract ""
+foreach file $::env(ADDITIONAL_LEFS) {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    if {[regexp {\nMACRO depth_slice\s} $text]} {
+        set abstract $file
+        break
+    }
+}
+if {$abstract eq ""} {
+    error "top_grt: no file of ADDITIONAL_LEFS defines depth_slice"
+}
+set start [string first "\n  OBS" $text]
+set end [string first "\n  END" $text $start]
+set obstructions [string range $text $start $end]
+set removed [regsub -all "\n *LAYER [$below_layer getName] ;(\n *RECT\[^\n\]*)+" $obstructions "" obstructions]
+if {$start < 0 || $end < 0 || $removed != 1} {
+    error "top_grt: found $removed obstructions on [$below_layer getName] in $abstract, expected one"
+}
+file mkdir $::env(OBJECTS_DIR)
+set route_abstract $::env(OBJECTS_DIR)/depth_slice_route.lef
+set stream [open $route_abstract w]
+puts -nonewline $stream [string replace $text $start $end $obstructions]
+close $stream
+read_lef $route_abstract
+set route_library [[ord::get_db] findLib depth_slice_route]
+set route_master [$route_library findMaster depth_slice]
+foreach inst $slices {
+    $inst swapMaster $route_master
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $below_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+puts "top_grt: [llength $slices] slices routed on [$below_layer getName] as a blockage of the top's own, not as the abstract's obstruction"
+
 # The blockage leaves open a band of SLICE_BAND um along each slice's pin edge, where the slice keeps its own wires
 # off that layer, so that the top's wires can leave the spine on that layer and run along the slice on the layer
 # above it.
-set band [expr {[info exists ::env(SLICE_BAND)] ? round($::env(SLICE_BAND) * [$block getDbUnitsPerMicron]) : 0}]
+set band [expr {[info exists ::env(SLICE_BAND)] ? round($::env(SLICE_BAND) * $units) : 0}]
 # SLICE_BAND_ABOVE names layers above it that the top also keeps to the band over a slice, so that the router
 # plans no track on them that only the blocked layer below could reach
 set above_band {}
 if {[info exists ::env(SLICE_BAND_ABOVE)]} {
     foreach name $::env(SLICE_BAND_ABOVE) {
-        set layer [[ord::get_db_tech] findLayer $name]
+        set layer [$tech findLayer $name]
         if {$layer eq "NULL" || [$layer getRoutingLevel] <= [$slice_layer getRoutingLevel]} {
             error "top_grt: SLICE_BAND_ABOVE names $name, not a routing layer above $::env(SLICE_TOP_LAYER)"
         }
         lappend above_band $layer
     }
 }
-set blocked 0
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $master} {
-        set box [$inst getBBox]
-        set x0 [$box xMin]
-        set x1 [$box xMax]
-        # The pins are on the master's east edge: R0 slices face east, MY slices west
-        switch [$inst getOrient] {
-            R0 { set x1 [expr {$x1 - $band}] }
-            MY { set x0 [expr {$x0 + $band}] }
-            default { error "top_grt: [$inst getName] is [$inst getOrient], expected R0 or MY" }
-        }
-        odb::dbObstruction_create $block $slice_layer $x0 [$box yMin] $x1 [$box yMax]
-        foreach layer $above_band {
-            odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]
-        }
-        incr blocked
+foreach inst $slices {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    # The pins are on the master's east edge: R0 slices face east, MY slices west
+    switch [$inst getOrient] {
+        R0 { set x1 [expr {$x1 - $band}] }
+        MY { set x0 [expr {$x0 + $band}] }
+        default { error "top_grt: [$inst getName] is [$inst getOrient], expected R0 or MY" }
+    }
+    odb::dbObstruction_create $block $slice_layer $x0 [$box yMin] $x1 [$box yMax]
+    foreach layer $above_band {
+        odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]
     }
 }
-puts "top_grt: $::env(SLICE_TOP_LAYER) [lmap layer $above_band {$layer getName}] blocked over $blocked slices, a band of [expr {$band / double([$block getDbUnitsPerMicron])}] um open at each pin edge"
+puts "top_grt: $::env(SLICE_TOP_LAYER) [lmap layer $above_band {$layer getName}] blocked over [llength $slices] slices, a band of [expr {$band / double($units)}] um open at each pin edge"
 
 # Buffer in the nearest channel every net whose pins lie within one slice row on both sides of a slice. The router
 # starts such a net straight through the slice, where it has no horizontal track, and its few overflow iterations
 # do not widen the search as far as a channel; a buffer in the channel puts the channel inside the net's box.
 set core [$block getCoreArea]
-set units [$block getDbUnitsPerMicron]
 set boxes {}
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $master} {
-        set box [$inst getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+foreach inst $slices {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set buffered 0
 foreach net [$block getNets] {
@@ -128,12 +171,43 @@ puts "top_grt: global_route with $iterations overflow iterations $extra"
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations $iterations \
     -allow_congestion -verbose {*}$extra
 
-# Report timing on the global routes
+# Repair slew, capacitance, setup and hold on the global routes, as the stock stage does, with the congestion allowed.
+# Without it the long wires of the spine kept the placement's buffering, and the route signed off with 1,222 slew
+# misses and up to 1 ns of input slew on the arbiter's paths (runs record 024). TOP_GRT_REPAIR=0 skips it, for
+# trials that are judged on the global route alone.
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+if {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR)} {
+    set_dont_use $::env(DONT_USE_CELLS)
+    repair_design_helper
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+    estimate_parasitics -global_routing
+    set limits {}
+    if {[info exists ::env(REPAIR_BUFFER_PERCENT)]} {
+        set limits [list -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT)]
+    }
+    repair_timing_helper {*}$limits
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+    check_placement
+} else {
+    puts "top_grt: repair skipped (TOP_GRT_REPAIR=0)"
+}
+
+# Report timing on the global routes
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Put the slices back onto the real abstract
+foreach inst $slices {
+    $inst swapMaster $master
+}
+odb::dbLib_destroy $route_library
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
