@@ -366,8 +366,9 @@ or from random values::
     obj_dir/bench +verilator+rand+reset+0 +test=encodings +seed=2 +period_ns=0.909
 
 It reports wrong fill slots on slice 2 (``expected slot 000405, got slot
-000408``). From ones it passes, and the unchanged RTL passes from every start. The gate-level simulation
-starts from random values, so it would catch the same fault in a netlist.
+000408``). From ones it passes, and the unchanged RTL passes from every start.
+The gate-level simulation starts from random values, so it would catch the
+same fault in a netlist.
 
 Test enable of a clock gate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,10 +376,11 @@ Test enable of a clock gate
 In the RTL, ``scan_en`` does nothing but hold every clock gate open, and the
 runs hold it at 0 as functional mode does. The test enable matters in scan
 shift. In a copy of the placed slice (``3_place.odb`` of variant ``base``) with
-the scan enable pin of ``origin/pixel[3].pixel_gate/cell`` tied low, the scan
-shift simulation (the steps of ``scripts/scan_shift.sh``) fails chains 2 and 3
-from every start, with 65 and 74 mismatches in 130 bits, and it passes on the
-unchanged database.
+the scan enable pin of ``origin/pixel[3].pixel_gate/cell`` tied low, the steps
+of ``scripts/scan_shift.sh`` fail twice. The chain tracer reports that clock
+gate without ``scan_en`` on its scan enable, and the simulation fails chains 2
+and 3 from every start, with 56 to 74 mismatches in 129 or 130 bits. On the
+unchanged database both pass.
 
 Proofs
 ~~~~~~
