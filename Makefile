@@ -323,6 +323,4 @@ ci-flow: slice-place
 ci-early:
 	signoff run signoff/depth_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/ci/slice_early -j $(NUM_CORES)
 	signoff run signoff/depth_unit.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/unit_early -j $(NUM_CORES)
-
-# Revised chip floorplan, made as an ECO on the routed base
 include eco/eco.mk
