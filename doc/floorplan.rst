@@ -320,34 +320,130 @@ flow takes 30 um.
 Clocking
 --------
 
-``clk`` enters on the south edge at the foot of the spine and is the only
-clock of the slices. ``ring_clk`` enters beside it and clocks only
-``ring_node`` in the south strip. Both trees are built of ``BUFx12`` and
-estimated on M5 before routing (``flow/scripts/layer_parasitics.tcl``).
+``clk`` enters on the south edge at the foot of the spine (M5, x = 226.14
+um) and is the only clock of the slices. ``ring_clk`` enters beside it and
+clocks only ``ring_node`` in the south strip, through a tree of its own. Clock
+wires are estimated on M5 before routing
+(``flow/scripts/layer_parasitics.tcl``).
 
 In a slice, the SRAM banks come off the clock before the tree is built and
 are hung after it on the nearest tree net that clocks gates, delay chains or
 flops (``flow/scripts/pre_cts.tcl`` and ``post_cts.tcl``), so that the tree
 builder does not give them a macro tree of their own.
 
-At the top, the slices come off the clock in the same way. The top's tree is
-built for its own registers, and ``flow/scripts/hang_blocks.tcl`` then taps
-each slice onto the tree net that arrives ahead of the top registers' mean by
-the slice's mean insertion (``SLICE_INSERTION`` in ``flow/top/config.mk``,
-measured by ``scripts/slice_insertion.tcl`` on the routed slice), and adds
-delay buffers in front of the slice pin until it is within 15 ps of that aim.
-The tree builder's own handling of a hardened block, which balances it by the
-longest insertion in its view, left the top's registers 170 ps behind the
-slices' (runs record 011). The skew across the hierarchy, 100 ps at most, is
-measured by ``make hierarchy-skew`` on the routed levels. Every register group is
-behind a ``clock_gate``, which synthesis maps to ``ICGx1_ASAP7_75t_R`` with
-``scan_en`` on its test enable. The tree builder clocks a gate early by the
-depth of the subtree behind it, and that time comes off the gate's enable.
-At the top, each gate with more than 32 clock sinks is therefore split
-before the tree into clones near groups of its sinks
-(``flow/scripts/clone_gates.tcl``, ``CLONE_GATE_FANOUT``), which made the
-subtrees shallower and cut the failing endpoints after the tree by 40%
-(runs record 018).
+Clock trunk
+~~~~~~~~~~~
+
+At the top, ``flow/scripts/clock_trunk.tcl`` builds the trunk before the
+tree builder runs (from ``pre_cts.tcl``, where ``CLOCK_TRUNK_BUFFER`` is
+set). It finds the slices' clock pins, takes every sink off ``clk``, places
+the trunk's buffers and connects the slice pins and the top's taps, and then
+hands the tree builder the taps and the gated nets as the only nets to build
+(``-clk_nets``). Every trunk buffer is a ``BUFx16f_ASAP7_75t_L``, placed on
+a free row site and fixed, and marked so that repair neither moves nor
+resizes it. Each slice's clock pin is on its spine edge, 8.556 um above its
+south edge, so the pins of a row face each other across the spine at x =
+220.06 and 232.13 um, and the trunk runs up the spine at x = 225.5 um.
+
+============================ ==================== ===========================
+Stage                        Place (um)           Drives
+============================ ==================== ===========================
+Root buffer                  225.6, 1.1           127 um up the spine
+Climb buffer                 225.5, 128.2         127 um up the spine
+Common point                 225.5, 255.4         two branches of 58.7 um
+Climb, row j turns down      314.2, 372.9, 431.7  two branches of 58.7 um
+Row node, row 0 to 4         20.6, 138.0, 255.5,  slice buffers, row buffer,
+                             372.9, 490.4         5 um
+Slice buffer                 221.1 or 230.2,      slice pin (17.4 fF)
+                             at the pin's height
+============================ ==================== ===========================
+
+From the common point every row node is four buffers away, each driving two
+branches of 58.7 um, half the row pitch of 117.456 um. The descents of rows 0
+to 2 have six buffers whose second branch ends in a load, and rows 3 and 4,
+which have only the west slice, a load in place of the east slice's buffer.
+The delay of each stage at each corner, from the arrival at its input to the
+arrival at the next stage's input, with wires estimated from placement on the
+placement of variant ``pdnm6w``:
+
+============================ ======== ======== ========
+Stage                        SS (ps)  TT (ps)  FF (ps)
+============================ ======== ======== ========
+Root buffer and 127 um       53.6     45.8     42.0
+Climb buffer and 127 um      67.3     56.9     50.4
+Common point, 58.7 um        51.6     40.3     33.3
+Each of three more, 58.7 um  44.0     34.0     28.4
+Row node to slice buffer     32.1     24.3     19.8
+Slice buffer to slice pin    28.0     20.8     16.6
+Slice pins                   368.5 to 293.3 to 249.2 to
+                             369.9    294.0    250.5
+============================ ======== ======== ========
+
+The wire of a 127 um step adds 27 ps at every corner and that of a 58.7 um
+step about 9.5 ps, because the kit has one set of wire parasitics. The
+buffers scale from the slow to the fast corner by 0.64, as the slices'
+insertion does (0.63).
+
+Top taps
+~~~~~~~~
+
+Each row node also drives a row buffer, which feeds a chain to each tap of
+the top's clock sinks in that row: the clock gates (after the split into
+clones) and the few ungated flops, grouped by the nearest row, by side (west
+of the middle of the west column, or the spine side) and ungated flops apart,
+and each group split in two until its sinks spread over no more than
+``CLOCK_TAP_SPAN`` (120 um, width plus height). A west chain runs along the
+corridor nearest to its tap (the south strip, a row channel or the north
+strip). Every chain steps at most ``CLOCK_TAP_STEP`` (60 um), like the fold,
+so that the share of wire in its delay, which does not scale with the corner,
+stays as small as in the trunk. The tap buffer stands at the centre of its
+sinks, moved out of any slice. On the placement of variant ``pdnm6w``, after
+the gates are split (trial ``clk4``), there are 34 taps:
+
+===== ====== ===== ============================ ================
+Row   Side   Taps  Sinks (gates, ungated flops)  Chain buffers
+===== ====== ===== ============================ ================
+0     spine  1     15                           1
+0     west   2     6                            4 to 5
+1     spine  3     145                          1
+1     west   1     7                            4
+2     spine  6     152                          1 to 2
+2     west   4     40                           3 to 5
+3     spine  5     83                           1 to 2
+3     west   3     30                           4 to 5
+4     spine  6     68                           1 to 5
+4     west   3     28                           5 to 6
+===== ====== ===== ============================ ================
+
+The taps of row 4 include the north strip's, which its chains reach along the
+north strip corridor. The trunk and its chains hold 132 buffers before the
+tree.
+
+The tree builder then grows a tree below each tap, whose sinks are the clock
+gates and the ungated flops. After it, ``clock_trunk_hang`` (called from
+``post_cts.tcl``) delays each tap, and then each clock gate and ungated flop
+below it, by stages of the trunk's buffer placed beside its clock pin, until
+the mean arrival of the registers behind it is within half a stage (10 ps) of
+the slice pins' arrival plus ``SLICE_INSERTION`` at the slow corner, timed
+without derates. A tap whose earliest gate is already later than that stops
+the flow with its name, because delaying the slices instead would lengthen
+every clock path. Every trunk cell and stage takes a free row site, found in
+a map of the sites that the placed cells take.
+
+Every register group is behind a ``clock_gate``, which synthesis maps to
+``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable. The tree builder
+clocks a gate early by the depth of the net behind it, and that time comes
+off the gate's enable. At the top, each gate with more than ``CLONE_GATE_FANOUT`` (16) clock sinks,
+or whose sinks spread over more than ``CLONE_GATE_SPAN`` (30 um, width plus
+height of their box), is therefore split before the tree into
+clones at the centres of groups of its sinks (``flow/scripts/clone_gates.tcl``),
+and every gate becomes a ``CLONE_GATE_MASTER`` (``ICGx4_ASAP7_75t_R``), which
+drives its group without a tree. With 32 sinks a gate and a tree behind each
+gate (trial ``clk2``), the registers trailed their gates by 21 to 185 ps and the
+top's registers spread over 235 ps. The repair after the tree does not clone gates
+(``clock_trunk_hang`` sets ``SKIP_GATE_CLONING``), because a clone made after
+the hang would fall out of its alignment; the repair at global route must keep
+that setting too.
 
 Scan
 ----

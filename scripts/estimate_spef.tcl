@@ -16,15 +16,22 @@ foreach library $::env(ESTIMATE_LIBS) {
 read_db $database
 source $::env(LAYER_PARASITICS_FILE)
 
-# Estimate from the global route's guides, which the database keeps
-if {![grt::have_routes]} {
+# Estimate from the global route's guides, which the database keeps, or from placement before global routing
+set source [expr {[info exists ::env(ESTIMATE_FROM)] ? $::env(ESTIMATE_FROM) : "global_routing"}]
+if {$source eq "placement"} {
+    estimate_parasitics -placement -spef_file $spef
+} elseif {$source ne "global_routing"} {
+    puts "estimate_spef: FAIL unknown ESTIMATE_FROM $source"
+    exit 1
+} elseif {![grt::have_routes]} {
     puts "estimate_spef: FAIL $database has no global route"
     exit 1
+} else {
+    estimate_parasitics -global_routing -spef_file $spef
 }
-estimate_parasitics -global_routing -spef_file $spef
 write_verilog $netlist
 if {![file exists $spef] || [file size $spef] == 0} {
     puts "estimate_spef: FAIL no parasitics written for $database"
     exit 1
 }
-puts "estimate_spef: wrote $spef and $netlist"
+puts "estimate_spef: wrote $spef and $netlist from $source"

@@ -1,16 +1,12 @@
-# Clone each clock gate with more than CLONE_GATE_FANOUT clock sinks into gates near groups of its sinks.
-#
-# The tree builder gives a gated clock net a tree of its own and hangs the gate on the tree above, early by the whole
-# depth of the gated subtree, so that the gate's enable loses that depth against the registers that launch it. Runs
-# record 014 lost 384 ps so on the top's arbiter data gate. A clone drives one group of nearby sinks, so its subtree
-# is shallow. Each clone takes the gate's clock, enable and test enable nets; the sinks are split by recursive
-# bisection at the median of their wider spread, and each gate goes to the centre of its group. The flow's detailed
-# placement after the tree legalises the clones. Sourced from pre_cts.tcl after the SRAM and slice clock pins are off.
+# Clock gate clones
 
-proc clone_gate_split {sinks limit} {
-    if {[llength $sinks] <= $limit} {
-        return [list $sinks]
-    }
+# The tree builder hangs a gate on the tree early by the depth of the net behind it, and that time comes off the
+# gate's enable (384 ps on the top's arbiter data gate in runs record 014). Each gate with more than
+# CLONE_GATE_FANOUT clock sinks, or whose sinks spread over more than CLONE_GATE_SPAN um (width plus height
+# of their box), is therefore split by recursive bisection of its sinks, and each group gets a clone of the gate at
+# its centre, on the gate's clock, enable and test enable nets. Each gate then drives its group directly.
+
+proc clone_gate_split {sinks limit span} {
     set xs {}
     set ys {}
     foreach sink $sinks {
@@ -20,6 +16,10 @@ proc clone_gate_split {sinks limit} {
     }
     set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    if {[llength $sinks] <= $limit && ([llength $sinks] < 2 || $spread_x + $spread_y <= $span * $units)} {
+        return [list $sinks]
+    }
     set index [expr {$spread_x >= $spread_y ? 1 : 2}]
     set keyed {}
     foreach sink $sinks {
@@ -30,8 +30,8 @@ proc clone_gate_split {sinks limit} {
         lappend sorted [lindex $entry 0]
     }
     set half [expr {[llength $sorted] / 2}]
-    return [concat [clone_gate_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [clone_gate_split [lrange $sorted $half end] $limit]]
+    return [concat [clone_gate_split [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [clone_gate_split [lrange $sorted $half end] $limit $span]]
 }
 
 proc clone_gate_centre {sinks} {
@@ -46,7 +46,7 @@ proc clone_gate_centre {sinks} {
     return [list [expr {int($sx / $count)}] [expr {int($sy / $count)}]]
 }
 
-proc clone_clock_gates {limit} {
+proc clone_clock_gates {limit span} {
     set block [ord::get_db_block]
     set gates 0
     set clones 0
@@ -65,13 +65,13 @@ proc clone_clock_gates {limit} {
                 lappend sinks $iterm
             }
         }
-        if {[llength $sinks] <= $limit} {
+        set groups [clone_gate_split $sinks $limit $span]
+        if {[llength $groups] == 1} {
             continue
         }
         if {[llength [$net getBTerms]] > 0} {
             error "clone_gates: [$net getName] reaches a port"
         }
-        set groups [clone_gate_split $sinks $limit]
         set inputs {}
         foreach pin {CLK ENA SE} {
             set iterm [$inst findITerm $pin]
@@ -104,7 +104,28 @@ proc clone_clock_gates {limit} {
         incr gates
         puts [format "clone_gates: %s, %d sinks, %d gates" [$inst getName] [llength $sinks] [llength $groups]]
     }
-    puts "clone_gates: cloned $gates clock gates into $clones more (at most $limit sinks a gate)"
+    puts "clone_gates: cloned $gates clock gates into $clones more (at most $limit sinks a gate, spread over at most $span um)"
 }
 
-clone_clock_gates $::env(CLONE_GATE_FANOUT)
+foreach setting {CLONE_GATE_FANOUT CLONE_GATE_SPAN} {
+    if {![info exists ::env($setting)]} {
+        error "clone_gates: $setting is not set"
+    }
+}
+clone_clock_gates $::env(CLONE_GATE_FANOUT) $::env(CLONE_GATE_SPAN)
+
+# Give every gate the drive to clock its group without a tree of its own, where the level names a stronger gate
+if {[info exists ::env(CLONE_GATE_MASTER)]} {
+    set master [[ord::get_db] findMaster $::env(CLONE_GATE_MASTER)]
+    if {$master eq "NULL"} {
+        error "clone_gates: no cell $::env(CLONE_GATE_MASTER)"
+    }
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $master} {
+            $inst swapMaster $master
+            incr resized
+        }
+    }
+    puts "clone_gates: $resized clock gates now $::env(CLONE_GATE_MASTER)"
+}

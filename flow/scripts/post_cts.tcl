@@ -70,11 +70,10 @@ if {[info exists ::sram_clock_pins]} {
 puts "post_cts: hung $hung SRAM clock pins on the tree"
 if {[info exists ::env(SLICE_CLOCK_TCL)]} { source $::env(SLICE_CLOCK_TCL) }
 
-# Hang the slices so that their registers come near the top's
-if {[info exists ::block_clock_pins] && [llength $::block_clock_pins]} {
+# Delay the trunk's taps so that the top's registers arrive with the slices' registers
+if {[info exists ::clock_trunk]} {
     set_propagated_clock [all_clocks]
-    source [file join [file dirname [info script]] hang_blocks.tcl]
-    hang_blocks $::block_clock_pins $::env(SLICE_INSERTION)
+    clock_trunk_hang $::env(SLICE_INSERTION)
 }
 
 # Count port budgets from the built tree, then repair against them

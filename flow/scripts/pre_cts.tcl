@@ -20,20 +20,14 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: took [llength $::sram_clock_pins] SRAM clock pins off the clock nets"
 
-# Take the hardened slices off the clock as well; post_cts.tcl hangs them on the tree by their insertion
-set ::block_clock_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "depth_slice"} {
-        continue
-    }
-    set iterm [$inst findITerm clk]
-    lappend ::block_clock_pins [list [$inst getName] clk]
-    $iterm disconnect
-}
-puts "pre_cts: took [llength $::block_clock_pins] slice clock pins off the clock net"
-
 # Split clock gates with many sinks into clones near their sinks, where the level asks for it
 if {[info exists ::env(CLONE_GATE_FANOUT)]} {
     source [file join [file dirname [info script]] clone_gates.tcl]
+}
+
+# Build the top's clock trunk to the slices and its register clusters; the tree then grows only below its taps
+if {[info exists ::env(CLOCK_TRUNK_BUFFER)]} {
+    source [file join [file dirname [info script]] clock_trunk.tcl]
+    clock_trunk_build
 }
 if {[info exists ::env(SLICE_CLOCK_GATES_TCL)]} { source $::env(SLICE_CLOCK_GATES_TCL) }

@@ -27,15 +27,26 @@ FAST_MACRO_LIBS = $(SLICE_VIEWS)/depth_slice_fast.lib
 TYP_MACRO_LIBS = $(SLICE_VIEWS)/depth_slice_typ.lib
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds
 
-# Mean clock insertion from a slice's clk pin to its registers at the slow corner (ps), measured by
-# scripts/slice_insertion.tcl on the routed slice with its extracted wires (358.3 ps, runs record 013); the top's
-# tree hangs each slice so that its registers meet the top's
+# Clock trunk (flow/scripts/clock_trunk.tcl): from the clk pin to every slice pin and to the top's register clusters,
+# in equal buffers and equal steps of at most 130 um. After the tree each tap is delayed in stages of about 20 ps
+# until its registers arrive at the slices' registers: the slice pins' arrival plus the slices' mean insertion at
+# the slow corner, 357.7 ps by scripts/slice_insertion.tcl on the routed slice with its extracted wires.
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_SEGMENT = 130
+export CLOCK_TRUNK_STAGE = 20
 export SLICE_INSERTION = 358
+# Each tap's sinks spread over at most 120 um (width plus height), so that its leaf tree stays shallow, and the
+# chains to the taps step at most 60 um, so that their wire, which does not scale with the corner, stays small
+export CLOCK_TAP_SPAN = 120
+export CLOCK_TAP_STEP = 60
 
-# Clock gates with more than 32 clock sinks are split into clones near their sinks before the tree
-# (flow/scripts/clone_gates.tcl): after the tree, 242 endpoints failed instead of 406 and hold repair took 9,633
-# buffers instead of 10,855, with the worst slack unchanged (runs record 018)
-export CLONE_GATE_FANOUT = 32
+# Clock gates with more than 16 clock sinks, or with sinks spread over more than 30 um, are split into clones at the
+# centres of groups of their sinks before the tree (flow/scripts/clone_gates.tcl), and every gate becomes an ICGx4,
+# which clocks its group without a tree of its own. The gated nets of trial clk2, each with a tree, trailed their
+# gates by 21 to 185 ps and spread the top's registers over 235 ps.
+export CLONE_GATE_FANOUT = 16
+export CLONE_GATE_SPAN = 30
+export CLONE_GATE_MASTER = ICGx4_ASAP7_75t_R
 
 # Hold repair after the tree needed 8,500 buffers at the top, past the default limit of 20% of the instances
 export REPAIR_BUFFER_PERCENT = 60
