@@ -296,6 +296,12 @@ model:
 fourstate:
 	scripts/fourstate.sh
 
+# Equivalence proofs of the block's surviving mutants, and their broken variants
+.PHONY: mutant-proofs
+mutant-proofs:
+	python3 tb/proofs/mutant_proofs.py --out build/mutant_proofs
+	python3 tb/proofs/mutant_proofs.py --out build/mutant_proofs --fault
+
 # Random miter of the L2 arbiter against its copy at the RTL freeze
 .PHONY: arbiter-miter
 arbiter-miter:
