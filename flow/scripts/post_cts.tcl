@@ -76,6 +76,13 @@ if {[info exists ::clock_trunk]} {
     clock_trunk_hang $::env(SLICE_INSERTION)
 }
 
+# Buffer the clock gates' enable nets, which the gate clones lengthened after placement's design repair: unbuffered,
+# one reached 44 gates with a slew of 1.65 ns and missed setup by 210 ps (trial clk6)
+if {[info exists ::env(CLONE_GATE_FANOUT)]} {
+    estimate_parasitics -placement
+    repair_design_helper
+}
+
 # Count port budgets from the built tree, then repair against them
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
