@@ -379,8 +379,10 @@ Slice pins                   368.5 to 293.3 to 249.2 to
                              369.9    294.0    250.5
 ============================ ======== ======== ========
 
-The wire of a 127 um step adds 27 ps at every corner and that of a 58.7 um
-step about 9.5 ps, because the kit has one set of wire parasitics. The
+The figures are from placement before the tree; with the trunk on its fixed
+sites after the tree the slice pins read 351.5 ps at the slow corner. The
+wire of a 127 um step adds 27 ps at every corner and that of a 58.7 um step
+about 9.5 ps, because the kit has one set of wire parasitics. The
 buffers scale from the slow to the fast corner by 0.64, as the slices'
 insertion does (0.63).
 
@@ -398,26 +400,26 @@ strip). Every chain steps at most ``CLOCK_TAP_STEP`` (60 um), like the fold,
 so that the share of wire in its delay, which does not scale with the corner,
 stays as small as in the trunk. The tap buffer stands at the centre of its
 sinks, moved out of any slice. On the placement of variant ``pdnm6w``, after
-the gates are split (trial ``clk4``), there are 34 taps:
+the gates are split into 609 (trial ``clk7``), there are 34 taps:
 
-===== ====== ===== ============================ ================
-Row   Side   Taps  Sinks (gates, ungated flops)  Chain buffers
-===== ====== ===== ============================ ================
-0     spine  1     15                           1
-0     west   2     6                            4 to 5
-1     spine  3     145                          1
-1     west   1     7                            4
-2     spine  6     152                          1 to 2
-2     west   4     40                           3 to 5
-3     spine  5     83                           1 to 2
-3     west   3     30                           4 to 5
-4     spine  6     68                           1 to 5
-4     west   3     28                           5 to 6
-===== ====== ===== ============================ ================
+=== ===== ==== ============================ =============
+Row Side  Taps Sinks (gates, ungated flops) Chain buffers
+=== ===== ==== ============================ =============
+0   spine 1    19                           1
+0   west  1    7                            5
+1   spine 3    152                          1
+1   west  1    8                            4
+2   spine 6    159                          1 to 2
+2   west  3    41                           3 to 5
+3   spine 5    87                           1 to 2
+3   west  3    30                           4 to 5
+4   spine 5    72                           1 to 5
+4   west  6    30                           5 to 6
+=== ===== ==== ============================ =============
 
 The taps of row 4 include the north strip's, which its chains reach along the
-north strip corridor. The trunk and its chains hold 132 buffers before the
-tree.
+north strip corridor. The trunk and its chains hold 137 buffers before the
+tree, and the hang adds 838 stages.
 
 The tree builder then grows a tree below each tap, whose sinks are the clock
 gates and the ungated flops. After it, ``clock_trunk_hang`` (called from
@@ -430,20 +432,30 @@ the flow with its name, because delaying the slices instead would lengthen
 every clock path. Every trunk cell and stage takes a free row site, found in
 a map of the sites that the placed cells take.
 
+You judge the result at the clock tree stage: write the top's parasitics
+estimated from placement with ``scripts/estimate_spef.tcl``
+(``ESTIMATE_FROM=placement``) and run ``scripts/hierarchy_skew.tcl`` through
+``scripts/flat_timing.sh skew`` at the three corners, with the routed slice's
+extracted wires. On the routed levels ``make hierarchy-skew`` gives the same
+figures. The specification's section on clock distribution lists them.
+
 Every register group is behind a ``clock_gate``, which synthesis maps to
 ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable. The tree builder
 clocks a gate early by the depth of the net behind it, and that time comes
-off the gate's enable. At the top, each gate with more than ``CLONE_GATE_FANOUT`` (16) clock sinks,
-or whose sinks spread over more than ``CLONE_GATE_SPAN`` (30 um, width plus
-height of their box), is therefore split before the tree into
-clones at the centres of groups of its sinks (``flow/scripts/clone_gates.tcl``),
-and every gate becomes a ``CLONE_GATE_MASTER`` (``ICGx4_ASAP7_75t_R``), which
-drives its group without a tree. With 32 sinks a gate and a tree behind each
-gate (trial ``clk2``), the registers trailed their gates by 21 to 185 ps and the
-top's registers spread over 235 ps. The repair after the tree does not clone gates
+off the gate's enable. At the top, each gate with more than
+``CLONE_GATE_FANOUT`` (16) clock sinks, or whose sinks spread over more than
+``CLONE_GATE_SPAN`` (30 um, width plus height of their box), is therefore
+split before the tree into clones at the centres of groups of its sinks
+(``flow/scripts/clone_gates.tcl``), and every gate becomes a
+``CLONE_GATE_MASTER`` (``ICGx4_ASAP7_75t_R``), which drives its group
+without a tree. With 32 sinks a gate and a tree behind each gate (trial
+``clk2``), the registers trailed their gates by 21 to 185 ps and the top's
+registers spread over 235 ps. The clones' enable nets are longer than the
+placement's repair left them, so ``post_cts.tcl`` repairs the design again
+before its timing repair. The repair after the tree does not clone gates
 (``clock_trunk_hang`` sets ``SKIP_GATE_CLONING``), because a clone made after
-the hang would fall out of its alignment; the repair at global route must keep
-that setting too.
+the hang would fall out of its alignment; the repair at global route must
+keep that setting too.
 
 Scan
 ----
