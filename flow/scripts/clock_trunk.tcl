@@ -504,6 +504,8 @@ proc clock_trunk_hang {insertion} {
     # Time without the constraints' derates, as the slices' insertion was measured; post_cts.tcl reads the
     # constraints again afterwards
     unset_timing_derate
+
+    # Gates and ungated flops below each tap, with their registers
     set units {}
     dict for {net buffer} $taps {
         set found [trunk_units $net]
