@@ -100,6 +100,28 @@ foreach inst $slices {
 }
 puts "top_grt: $::env(SLICE_TOP_LAYER) [lmap layer $above_band {$layer getName}] blocked over [llength $slices] slices, a band of [expr {$band / double($units)}] um open at each pin edge"
 
+# Take the layer above the band off the global router's grid over a strip of SLICE_BAND_MOAT um past the band's
+# inner edge. Wires that climb there cross the band's inner edge on the blocked layer, which the router counts as
+# no worse than any other overflow; they overflowed there at zero capacity and left the detailed route's shorts with
+# the blockage (runs records 021 to 024). The detailed router may still use the strip.
+set moat [expr {[info exists ::env(SLICE_BAND_MOAT)] ? round($::env(SLICE_BAND_MOAT) * $units) : 0}]
+if {$moat > 0} {
+    set above_layer [$tech findRoutingLayer [expr {[$slice_layer getRoutingLevel] + 1}]]
+    foreach inst $slices {
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "R0"} {
+            set x1 [expr {[$box xMax] - $band}]
+            set x0 [expr {$x1 - $moat}]
+        } else {
+            set x0 [expr {[$box xMin] + $band}]
+            set x1 [expr {$x0 + $moat}]
+        }
+        set_global_routing_region_adjustment [lmap value [list $x0 [$box yMin] $x1 [$box yMax]] {expr {$value / double($units)}}] \
+            -layer [$above_layer getName] -adjustment 1.0
+    }
+    puts "top_grt: [$above_layer getName] taken off the router's grid over [expr {$moat / double($units)}] um past each band"
+}
+
 # Buffer in the nearest channel every net whose pins lie within one slice row on both sides of a slice. The router
 # starts such a net straight through the slice, where it has no horizontal track, and its few overflow iterations
 # do not widen the search as far as a channel; a buffer in the channel puts the channel inside the net's box.
