@@ -291,10 +291,172 @@ of the slices. ``ring_clk`` clocks only ``ring_node``. The only crossings are th
 ring handshake (request, acknowledge, and the held address, data and response
 words qualified by them) and the two resets.
 
+Inside a slice, each clock gate drives the registers of one column between the
+SRAM banks, so that no clock wire has to cross a bank, and the tree balances
+the registers of all gates to their common mean arrival. Each bank's clock pins
+hang on a branch of their own that reaches the same mean. The banks therefore
+take no intended skew: their read data has ample hold margin, the fill data
+into them has little setup margin to give, and the 50 ps hold at their inputs
+is met by hold buffers.
+
 Every register group is clock-gated through ``clock_gate``, whose test enable
 is ``scan_en``. All flops but the reset synchronizers are scan flops. In ``func``
 mode ``scan_en`` and ``test_mode`` are 0 by case analysis. In ``shift`` mode
 ``scan_en`` is 1 and both clocks run at 10 ns.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The top distributes ``clk`` through a placed trunk of equal buffers, not
+through one generated tree. The trunk starts at the ``clk`` pin at the foot of
+the spine and ends at one node for each slice row. Each row node drives a
+buffer beside the clock pin of each slice in its row and short chains to the
+taps of the top's register groups in that row. The tree builder grows only the
+trees below these taps, whose sinks are the clock gates and the few ungated
+flops, and each clock gate drives its own registers without a tree. The skew
+across the hierarchy, every register and SRAM clock pin of the top and of the
+eight slices together, must stay within 100 ps at the slow, typical and fast
+corners, and you judge it at the clock tree stage, before routing.
+
+Every path from the trunk's common point to a row node holds the same number of
+the same buffer, each driving the same length of wire and the same load, so
+the delays of the eight slice pins agree at every corner and not only at the
+one that the tree was built for. The common point lies at the height of the
+middle slice row. From there the trunk climbs the spine in steps of half the
+row pitch, and the feeder of row j turns down at the j-th step, so that its
+climb and its descent add up to the same length for every row. A buffer that
+drives only one branch would be faster than its neighbours, so each such
+buffer drives a second branch that ends in a load (one buffer input), and the
+two rows with one slice have a load in place of the missing slice's buffer.
+The floorplan document gives the positions, the lengths and the delay of every
+stage.
+
+The top's registers are hung at the slices' own insertion. A slice's registers
+arrive after its pin by its mean insertion, which you measure on the routed
+slice with ``scripts/slice_insertion.tcl`` and set as ``SLICE_INSERTION`` in
+``flow/top/config.mk``. Measure it again whenever the slice changes, because
+the top aims at this figure:
+
+============ ============== ================ ==================
+Corner       Mean insertion Flops            SRAM clock pins
+============ ============== ================ ==================
+Slow (SS)    357.7 ps       283.9 to 543.1   153.7 to 268.6 ps
+Typical (TT) 272.7 ps       219.0 to 422.2   122.4 to 218.5 ps
+Fast (FF)    225.2 ps       181.6 to 356.7   105.6 to 191.4 ps
+============ ============== ================ ==================
+
+The figures are for the routed slice of runs record 024 (variant ``sband30``)
+with its extracted wires; the SRAM columns give ``rclk`` only. After the tree,
+the flow delays each tap, and then each clock gate and ungated flop below it,
+in stages of the trunk's buffer placed beside its clock pin, until the mean
+arrival of the registers behind it meets the slice pins' arrival plus
+``SLICE_INSERTION`` at the slow corner, timed without derates as the slice's
+figure is. A stage is about 20 ps at the slow corner, so each group lands
+within 10 ps of the target. The stages and the chains to the taps step at most
+60 um, so their delay scales from the slow to the fast corner by about 0.64,
+as the slices' insertion does (0.63), and the groups stay aligned at the other
+corners. A tap whose earliest group arrives after the target stops the flow,
+because only a shorter chain can cure it.
+
+The skew budget at each corner is shared out as follows:
+
+=================================================== ==================
+Part                                                Budget
+=================================================== ==================
+Slice pins against each other                       5 ps
+Mean of each top register group against the target  plus or minus 10 ps
+Top registers within one group                      20 ps
+Slice flops and SRAM clock pins within one slice    50 ps
+=================================================== ==================
+
+The parts overlap rather than add: the top's registers fall within 20 ps of
+the target and a slice's within its own 50 ps window around the same mean, so
+the whole spread stays under 100 ps with room for a slice window that is not
+centred on its mean. The slice's own spread is the part that is not met today:
+259 ps for the flops alone and 389 ps with the SRAM clock pins at the slow
+corner, so the target across the hierarchy cannot be met until the slice's
+tree is balanced to its 50 ps. The top's port registers must stay within 5% of
+the period (45.45 ps) of their mean at every corner, which the same alignment
+gives.
+
+At the clock tree stage, on the placement of variant ``pdnm6w`` with the
+routed slice's extracted wires and the top's wires estimated from placement
+(trials ``clk6`` and ``clk7``, which share one clock network), the
+distribution measures:
+
+============================================ ============ ============ ============
+Figure                                       SS           TT           FF
+============================================ ============ ============ ============
+Skew across the hierarchy                    383.6 ps     296.2 ps     248.6 ps
+Of it, inside one slice, at most             381.8 ps     294.5 ps     247.0 ps
+Slices' mean arrivals against the top's      -0.3 to +1.5 +2.4 to +4.1 +4.0 to +5.7
+Top's registers                              674.7 to     523.2 to     432.9 to
+                                             706.6 ps     556.8 ps     472.6 ps
+Top's port registers around their mean       -21.2 to     -18.8 to     -22.4 to
+                                             +16.7 ps     +13.9 ps     +12.8 ps
+Clock slew at the top's registers, worst     73.9 ps      52.1 ps      42.1 ps
+============================================ ============ ============ ============
+
+The top's part therefore holds its budget at every corner, and the figure
+across the hierarchy is the slices' own spread. ``scripts/hierarchy_skew.tcl``
+gives these figures from the flat design at each corner.
+
+Insertion is kept short because the on-chip variation of 5% acts on the part
+of two clock paths that they do not share. The trunk takes about 370 ps at the
+slow corner from the pin to the slice pins, against 570 to 600 ps before (runs
+record 024). The unshared part and the cost of the derates by class of path:
+
+================================= ============== ============ ===========
+Paths between                     Unshared,      Setup at SS  Hold at FF
+                                  each side (SS)
+================================= ============== ============ ===========
+A top and a slice register of the 418 ps         42 ps        26 ps
+same row
+Registers of different rows, or   594 ps         60 ps        38 ps
+the top's registers and a far row
+================================= ============== ============ ===========
+
+The same-row figure is the row node and the slice buffer (60 ps) and the
+slice's 358 ps on one side, matched by the tap chain, stages and gate on the
+other; paths between rows add up to four fold stages (176 ps) on each side.
+The cost is 5% late on the launch and 5% early on the capture, on top of the
+setup uncertainty of 27 ps and the hold uncertainty of 8 ps. The slice's
+insertion is the largest part.
+
+Every clock gate with more than 16 clock sinks, or whose sinks spread over
+more than 30 um (width plus height of their box), is split before the tree
+into copies placed at the centres of groups of its sinks, and every gate is an
+``ICGx4_ASAP7_75t_R`` that drives its group directly. A gate's
+clock therefore arrives ahead of its registers only by the gate's own delay,
+38 ps at the median and at most 70 ps at the slow corner, and that time comes
+off the path to its enable. An enable that is computed in the cycle before the
+gate opens, from registers of the same clock, has about 800 ps at the slow
+corner, and one
+that comes from an input port has that less the port's budget. An enable
+whose logic does not fit must come from a registered, coarser condition, with
+the exact condition kept as a hold mux ahead of the registers. On the netlist
+of the RTL freeze (the placement of variant ``pdnm6w``, trial ``clk7``) these
+enables miss at the slow corner after the tree and its repair:
+
+================================== ========================== ========= ==================================
+Clock gates (copies)               Enable from                Worst     Gate on instead
+================================== ========================== ========= ==================================
+``arbiter`` data (29), address (2) choice over ``requests[]`` -227.1 ps the registered choice (now in RTL)
+``masks`` entry (51), output (6)   ``rop_ready[]``            -115.1 ps lane buffer not empty
+``distributor`` plane entries (32) ``rast_plane_index``       -80.3 ps  ``rast_plane_ready``
+``arbiter`` chain halves (8)       ``slice_*/evict_valid``    -63.6 ps  a registered flag (now in RTL)
+``arbiter`` fill data (13)         ``l2_fill_valid``          -17.3 ps  a fill outstanding
+``arbiter`` low half (2)           ``chain[].valid``          -2.0 ps
+================================== ========================== ========= ==================================
+
+The gates of a group stand beside their registers, so an enable that reaches
+all the copies of a gate crosses the group's whole spread, up to 300 um for the
+mask lanes from the ``rop_*`` pins at the notch. A plane gate cannot take its
+enable a cycle earlier, because a quad accepted with a plane write to its
+index takes the new plane in the same cycle.
+
+``ring_clk`` keeps a tree of its own from its pin, built by the tree builder,
+since only ``ring_node`` uses it.
 
 Sizing
 ------
