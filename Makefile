@@ -288,6 +288,19 @@ hierarchy-skew-grt: $(HIER)/grt/depth_unit.spef
 		SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
 		TOP_NETLIST=$(HIER)/grt/depth_unit.v TOP_SPEF=$< scripts/flat_timing.sh skew
 
+# Skew across the hierarchy at the clock tree stage: the routed slice with its extracted wires, and the top's tree
+# with wires estimated from placement (one corner a session, about 8.5 GB each)
+$(HIER)/cts/depth_unit.spef: $(TOP_RESULTS)/4_cts.odb
+	mkdir -p $(HIER)/cts
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYER_PARASITICS_FILE=flow/scripts/layer_parasitics.tcl \
+		ESTIMATE_LIBS="$(SLOW_CELL_LIBS) $(SLICE_RESULTS)/depth_slice_slow.lib" ESTIMATE_DB=$< ESTIMATE_FROM=placement \
+		ESTIMATE_SPEF=$@ ESTIMATE_NETLIST=$(HIER)/cts/depth_unit.v openroad -no_init -exit -threads 4 scripts/estimate_spef.tcl
+
+.PHONY: hierarchy-skew-cts
+hierarchy-skew-cts: $(HIER)/cts/depth_unit.spef
+	FLAT_OUT=$(HIER)/skew_cts FLAT_JOBS=1 FLAT_THREADS=4 FLOW_HOME=$(FLOW_HOME) SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v \
+		SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef TOP_NETLIST=$(HIER)/cts/depth_unit.v TOP_SPEF=$< scripts/flat_timing.sh skew
+
 # Protocol models
 model:
 	$(MAKE) -C model/murphi

@@ -132,6 +132,7 @@ sign-off run.
 | `make handoff` | Hand-off views of both levels under `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make scan-shift-slice`, `scan-shift-top` | Shift a pattern through every scan chain of a database (`DB=...`) |
 | `make flat-timing`, `hierarchy-skew` | Timing and clock skew across the hierarchy on both routed levels |
+| `make hierarchy-skew-cts` | Clock skew across the hierarchy with the routed slice and the top at its clock tree stage |
 | `make hierarchy-skew-grt` | Clock skew across the hierarchy with the routed slice and the top at global route |
 | `make route-image LEVEL=slice IMAGE_PNG=...` | The flow's final routing picture, scaled for a run record |
 | `make vt-share` | SLVT share of the routed levels, 28% or less |
