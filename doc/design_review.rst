@@ -5,8 +5,11 @@ The plan was reviewed twice before design work, by reviewers who saw only the
 requirements and the plan. Each row below is a fault that a reviewer showed
 with a concrete case, the fix that the specification took (or the reason for
 none), and the test or run that covers it. Rows DR-1 to DR-13 are from the
-first review and R2-1 to R2-6 from the second. A row whose cover has not run
-yet says so.
+first review and R2-1 to R2-6 from the second. Rows C-1 to C-14 are from a
+third review, of the clock distribution alone, in which a reviewer who saw
+only the requirements, the plan and the proposed clock sections of the
+specification and the floorplan document broke the design before it was
+built. A row whose cover has not run yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +206,106 @@ yet says so.
      - medium
      - The same as DR-10. Sixteen lanes are kept whenever they fit.
      - Runs record 001, with both counts
+   * - C-1
+     - A slice's own clock spread breaks the 100 ps target alone: its flops
+       arrive from 284 to 543 ps and its SRAM clock pins from 154 ps at SS,
+       because each bank hung on a net a gate depth ahead of the flops.
+     - high
+     - The slice's tree was designed too: gates by bank column, every gate's
+       registers balanced to the common mean, each bank on a branch of its own
+       trimmed to that mean.
+     - ``make slice-clock-report`` at the tree stage, 51.7 ps at SS (runs
+       record 025); the skew across the hierarchy with that slice has not run
+   * - C-2
+     - The top's groups spread 120 to 177 ps, because each gated net got an
+       unbalanced tree of its own below its tap.
+     - high
+     - Gates are split to 16 sinks within 30 um and made ICGx4, each driving
+       its registers directly, and the hang delays each gate as well as each
+       tap.
+     - Trials clk3 to clk7 at the tree stage: the top's registers within -12.4
+       to +17.4 ps of their target (runs record 025)
+   * - C-3
+     - The build stopped: settings that the scripts read were not set, and the
+       gate split fell back to fanout alone.
+     - high
+     - The settings are set in the top's flow configuration, and the scripts
+       stop with a message when one is missing.
+     - Trials clk3 to clk7 (runs record 025)
+   * - C-4
+     - One late far-west tap delayed all eight slices by two stages, adding
+       about 45 ps of insertion.
+     - medium
+     - The hang no longer delays the slices: a tap that arrives too late stops
+       the flow.
+     - Trials clk6 and clk7 (runs record 025); the slice pins at 351.5 ps at
+       SS
+   * - C-5
+     - On-chip variation was budgeted on too short an unshared insertion.
+     - medium
+     - The specification gives the unshared insertion by path class, about 418
+       ps a side within a row and about 176 ps more between rows, with their
+       setup and hold cost.
+     - The specification, Clock distribution
+   * - C-6
+     - Wire on the tap chains does not scale with the corner, so groups
+       aligned at SS drift at TT and FF.
+     - medium
+     - The chains step at most 60 um, so their delay scales as the slices'
+       insertion does.
+     - Trial clk6 at SS, TT and FF: the levels' means within 1.8, 4.1 and 5.7
+       ps
+   * - C-7
+     - Nothing showed the port registers within 45.45 ps.
+     - medium
+     - The skew measurement reports the top's port registers' spread at every
+       corner.
+     - Trial clk7: within -22.4 to +16.7 ps at SS, TT and FF
+   * - C-8
+     - Three proposed enable fixes broke port protocols or the same-cycle
+       plane rule.
+     - medium
+     - The failing enables are listed with a registered coarse enable and a
+       hold mux ahead of D as their fix; the RTL change has not been made.
+     - Open: the mask, plane and fill gate enables miss by 17 to 115 ps in
+       trial clk7
+   * - C-9
+     - Timing repair cloned clock gates, and the clones fell outside the
+       alignment.
+     - medium
+     - Gate cloning is off in the repairs (SKIP_GATE_CLONING).
+     - Trials clk6 and clk7
+   * - C-10
+     - The design quoted no measured skew, and the first skew run at the tree
+       stage failed on unannotated trunk drivers.
+     - medium
+     - ``make hierarchy-skew-cts`` estimates the top's wires from placement
+       and fails on a partly annotated driver.
+     - Trials clk2 to clk6: 383.6 ps at SS, 381.8 ps of it inside the old
+       slice
+   * - C-11
+     - The slice insertion that the top aims at is a constant and goes stale
+       when the slice changes.
+     - low
+     - ``slice_insertion.tcl`` measures one corner a run, and the
+       specification asks for a new measure with each slice; reading it from
+       the slice build is not automated.
+     - Open
+   * - C-12
+     - The SRAM write clock pins were not counted in the skew.
+     - low
+     - Both clock pins of each bank are taken by name.
+     - Trials clk3 to clk7
+   * - C-13
+     - Nothing protects the trunk after routing: its nets have no routing rule
+       and run through the congested spine.
+     - low
+     - Not adopted yet: the trunk nets are to keep a double-spacing rule and
+       be exempt from the clearing of clock rules before global route.
+     - Open: the trunk has not been routed
+   * - C-14
+     - The trunk placer checked only for other trunk cells, and legalization
+       then moved logic up to 55 um.
+     - low
+     - Trunk cells go on sites free of every placed cell.
+     - Trial clk7
