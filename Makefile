@@ -52,7 +52,10 @@ slice-cts: views
 	$(SLICE) cts
 
 slice-grt: slice-cts
-	$(SLICE) grt
+	$(MAKE) $(SLICE_RESULTS)/5_1_grt.odb
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(SLICE) run RUN_SCRIPT=$(PROJECT)/flow/scripts/slice_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 slice-route: slice-grt
 	$(SLICE) route

@@ -50,5 +50,14 @@ export SLICE_CLOCK_TCL = $(PROJECT)/flow/scripts/slice_clock.tcl
 export SCAN_CORE_CHAINS = 0 1 2 3
 
 # Global routing. M2 carried 54% of its capacity at a flat 20% adjustment and the detailed router's first
-# iteration left 34,442 violations, most of them on M2 (runs record 010): move demand from M2 to M4 and M6
-export GRT_LAYER_ADJUSTMENTS = M2 0.35 M5 0.10
+# iteration left 34,442 violations, most of them on M2 (runs record 010): move demand from M2 to M4 and M6.
+# With the evict output register and the registered settings beside the pins, 80 to 90 tracks of horizontal
+# overflow stayed just west of the band's inner edge, where the slice's wires leave M6 for M4 (runs record 025):
+# M4, at 43% of its capacity, takes 10%.
+export GRT_LAYER_ADJUSTMENTS = M2 0.35 M4 0.10 M5 0.10
+# With that, 60 to 90 tracks still overflowed there after 30 iterations, and the router then took the clock nets'
+# non-default rules off one net at a time, with 30 more iterations each. The global route (flow/scripts/slice_grt.tcl)
+# therefore keeps its congestion for the detailed router, with the clock rules off as at the top; the stock stage's
+# repair at global route is left out, because its incremental routes stop on the congestion (runs record 025).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export CLOCK_NDR_OFF = 1
