@@ -214,11 +214,13 @@ repair_design -verbose
 report_checks -path_delay max -through [get_ports l2_*] -format end -group_path_count 5
 report_checks -path_delay min -through [get_ports l2_*] -format end -group_path_count 5
 
-# Legalize only the new and moved cells: every other cell is locked in place
+# Legalize only the new, moved and resized cells: every other cell is locked in place. A cell that repair resized
+# where it stands must stay free too, or it keeps its overlap with its neighbours.
 set statuses [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && ![dict exists $free_insts $name]} {
+    if {[dict exists $before $name] && ![dict exists $free_insts $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
         dict set statuses $name [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
