@@ -115,12 +115,13 @@ top-route: top-grt
 top-final: top-route
 	$(TOP) finish
 
-# Hand-off views of both levels: GDS, LEF, Liberty per corner (one corner a session), netlist, SPEF and SDC
+# Hand-off views of both levels and the revision: GDS, LEF, Liberty per corner (one corner a session), netlist, SPEF
+# per corner and SDC by mode. The kit has one set of extraction rules, so each corner's SPEF holds the same parasitics.
 HANDOFF = $(PROJECT)/build/handoff
 HANDOFF_VIEWS = run RUN_SCRIPT=$(PROJECT)/flow/scripts/views.tcl VIEW_STAGE=6_final
 
 .PHONY: handoff handoff-slice handoff-top
-handoff: handoff-slice handoff-top
+handoff: handoff-slice handoff-top handoff-revision
 
 handoff-slice:
 	$(SLICE) $(HANDOFF_VIEWS) VIEW_DIR=$(HANDOFF)/depth_slice CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
@@ -128,7 +129,7 @@ handoff-slice:
 	$(SLICE) $(HANDOFF_VIEWS) VIEW_DIR=$(HANDOFF)/depth_slice CORNERS=typ RUN_LOG_NAME_STEM=handoff_typ
 	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/depth_slice/depth_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/depth_slice/depth_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/depth_slice/depth_slice.spef
+	for corner in slow typ fast; do cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/depth_slice/depth_slice_$$corner.spef || exit 1; done
 	cp flow/sdc/depth_slice.func.sdc flow/sdc/depth_slice.shift.sdc $(HANDOFF)/depth_slice/
 
 handoff-top:
@@ -137,7 +138,7 @@ handoff-top:
 	$(TOP) $(HANDOFF_VIEWS) VIEW_DIR=$(HANDOFF)/depth_unit CORNERS=typ RUN_LOG_NAME_STEM=handoff_typ
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/depth_unit/depth_unit.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/depth_unit/depth_unit.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/depth_unit/depth_unit.spef
+	for corner in slow typ fast; do cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/depth_unit/depth_unit_$$corner.spef || exit 1; done
 	cp flow/sdc/depth_unit.func.sdc flow/sdc/depth_unit.shift.sdc $(HANDOFF)/depth_unit/
 
 # Block top
@@ -207,6 +208,7 @@ signoff:
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) model || status=1; \
+	$(MAKE) signoff-revision BASE_VARIANT=$(VARIANT) SLICE_VARIANT=$(ECO_VARIANT) || status=1; \
 	exit $$status
 
 # The flow's final routing picture, scaled for a run record: make route-image LEVEL=slice|top IMAGE_PNG=runs/img/NAME.png

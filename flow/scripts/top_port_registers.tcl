@@ -1,7 +1,8 @@
 # Port registers beside their pins
 # The raster and pass-mask paths meet the revised budgets only with their registers at the pins. Left to the placer,
-# the pass-mask registers spread along the spine between the slices and the notch (runs record 024). The registers
-# are held beside their pins through global placement and then left to the detailed placer to legalize.
+# the pass-mask registers spread along the spine between the slices and the notch (runs record 024), and the L2 port
+# registers went to the north edge, from where the revised floorplan's east-edge pins are out of reach (runs record
+# 025). The registers are held through global placement and then left to the detailed placer to legalize.
 
 proc port_register_is_register {inst} {
     return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
@@ -54,9 +55,10 @@ proc port_registers_hold {} {
     set ::port_register_insts {}
     set ports 0
     set missed {}
+    set l2_slot 0
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
-        if {![string match rop_* $name] && ![string match rast_* $name]} {
+        if {![string match rop_* $name] && ![string match rast_* $name] && ![string match l2_* $name]} {
             continue
         }
         set chain [port_register_chain $bterm]
@@ -65,6 +67,21 @@ proc port_registers_hold {} {
             continue
         }
         incr ports
+
+        # Hold the L2 port registers at the notch's inner corner, which both revisions' pins reach, in rows of 40 on
+        # the notch-south strip below the pass-mask registers; their pin buffers stay free
+        if {[string match l2_* $name]} {
+            set register [lindex $chain end]
+            set x [expr {$notch_x + $gap + ($l2_slot % 40) * 30 * $site_width}]
+            set y [expr {$notch_y - 5 * $gap - ($l2_slot / 40) * 4 * $row_height}]
+            set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+            set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+            $register setLocation $x $y
+            $register setPlacementStatus FIRM
+            lappend ::port_register_insts $register
+            incr l2_slot
+            continue
+        }
         set box [$bterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -93,8 +110,9 @@ proc port_registers_hold {} {
         }
     }
     puts "top_port_registers: held [llength $::port_register_insts] cells on the paths of $ports ports beside their pins"
+    puts "top_port_registers: held $l2_slot L2 port registers at the notch's inner corner"
     if {[llength $missed] > 0} {
-        puts "top_port_registers: [llength $missed] raster or pass-mask ports reach no single register: $missed"
+        puts "top_port_registers: [llength $missed] raster, pass-mask or L2 ports reach no single register: $missed"
     }
 }
 

@@ -139,6 +139,11 @@ sign-off run.
 | `make slice-clock-report` | The slice's clock tree at the tree stage at SS, TT and FF: register spread, port registers, SRAM clock pins, clock slew |
 | `make feed-points` | The top's M9 feed points for the sign-off (`signoff/depth_unit.feed.toml`), from a routed top |
 | `make mutant-proofs` | Equivalence proofs of the block's surviving mutants, and their broken variants, which must fail (about 8 minutes) |
+| `make revision` | The revised chip floorplan as an ECO on the routed base top (`BASE_VARIANT`, `SLICE_VARIANT`), into variant `rev` |
+| `make revision-disturbance` | Cells added and moved by the ECO against the base top's, 15% at most |
+| `make revision-check-floorplan` | Floorplan and scan targets on the revision, with its own pin sides |
+| `make handoff-revision` | Hand-off views of the revision |
+| `make signoff-revision` | The revision's release steps: ECO, sign-off, disturbance, hand-off and the project's checks |
 | `make cell-classes` | Cells of the routed levels by class: logic, clock tree, hold and setup repair, port buffers |
 | `make congestion-regions` | Overflow of the top's global route by region of the floorplan |
 | `make drc-regions` | The top's detailed-route violations by region, type and layer, and those just past the slices' M6 bands |
