@@ -114,7 +114,9 @@ This is what `.ci/run` calls. It runs the model's unit tests, the sign-off
 command's lock, design, bench, coverage and mutant checks on the block, its
 lock, design and bench checks on the slice, the four-state reset simulation, the slice flow through placement
 with the placed-design and floorplan checks, the slice views and the top's
-synthesis, the scan shift simulation and SLVT share of the placed slice, and
+synthesis, the scan shift simulation and SLVT share of the placed slice (an
+early figure, which CI prints without failing, because the target is held on
+the routed levels), and
 the early sign-off run of both levels. A clean clone of commit 499ed5e
 passed it in 30 minutes on 8 threads with an empty HOME, beside the top's
 sign-off run.
