@@ -35,14 +35,14 @@ Abstract with pins              ``depth_unit.lef``               ``depth_unit.le
 Liberty, one session a corner   ``depth_unit_slow.lib``,         the same names
                                 ``_typ``, ``_fast``
 Netlist                         ``depth_unit.v``                 ``depth_unit.v``
-Parasitics                      ``depth_unit.spef``              ``depth_unit_slow.spef``,
-                                                                 ``_typ``, ``_fast``
+Parasitics                      ``depth_unit_slow.spef``,        ``depth_unit_slow.spef``,
+                                ``_typ``, ``_fast``              ``_typ``, ``_fast``
 Constraints by mode             ``depth_unit.func.sdc``,         the same files
                                 ``depth_unit.shift.sdc``
 =============================== ================================ ===============================
 
-The kit has one set of extraction rules, so the revision's three parasitics
-files hold the same extraction under the name of each corner. The slice's
+The kit has one set of extraction rules, so the three parasitics files of
+each level hold the same extraction under the name of each corner. The slice's
 views (abstract, Liberty per corner, netlist and GDS) are the base's in both
 revisions.
 
