@@ -69,10 +69,10 @@ RTL is frozen (below).
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
-| Top congestion by region | under 60% | spine (57), row channels (4), notch-south strip (7) and over slices (1,223) overflow, 1,304 tracks in all (miss) | run 023 |
+| Top congestion by region | under 60% | 884 tracks of overflow at global route (M6 720) on the routed slice's views with the new abstract handling and band moat (variant t3), against 2,931 before them (miss) | run 025 |
 | SLVT share | 28% or less | slice 25.1%, top 11.2% | run 024 |
-| Core skew across the hierarchy | 100 ps | 592.1 ps at SS on the flat routed design (miss) | run 024 |
-| Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.59%, VSS 1.30% (miss); top VDD 3.11%, VSS 3.41% (miss) | run 024, sign-off |
+| Core skew across the hierarchy | 100 ps | 592.1 ps at SS on the flat routed design; 383.6 ps at the top's clock tree stage with its trunk, 381.8 ps of it inside the old slice, whose new tree spreads 51.7 ps at its own tree stage (miss) | runs 024, 025 |
+| Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.59%, VSS 1.30% (miss); top VDD 3.11%, VSS 3.41% (miss); the new grids read 0.52%/0.50% and 1.62%/1.57% on copies of those routes with only the grid rebuilt | runs 024, 025, sign-off |
 | Power | about 0.5 W for the block | 310.8 mW for the block on the workload at TT, 37.66 mW of it each slice | run 024, sign-off |
 | Scan shift, every chain | every chain shifts | all 39 top chains and 4 slice chains pass on the routed final databases | run 024 |
 | Line and branch coverage | 90% | 99.75% lines, 98.85% branches | `signoff --only coverage` |
@@ -84,15 +84,22 @@ congestion comes from the flow at global route.
 
 ## RTL freeze
 
-The RTL is frozen at commit ed91407, the RTL of every run in this phase. A
+The RTL was frozen at commit ed91407 for the runs up to runs record 024. A
 later RTL change needs a reason from a report, a review or a failing test,
-given in its commit message and run record. This phase's runs give two such
-reasons already: the enables of the clock gates lose about 200 ps to the
-gated subtrees behind them (runs records 010 and 018), and the spine's
-vertical demand, mostly the fill broadcast and evict data beside the
-slices' pins, exceeds its free tracks (runs record 015). One change on the
-first, to the arbiter's data gate, was tried and taken back, since it
-quadrupled the top's TNS after the tree (runs record 020).
+given in its commit message and run record. Runs record 025 changed it at
+the causes of the setup misses of runs record 024, each with its path:
+
+| Commit | Change | Path it answers |
+| --- | --- | --- |
+| dc14858 | slice registers its depth settings beside its pins | `cfg_func[2]` to `bank[0]` -163.1 ps |
+| c28b90b | slice drives the evict chain from an output register | `evict_data` output -131.8 ps |
+| 7f398b6 | arbiter registers its round-robin choice a cycle ahead of the send | `requests[5].address[19]` to `beat_address[19]` -646.7 ps |
+| 1d59d6f | chain stages' clock gates open on a registered flag | `evict_valid` to `chain[0].half_gate` ENA -499.7 ps |
+| 28381b6 | fill broadcast registered once more for rows 0 and 1 | `fill_beat` to `slice_0` `fill_data` -330.6 ps |
+
+Hit latency is unchanged; a miss takes about 2 cycles longer, a dirty miss
+about 4. The bench, the four-state simulation and the model's tests pass on
+the new RTL.
 
 ## Tools you need
 
