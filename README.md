@@ -18,42 +18,47 @@ the columns and in the channels beside the slices' pins.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed in detail and have
-a GDS with signal wires, and both whole `signoff run`s are on record (runs
-record 024). The slice, on the 30 um M6 band that it leaves the top along
-its pin edge, routed with no violation. Its run ends SIGNOFF OPEN: every
-miss is on the pending list, namely setup (-163.1 ps at SS, 951
-endpoints), output setup on evict_data, the clock check's port skew and
-clock slew, slew on 107 pins and the static drop on VSS (1.30% against
-1.0%). Its mutant check catches 28 of 30.
+The design is **not signed off**. Runs record 024 routed both levels in
+detail and signed them off in full, with every miss on the pending list
+(SIGNOFF OPEN at both levels). Runs record 025 then took those misses to
+their causes:
 
-The top was routed on the flow's grid and 30 um bands on the placed
-slice's abstract, and its route stopped at its iteration limit with 206
-violations, 164 of them M6 shorts just past the bands' inner edges of the
-four middle slices, where its global route overflows (1,304 tracks; DR-3
-and R2-3 open). It was then finished on the routed slice. Its run ends
-SIGNOFF FAIL. Seven checks failed only on pending rows of runs record 014
-that their checks no longer need; those rows are gone. The macros check
-finds that the routed slice's abstract obstructs M1 to M5 up to the slice's
-edges, where the placed one that the top was routed on did not, and the
-DRC deck finds the route's M6 shorts; both now have rows, and a second run
-on the new pending list ends SIGNOFF OPEN (21 checks pass). Open: routing,
-LVS (2 shorts, one VDD to VSS), static drop (3.11% VDD, 3.41% VSS against
-2.0%), setup -646.7 ps and hold -186.4 ps, clocks, electrical and the
-slice's level. Across the hierarchy, on the flat routed design, the core
-clock's skew is 592.1 ps against 100 ps. The top's setup misses in the L2
-arbiter, whose clock gates are clocked far ahead of the registers that
-launch their enables (runs record 018).
+- The RTL changed at the causes of the worst setup paths: the slice's
+  settings and evict output are registered beside its pins, the L2
+  arbiter registers its round-robin choice and its chain gates' enables a
+  cycle ahead, and the fill broadcast has a second stage for rows 0 and 1
+  (table below). Hit latency is unchanged. The bench catches more mutants,
+  and the block's survivors are proved equivalent (`make mutant-proofs`).
+- The slice has a clock tree of its own design: at its tree stage the
+  registers spread 51.7 ps at SS (139.6 before), the SRAM clock pins sit
+  within 11.3 ps of the registers' mean (up to 182.6 ps early before), and
+  the clock slew is 25.6 ps at TT.
+- The top has a placed clock trunk, reviewed before it was built (rows
+  C-1 to C-14 of the design review): at its tree stage the slices' and
+  the top's mean arrivals agree within 1.8 ps at SS, and the top's port
+  registers lie within 22.4 ps of their mean. The skew across the
+  hierarchy there is still 383.6 ps, almost all of it inside the slice of
+  runs record 024, which predates the slice's new tree.
+- Both power grids changed at the causes of their drop. Copies of the
+  routes of runs record 024 with only the grid rebuilt read 0.52% and
+  0.50% in the slice and 1.62% and 1.57% at the top, against 1.0% and
+  2.0%; the sign-off feeds the top at 275 points a rail.
+- The top's global route on the routed slice's views fell from 2,931 to
+  884 tracks of overflow once the router kept the layer above the slices'
+  obstruction and a moat past each band. With the L2 port registers held
+  at the notch's inner corner, which the revision needs, it rose to 7,109.
+- The revision is an ECO (`make revision`): its placed database disturbs
+  7.84% of the top's cells against 15% and passes the sign-off's frozen,
+  equivalence, structure, crossings, size and placement checks, but it has
+  not been routed.
 
-The first hand-off views of both routed levels (`make handoff-slice`,
-`make handoff-top`) were written from these databases. The release run
-(`make signoff`), which builds the top on the routed slice's views from its
-synthesis on, has not run to its end. The slice's
-timing ECO on the 30 um route was started in runs record 024 and did not
-finish. The figures below come from commit 07cabf1 (runs record 024)
-unless the table names another run, and the top's congestion from commit
-da15d57 (runs record 023). Every open item is in `signoff/pending`. The
-RTL is frozen (below).
+The slice was built again on the new RTL and tree (variant `s2`) and
+routed in detail; its figures are in runs record 025. The top has not been
+routed on the new RTL. The release run (`make signoff`), which builds the
+slice, its ECO, the top on the routed slice's views and the revision from a
+clean checkout, has not run to its end. The figures below come from runs
+record 024 unless the table names runs record 025. Every open item is in
+`signoff/pending`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
