@@ -46,6 +46,10 @@ export PLACE_DENSITY = 0.60
 export SLICE_CLOCK_GATES_TCL = $(PROJECT)/flow/scripts/slice_clock_gates.tcl
 export SLICE_CLOCK_TCL = $(PROJECT)/flow/scripts/slice_clock.tcl
 
+# Detailed routing, stopped after 30 iterations so that a route that does not converge still ends with its
+# violations listed (the route of runs record 025 held 6 violations from its 21st iteration on)
+export DETAILED_ROUTE_END_ITERATION = 30
+
 # Scan chains of the slice
 export SCAN_CORE_CHAINS = 0 1 2 3
 
