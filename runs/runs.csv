@@ -68,3 +68,16 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 024_routed_levels_and_signoff,top,detailed route (flow's grid; 30 um M6 bands; placed slice views),,,,,206,,
 024_routed_levels_and_signoff,top,sign-off (routed slice; GDS with signal wires),-646.7,-107600,-186.4,,206,4858,38166
 024_routed_levels_and_signoff,flat,flat timing func SS (both routed levels),-646.7,-454164,-115.4,,,,
+025_timing_causes_and_clock_trees,top,global route (release order on the routed slice's views; old RTL; rt1),,,,2931,,,
+025_timing_causes_and_clock_trees,top,global route (port registers held at their pins; old RTL; prt),,,,2500,,,
+025_timing_causes_and_clock_trees,top,clock tree (placed trunk; old RTL; clk7),-225.0,-12500,19.7,,,,
+025_timing_causes_and_clock_trees,slice,clock tree (new slice tree; old netlist; sclk2),-60.6,-670,20.1,,,,
+025_timing_causes_and_clock_trees,slice,clock tree (new RTL and tree; s2),-86.2,-597.1,20.0,,,,
+025_timing_causes_and_clock_trees,slice,global route (new RTL and tree; no repair; s2),-161.5,-19970,-26.6,36,,,
+025_timing_causes_and_clock_trees,slice,detailed route (s2; stopped at 6 violations),,,,,6,,
+025_timing_causes_and_clock_trees,top,clock tree (new RTL; trunk; t3),-186.6,,,,,,
+025_timing_causes_and_clock_trees,top,global route (new RTL; trunk; abstract copy and moat; t3),,,,884,,,
+025_timing_causes_and_clock_trees,top,clock tree (L2 port registers at the notch corner; t4),-88.6,-35694.5,-15.0,,,,
+025_timing_causes_and_clock_trees,top,global route (L2 port registers at the notch corner; t4),,,,7109,,,
+025_timing_causes_and_clock_trees,revision,global route of the ECO (base of runs record 024),,,,24178,,,
+025_timing_causes_and_clock_trees,revision,detailed route of the ECO (stopped in its second iteration),,,,,46156,,
