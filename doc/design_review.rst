@@ -140,8 +140,11 @@ built. A row whose cover has not run yet says so.
      - An ECO configuration that includes the base limits is held to the
        base budgets, and nothing bounds its disturbance.
      - medium
-     - Deferred. The ECO's own limits are locked before the ECO work starts.
-     - The ECO's sign-off run (not run yet)
+     - The ECO's own limits are locked, and ``make revision-disturbance``
+       holds the cells added and moved to 15% of the top's.
+     - The placed revision passes the sign-off's frozen, size, equivalence,
+       structure, crossings and placement checks with 7.84% disturbance
+       (runs record 025); its whole sign-off run waits on a routed revision
    * - DR-13
      - A mask registered twice at the slice output makes 11 cycles of
        latency.
@@ -183,8 +186,12 @@ built. A row whose cover has not run yet says so.
        020), and the top's stopped detailed route left 2 violations there
        (runs record 021). With 30 um bands it overflows by 7 tracks at
        global route (runs record 023), and the top's detailed route left no
-       violation in it (runs record 024); open while the global route
-       overflows there.
+       violation in it (runs record 024). The revision's ECO on that base
+       overflowed by 24,178 tracks (notch-south strip 6,581), because the
+       base had put its L2 port registers at the north edge; with the
+       registers held at the notch's inner corner the base itself
+       overflows by 7,109 tracks (3,215 in the notch-south strip, runs
+       record 025); open while the global route overflows there.
    * - R2-4
      - A ring reset clears the address and data of a write that the core is
        about to capture, so the core applies zeros or a torn word.

@@ -52,9 +52,10 @@ their causes:
   equivalence, structure, crossings, size and placement checks, but it has
   not been routed.
 
-The slice was built again on the new RTL and tree (variant `s2`) and
-routed in detail; its figures are in runs record 025. The top has not been
-routed on the new RTL. The release run (`make signoff`), which builds the
+The slice was built again on the new RTL and tree (variant `s2`). Its
+detailed route held six violations against the power grid at its band's
+inner edge from its 21st iteration on and had not ended when this landed,
+so it has no new sign-off run. The top has not been routed on the new RTL. The release run (`make signoff`), which builds the
 slice, its ECO, the top on the routed slice's views and the revision from a
 clean checkout, has not run to its end. The figures below come from runs
 record 024 unless the table names runs record 025. Every open item is in
