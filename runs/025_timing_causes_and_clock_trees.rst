@@ -461,7 +461,7 @@ The detailed route (``do-5_2_route``, 10 threads, peak 20.4 GB so far)
 gave these violation counts by iteration::
 
     28,762  6,237  4,876  713  394  299  215  172  125  115  81  66  60  60  15  14  14  48  14  12
-    12  6  6  6  6  6  6
+    12  6  6  6  6  6  6  6  6  6  6  6  6
 
 From the 21st iteration on, six violations stayed, all signal wires against
 VDD or VSS on M3 and M4 at x = 174.1 to 174.4 um, y = 35 to 45 um, on the
@@ -471,8 +471,9 @@ band's inner edge where the global route overflowed::
     Short          net:s7_plane[81] net:VDD   (174.3270, 45.0730) - (174.3300, 45.1070) on Layer M3
 
 The slice had no iteration limit, so the route would have run on to the
-router's default of 64 iterations; it did not end before this session
-landed, and its database, finish, views and sign-off do not exist. The
+router's default of 64 iterations. It was stopped in its 34th, 2 h 15 min
+after it started, with a peak of 22.7 GB, so its database, finish, views
+and sign-off do not exist. The
 slice now stops after 30 iterations, as the top does (commit bde7f0a).
 
 Picture
