@@ -471,7 +471,7 @@ band's inner edge where the global route overflowed::
     Short          net:s7_plane[81] net:VDD   (174.3270, 45.0730) - (174.3300, 45.1070) on Layer M3
 
 The slice had no iteration limit, so the route would have run on to the
-router's default of 64 iterations. It was stopped in its 34th, 2 h 15 min
+router's default of 64 iterations. It was stopped in its 34th, 1 h 37 min
 after it started, with a peak of 22.7 GB, so its database, finish, views
 and sign-off do not exist. The
 slice now stops after 30 iterations, as the top does (commit bde7f0a).
