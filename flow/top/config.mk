@@ -81,6 +81,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/top_port_registers.tcl
 # 1,948 at 20 um and 1,004 at 30 um (thin M3 straps), and 1,304 at 30 um (the flow's grid).
 export GRT_LAYER_ADJUSTMENTS = M5 0.10 M6 0.05 M7 0.10
 export CLOCK_NDR_OFF = 1
+# The router keeps M7 off its grid over 20 um past each band's inner edge (flow/scripts/top_grt.tcl). Wires that
+# climbed to M7 just past the band crossed the edge on the blocked M6: on the tree with held port registers that
+# was 1,627 of 1,941 tracks of overflow, and 496 of 1,205 with the strip taken off.
+export SLICE_BAND_MOAT = 20
 
 # Detailed routing, stopped after 30 iterations so that a route that does not converge still ends with its
 # violations listed
