@@ -6,11 +6,12 @@ changed at the causes of the worst setup paths at both levels, the slice got
 a clock tree of its own design, the top a placed trunk, both power grids
 changed at the causes of their drop, and the top's raster and pass-mask port
 registers are held beside their pins. The slice was built again from its
-synthesis on the new RTL and tree and routed in detail (variant ``s2``).
-The top was judged at the clock tree stage and at global route only, on the
-routed slice's views of runs record 024 (variant ``sband30``), because its
-detailed route takes longer than this session had left once the slice was
-routed. The machine and the databases of runs record 024 were kept.
+synthesis on the new RTL and tree (variant ``s2``), and its detailed route
+stopped at six violations without a database. The top was judged at the
+clock tree stage and at global route only, on the routed slice's views of
+runs record 024 (variant ``sband30``), because its detailed route takes
+longer than this session had left beside the slice's. The machine and the
+databases of runs record 024 were kept.
 
 Code for these runs: the commits named in each section, on top of commit
 77748e5.
