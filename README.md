@@ -130,9 +130,8 @@ with the placed-design and floorplan checks, the slice views and the top's
 synthesis, the scan shift simulation and SLVT share of the placed slice (an
 early figure, which CI prints without failing, because the target is held on
 the routed levels), and
-the early sign-off run of both levels. A clean clone of commit 499ed5e
-passed it in 30 minutes on 8 threads with an empty HOME, beside the top's
-sign-off run.
+the early sign-off run of both levels. A clean clone of commit aa1f463
+passed it in 23 minutes on 8 threads with an empty HOME.
 
 ## Make targets
 
