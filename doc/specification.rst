@@ -260,7 +260,11 @@ Resets
 
 Both resets are asserted asynchronously and released through ``reset_sync``.
 Inside the core domain the reset is synchronous. It is pipelined to the slices
-through two register stages, so every core flop can be a scan flop. The local
+through two register stages in the top and a third in each slice beside its
+``rst_n`` pin, so every core flop can be a scan flop. The third stage keeps the
+reset's fanout tree off the port's budget, since every gated group's enable
+takes the reset. The top's own reset follows a copy of that third stage, so
+both levels leave reset in the same cycle. The local
 reset forces the enable of every ``clock_gate`` whose group holds reset state,
 or that state would keep its old value through the reset.
 

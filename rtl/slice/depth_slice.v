@@ -43,6 +43,15 @@ module depth_slice #(
 
     localparam SPLIT = EVAL_LANES == 8;
 
+    // Local reset, registered beside the pin. Every gated group's enable takes the reset, and the port's path through
+    // its fanout tree to the gates' early clocks missed setup by up to 84 ps after the clock tree (runs record 026).
+    // The top releases its own reset a cycle later to match, so that both levels still leave reset in one cycle.
+    reg          reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     // The flow stitches the scan chains after synthesis
     assign scan_out = 4'd0;
 
@@ -80,13 +89,13 @@ module depth_slice #(
     // the drain, so that the tags see a register instead of the input path
     clock_gate pattern_gate (
         .clk         (clk),
-        .enable      (!rst_n | pattern_valid | clear_fit),
+        .enable      (!reset_n | pattern_valid | clear_fit),
         .test_enable (scan_en),
         .gated_clk   (pattern_clock)
     );
 
     always @(posedge pattern_clock) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             pattern_complete <= 1'b0;
         end else if (first_word) begin
             pattern_complete <= 1'b0;
@@ -94,7 +103,7 @@ module depth_slice #(
             pattern_complete <= 1'b1;
         end
 
-        clear_fit <= rst_n & first_word;
+        clear_fit <= reset_n & first_word;
     end
 
     assign pattern_loaded = pattern_complete;
@@ -109,7 +118,7 @@ module depth_slice #(
 
     clock_gate settings_gate (
         .clk         (clk),
-        .enable      (!rst_n | idle),
+        .enable      (!reset_n | idle),
         .test_enable (scan_en),
         .gated_clk   (settings_clock)
     );
@@ -132,7 +141,7 @@ module depth_slice #(
 
     slice_input input_stage (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .scan_en      (scan_en),
         .quad_link_up (quad_link_up),
         .quad_valid   (quad_valid),
@@ -216,7 +225,7 @@ module depth_slice #(
         .EVAL_LANES (EVAL_LANES)
     ) tags (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .scan_en         (scan_en),
         .lookup_tile     (head_tile),
         .lookup_hit      (lookup_hit),
@@ -285,7 +294,7 @@ module depth_slice #(
         .EVAL_LANES (EVAL_LANES)
     ) sequencer (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .scan_en           (scan_en),
         .cmd_flush         (cmd_flush),
         .cmd_invalidate    (cmd_invalidate),
@@ -367,13 +376,13 @@ module depth_slice #(
 
     clock_gate s2_gate (
         .clk         (clk),
-        .enable      (!rst_n | issue | s2_valid),
+        .enable      (!reset_n | issue | s2_valid),
         .test_enable (scan_en),
         .gated_clk   (s2_clock)
     );
 
     always @(posedge s2_clock) begin
-        s2_valid <= rst_n & issue;
+        s2_valid <= reset_n & issue;
         s2_internal <= issue_internal;
         s2_last <= issue_last;
         s2_slot <= issue_slot;
@@ -383,13 +392,13 @@ module depth_slice #(
 
     clock_gate s3_gate (
         .clk         (clk),
-        .enable      (!rst_n | s2_valid | s3_valid),
+        .enable      (!reset_n | s2_valid | s3_valid),
         .test_enable (scan_en),
         .gated_clk   (s3_clock)
     );
 
     always @(posedge s3_clock) begin
-        s3_valid <= rst_n & s2_valid;
+        s3_valid <= reset_n & s2_valid;
         s3_internal <= s2_internal;
         s3_last <= s2_last;
         s3_slot <= s2_slot;
@@ -399,13 +408,13 @@ module depth_slice #(
 
     clock_gate s4_gate (
         .clk         (clk),
-        .enable      (!rst_n | s3_valid | s4_valid),
+        .enable      (!reset_n | s3_valid | s4_valid),
         .test_enable (scan_en),
         .gated_clk   (s4_clock)
     );
 
     always @(posedge s4_clock) begin
-        s4_valid <= rst_n & s3_valid;
+        s4_valid <= reset_n & s3_valid;
         s4_internal <= s3_internal;
         s4_last <= s3_last;
         s4_slot <= s3_slot;
@@ -424,31 +433,31 @@ module depth_slice #(
 
     clock_gate s5_gate (
         .clk         (clk),
-        .enable      (!rst_n | s4_valid | s5_valid),
+        .enable      (!reset_n | s4_valid | s5_valid),
         .test_enable (scan_en),
         .gated_clk   (s5_clock)
     );
 
     always @(posedge s5_clock) begin
-        s5_valid <= rst_n & s4_valid;
+        s5_valid <= reset_n & s4_valid;
         s5_internal <= s4_internal;
         s5_last <= s4_last;
         s5_slot <= s4_slot;
         s5_quad <= s4_quad;
         s5_cover <= s4_cover;
-        s5_near <= rst_n & near_match;
-        s5_far <= rst_n & far_match;
+        s5_near <= reset_n & near_match;
+        s5_far <= reset_n & far_match;
     end
 
     clock_gate s6_gate (
         .clk         (clk),
-        .enable      (!rst_n | s5_valid | s6_valid),
+        .enable      (!reset_n | s5_valid | s6_valid),
         .test_enable (scan_en),
         .gated_clk   (s6_clock)
     );
 
     always @(posedge s6_clock) begin
-        s6_valid <= rst_n & s5_valid;
+        s6_valid <= reset_n & s5_valid;
         s6_internal <= s5_internal;
         s6_last <= s5_last;
         s6_slot <= s5_slot;
@@ -458,13 +467,13 @@ module depth_slice #(
 
     clock_gate s7_gate (
         .clk         (clk),
-        .enable      (!rst_n | s6_valid | s7_valid),
+        .enable      (!reset_n | s6_valid | s7_valid),
         .test_enable (scan_en),
         .gated_clk   (s7_clock)
     );
 
     always @(posedge s7_clock) begin
-        s7_valid <= rst_n & s6_valid;
+        s7_valid <= reset_n & s6_valid;
         s7_internal <= s6_internal;
         s7_last <= s6_last;
         s7_slot <= s6_slot;
@@ -614,7 +623,7 @@ module depth_slice #(
         .EVAL_LANES (EVAL_LANES)
     ) masks (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .scan_en      (scan_en),
         .issue        (mask_issue),
         .room         (mask_room),
@@ -630,7 +639,7 @@ module depth_slice #(
     // Evict encoder
     evict_encoder encoder (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (reset_n),
         .scan_en          (scan_en),
         .quad_data        (quad_data_read),
         .capture_base     (capture_base),
@@ -653,7 +662,7 @@ module depth_slice #(
     // Fill decoder
     fill_decoder decoder (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (reset_n),
         .scan_en          (scan_en),
         .slice_id         (slice_id),
         .fill_valid       (fill_valid),

@@ -49,6 +49,7 @@ module depth_unit (
 
     reg            reset_stage;
     reg            slice_reset_n;
+    reg            slice_local_reset_n;
     wire           core_reset_sync_n;
     wire           core_reset_n;
     wire           accept_enable;
@@ -121,13 +122,16 @@ module depth_unit (
 
     // Clock the reset pipeline without a gate, because its input falls
     // asynchronously. The top leaves reset in the same cycle as the slices,
-    // so that no stale link-up from before a short reset is counted.
+    // so that no stale link-up from before a short reset is counted. Each
+    // slice registers its reset once more beside its pin, and the third stage
+    // here follows that register.
     always @(posedge clk) begin
         reset_stage <= core_reset_sync_n;
         slice_reset_n <= reset_stage;
+        slice_local_reset_n <= slice_reset_n;
     end
 
-    assign core_reset_n = core_reset_sync_n & reset_stage & slice_reset_n;
+    assign core_reset_n = core_reset_sync_n & reset_stage & slice_reset_n & slice_local_reset_n;
 
     // Raster input
     quad_distributor distributor (
