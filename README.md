@@ -92,8 +92,8 @@ congestion comes from the flow at global route.
 
 The RTL was frozen at commit ed91407 for the runs up to runs record 024. A
 later RTL change needs a reason from a report, a review or a failing test,
-given in its commit message and run record. Runs record 025 changed it at
-the causes of the setup misses of runs record 024, each with its path:
+given in its commit message and run record. Runs records 025 and 026 changed it at
+the causes of setup misses, each with its path:
 
 | Commit | Change | Path it answers |
 | --- | --- | --- |
@@ -102,6 +102,7 @@ the causes of the setup misses of runs record 024, each with its path:
 | 7f398b6 | arbiter registers its round-robin choice a cycle ahead of the send | `requests[5].address[19]` to `beat_address[19]` -646.7 ps |
 | 1d59d6f | chain stages' clock gates open on a registered flag | `evict_valid` to `chain[0].half_gate` ENA -499.7 ps |
 | 28381b6 | fill broadcast registered once more for rows 0 and 1 | `fill_beat` to `slice_0` `fill_data` -330.6 ps |
+| e7252a5 | slice registers `rst_n` beside its pin, the top adds the matching reset stage | `rst_n` to `input_stage/input_gate` ENA -84.4 ps at the slice's tree stage (runs record 026) |
 
 Hit latency is unchanged; a miss takes about 2 cycles longer, a dirty miss
 about 4. The bench, the four-state simulation and the model's tests pass on
