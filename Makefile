@@ -232,7 +232,8 @@ congestion-regions:
 	mkdir -p build/congestion
 	printf 'read_db %s\nwrite_def %s\n' $(TOP_RESULTS)/5_1_grt.odb build/congestion/top.def > build/congestion/write_def.tcl
 	openroad -no_init -exit build/congestion/write_def.tcl
-	python3 scripts/congestion_regions.py $(BUILD)/top/reports/asap7/depth_unit/$(VARIANT)/congestion.rpt build/congestion/top.def
+	python3 scripts/congestion_regions.py $(BUILD)/top/reports/asap7/depth_unit/$(VARIANT)/congestion.rpt build/congestion/top.def \
+		--guide $(TOP_RESULTS)/route.guide
 
 # Detailed-route violations of the top by region, with those just past the slices' M6 bands counted by slice
 SLICE_PARENT_BAND := $(shell sed -n 's/^SLICE_PARENT_BAND = //p' flow/common.mk)

@@ -160,7 +160,7 @@ passed it in 23 minutes on 8 threads with an empty HOME.
 | `make handoff-revision` | Hand-off views of the revision |
 | `make signoff-revision` | The revision's release steps: ECO, sign-off, disturbance, hand-off and the project's checks |
 | `make cell-classes` | Cells of the routed levels by class: logic, clock tree, hold and setup repair, port buffers |
-| `make congestion-regions` | Overflow of the top's global route by region of the floorplan |
+| `make congestion-regions` | Overflow of the top's global route by region of the floorplan, and the nets that cross each region against its usable tracks from the route guides |
 | `make drc-regions` | The top's detailed-route violations by region, type and layer, and those just past the slices' M6 bands |
 | `make check-floorplan` | Floorplan and scan targets of both placed levels |
 | `make early` | Early sign-off on both placed levels |
