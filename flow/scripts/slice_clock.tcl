@@ -290,9 +290,25 @@ proc set_gate_level {block gate home level delays} {
     list $reached $delays
 }
 
+# Count the sinks on the net that a gate would reach by whole levels up the tree
+proc upper_sinks {home level} {
+    set net $home
+    for {set reached 0} {$reached > $level} {incr reached -1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    expr {[llength [$net getITerms]] - 1}
+}
+
 # Balance the gates' registers to their common mean. The builder's own latency balance left the means of the gates'
-# registers 81 ps apart at SS, so early gates get buffers ahead and late ones hang a level up.
+# registers 81 ps apart at SS, so early gates get buffers ahead and late ones hang a level up. A gate hangs up only
+# on a net of fewer than 16 sinks: in variant s3, 31 gates piled onto one delay buffer's net, whose stage then took
+# 108 ps, and the gates below it ended 56 to 65 ps late (runs record 026).
 set half_stage 10.0
+set upper_limit 16
 set gates {}
 foreach inst [$block getInsts] {
     if {[clock_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
@@ -321,6 +337,11 @@ for {set round 1} {$round <= 8} {incr round} {
             continue
         }
         set next [expr {$error < 0 ? $level + 1 : $level - 1}]
+        if {$next < 0 && $next < $level && [upper_sinks $home $next] >= $upper_limit} {
+            dict set settled $gate 1
+            dict set gates $gate [list $pins $home $level $delays $history]
+            continue
+        }
         if {[dict exists $history $next]} {
             set next [lindex [lsort -real -index 1 [lmap {key value} $history {list $key [expr {abs($value)}]}]] 0 0]
             dict set settled $gate 1
