@@ -46,14 +46,19 @@ proc clone_gate_centre {sinks} {
     return [list [expr {int($sx / $count)}] [expr {int($sy / $count)}]]
 }
 
-proc clone_clock_gates {limit span} {
+proc clone_clock_gates {limit span {only {}}} {
     set block [ord::get_db_block]
     set gates 0
     set clones 0
+    set made {}
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} {
             continue
         }
+        if {[llength $only] && [lsearch -exact $only [$inst getName]] < 0} {
+            continue
+        }
+        lappend made $inst
         set out [$inst findITerm GCLK]
         set net [$out getNet]
         if {$net eq "NULL"} {
@@ -99,20 +104,67 @@ proc clone_clock_gates {limit span} {
             }
             $clone setLocation {*}[clone_gate_centre $group]
             $clone setPlacementStatus PLACED
+            lappend made $clone
             incr clones
         }
         incr gates
         puts [format "clone_gates: %s, %d sinks, %d gates" [$inst getName] [llength $sinks] [llength $groups]]
     }
     puts "clone_gates: cloned $gates clock gates into $clones more (at most $limit sinks a gate, spread over at most $span um)"
+    return $made
 }
 
-foreach setting {CLONE_GATE_FANOUT CLONE_GATE_SPAN} {
-    if {![info exists ::env($setting)]} {
-        error "clone_gates: $setting is not set"
+# Find the gates whose enable an input port reaches within the cycle. Such a gate in the slice sits early on the tree
+# by the depth of the tree below it, and that time comes off the port's budget: the fill beat gate missed setup by
+# 92.6 ps at the slice's tree stage (runs record 026).
+proc port_fed_gates {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        # Walk back from the enable through combinational cells to ports and registers
+        set pending [list [[$inst findITerm ENA] getNet]]
+        set seen {}
+        set fed 0
+        while {[llength $pending] && !$fed} {
+            set pending [lassign $pending net]
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT" && ![regexp {^(clk|scan_en|test_mode|scan_in.*)$} [$bterm getName]]} {
+                    set fed 1
+                }
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+                continue
+            }
+            foreach iterm [[$driver getInst] getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend pending [$iterm getNet]
+                }
+            }
+        }
+        if {$fed} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+
+# Clone every gate, or only those fed from a port where the level says so
+set only {}
+if {[info exists ::env(CLONE_GATE_PORT_FED)] && $::env(CLONE_GATE_PORT_FED)} {
+    set only [port_fed_gates]
+    puts "clone_gates: [llength $only] clock gates take an input port into their enable: [join $only {, }]"
+    if {![llength $only]} {
+        error "clone_gates: CLONE_GATE_PORT_FED is set, but no clock gate takes an input port"
     }
 }
-clone_clock_gates $::env(CLONE_GATE_FANOUT) $::env(CLONE_GATE_SPAN)
+set made [clone_clock_gates $::env(CLONE_GATE_FANOUT) $::env(CLONE_GATE_SPAN) $only]
 
 # Give every gate the drive to clock its group without a tree of its own, where the level names a stronger gate
 if {[info exists ::env(CLONE_GATE_MASTER)]} {
@@ -121,8 +173,8 @@ if {[info exists ::env(CLONE_GATE_MASTER)]} {
         error "clone_gates: no cell $::env(CLONE_GATE_MASTER)"
     }
     set resized 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $master} {
+    foreach inst $made {
+        if {[$inst getMaster] ne $master} {
             $inst swapMaster $master
             incr resized
         }

@@ -195,6 +195,59 @@ proc far_clusters {driver sinks reach} {
     return $clusters
 }
 
+# Let each gate of the stronger master clock its registers without a tree below it. The builder puts a buffer below
+# even a gate of five registers, and that stage comes off a port-fed gate's enable.
+if {[info exists ::env(CLONE_GATE_MASTER)]} {
+    set flattened 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(CLONE_GATE_MASTER)} {
+            continue
+        }
+        set output [[$inst findITerm GCLK] getNet]
+        set sinks {}
+        set buffers {}
+        set pending [list $output]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set sink [$iterm getInst]
+                if {[tree_buffer $sink]} {
+                    lappend buffers $sink
+                    if {[[$sink findITerm Y] getNet] ne "NULL"} {
+                        lappend pending [[$sink findITerm Y] getNet]
+                    }
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        if {![llength $buffers]} {
+            continue
+        }
+        foreach buffer $buffers {
+            set net [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            if {$net ne "NULL" && $net ne $output} {
+                foreach iterm [$net getITerms] {
+                    $iterm disconnect
+                }
+                odb::dbNet_destroy $net
+            }
+        }
+        foreach iterm $sinks {
+            if {[$iterm getNet] ne $output} {
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        incr flattened [llength $buffers]
+    }
+    puts "slice_clock: took $flattened tree buffers from below the gates of $::env(CLONE_GATE_MASTER)"
+}
+
 # Bring every tree buffer near its sinks and to their side of the banks. The builder legalises a buffer that lands on
 # a bank to the bank's nearest edge, often the far one, and let one buffer drive registers 65 um away. Far sinks get
 # a buffer of their own on the same input net, so the depth stays, and the passes repeat up the tree.

@@ -46,6 +46,15 @@ export PLACE_DENSITY = 0.60
 export SLICE_CLOCK_GATES_TCL = $(PROJECT)/flow/scripts/slice_clock_gates.tcl
 export SLICE_CLOCK_TCL = $(PROJECT)/flow/scripts/slice_clock.tcl
 
+# A gate whose enable comes from an input port is split into ICGx4 clones of at most 16 registers within 30 um, each
+# clocking its registers without a tree below it (flow/scripts/clone_gates.tcl). Hung high on the tree by the depth
+# of the tree below it, the fill beat gate missed setup by 92.6 ps at the tree stage; split, it missed by 51.2 ps
+# and the registers spread over 55.1 ps instead of 104.1 ps at SS (variants s4 and s5, runs record 026).
+export CLONE_GATE_FANOUT = 16
+export CLONE_GATE_SPAN = 30
+export CLONE_GATE_MASTER = ICGx4_ASAP7_75t_R
+export CLONE_GATE_PORT_FED = 1
+
 # Detailed routing, stopped after 30 iterations so that a route that does not converge still ends with its
 # violations listed (the route of runs record 025 held 6 violations from its 21st iteration on)
 export DETAILED_ROUTE_END_ITERATION = 30
