@@ -99,7 +99,12 @@ Power
 M1 and M2 follow the rows. M5 straps (0.12 um, 5.4 um pitch) run north to
 south and M6 straps (0.288 um, 5.4 um pitch) run east to west. The M6
 straps are the slice's supply pins, which the top reaches from M7. Over each
-bank, M5 straps at a 2.7 um pitch cross the bank's M4 supply rails.
+bank, M5 straps at a 2.7 um pitch cross the bank's M4 supply rails. The
+regular M5 pair at the inner edge of the M6 band (x = 174.12 um, section M6
+bands at the slices' pin edges) is left out, because every slice wire that
+leaves M6 for the pins drops to M4 there, and that pair's via stacks held the
+six last violations of the slice's detailed route in runs record 025. The
+row-end pair 1.3 um west of the edge feeds those rows.
 
 The rows beside a bank end at its halo. Where the regular M5 pair stands
 more than 1 um inside such a row end, ``flow/scripts/slice_pdn.tcl`` places

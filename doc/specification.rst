@@ -297,7 +297,11 @@ words qualified by them) and the two resets.
 
 Inside a slice, each clock gate drives the registers of one column between the
 SRAM banks, so that no clock wire has to cross a bank, and the tree balances
-the registers of all gates to their common mean arrival. Each bank's clock pins
+the registers of all gates to their common mean arrival. A gate whose enable
+comes from an input port within the cycle is split into ICGx4 copies of at
+most 16 registers each, which clock their registers without a tree below
+them, so that the gate sits low on the tree and its enable keeps most of the
+port's share of the cycle. Each bank's clock pins
 hang on a branch of their own that reaches the same mean. The banks therefore
 take no intended skew: their read data has ample hold margin, the fill data
 into them has little setup margin to give, and the 50 ps hold at their inputs
