@@ -2,7 +2,8 @@
 # The raster and pass-mask paths meet the revised budgets only with their registers at the pins. Left to the placer,
 # the pass-mask registers spread along the spine between the slices and the notch (runs record 024), and the L2 port
 # registers went to the north edge, from where the revised floorplan's east-edge pins are out of reach (runs record
-# 025). The registers are held through global placement and then left to the detailed placer to legalize.
+# 025), so they are held near the notch's inner corner instead. The registers are held through global placement and
+# then left to the detailed placer to legalize.
 
 proc port_register_is_register {inst} {
     return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
@@ -40,6 +41,93 @@ proc port_register_chain {bterm} {
     return {}
 }
 
+# Spread the L2 port registers over the spine beside the notch, from its inner corner up to the row channel above the
+# slice there, and over 120 um of that channel west of the spine. Every cut of the spine between the corner and the
+# north edge carries the base's 559 L2 wires whichever side of it the registers stand, but registers above the
+# corner take their own pin wires and the fill broadcast to the upper slices off the corner. Held as one block on the
+# notch-south strip, the registers gave 7,109 tracks of global-route overflow (t4 of runs record 025), over half of
+# it where the router cut through the notch; spread here on the same floorplan, 5,390. The registers of the westmost
+# north-edge pins take the westmost places in the channel, from where their wires climb onto M7 over the west column.
+proc port_registers_spread_l2 {registers} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    lassign $::env(TOP_OUTLINE) - - - - - notch_y notch_x
+    set notch_x [expr {round($notch_x * $units)}]
+    set notch_y [expr {round($notch_y * $units)}]
+    set margin [expr {round(1.0 * $units)}]
+
+    # Find the spine and the row channel above the slice beside the corner from the slices
+    set west {}
+    set east {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "depth_slice"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set side [expr {([$box xMin] + [$box xMax]) / 2 < $notch_x ? "west" : "east"}]
+        lappend $side [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set spine_x0 [tcl::mathfunc::max {*}[lmap box $west {lindex $box 2}]]
+    set spine_x1 [tcl::mathfunc::min {*}[lmap box $east {lindex $box 0}]]
+    set beside [lindex [lsort -real -index 1 [lmap box $west {expr {[lindex $box 3] > $notch_y ? $box : [list 0 1e12 0 0]}}]] 0]
+    set channel_y0 [lindex $beside 3]
+    set channel_y1 [tcl::mathfunc::min {*}[lmap box $west {expr {[lindex $box 1] > $channel_y0 ? [lindex $box 1] : 1e12}}]]
+    set channel_y1 [expr {int($channel_y1)}]
+
+    # Take the spine from the notch's corner up to the channel's top, and 120 um of the channel west of the spine
+    set channel_length [expr {round(120.0 * $units)}]
+    set areas [list \
+        [list [expr {$spine_x0 + $margin}] [expr {$notch_y + $margin}] [expr {$spine_x1 - $margin}] [expr {$channel_y1 - $margin}]] \
+        [list [expr {$spine_x0 - $channel_length}] [expr {$channel_y0 + $margin}] $spine_x0 [expr {$channel_y1 - $margin}]]]
+    set area 0.0
+    foreach box $areas {
+        lassign $box x0 y0 x1 y1
+        set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+    }
+
+    # Lay a lattice of places twice as wide as high over the areas, shrunk until every register has one
+    set count [llength $registers]
+    set width [expr {round(1.5 * $units)}]
+    set pitch [expr {sqrt($area / $count / 2.0)}]
+    while {1} {
+        set rows [expr {max(1, round($pitch / $row_height))}]
+        set sites [expr {max(1, round(2 * $pitch / $site_width))}]
+        set places {}
+        foreach box $areas {
+            lassign $box x0 y0 x1 y1
+            set first_x [expr {[$core xMin] + (($x0 - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+            set first_y [expr {[$core yMin] + (($y0 - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
+            for {set x $first_x} {$x + $width <= $x1} {incr x [expr {$sites * $site_width}]} {
+                for {set y $first_y} {$y + $row_height <= $y1} {incr y [expr {$rows * $row_height}]} {
+                    lappend places [list $x $y]
+                }
+            }
+        }
+        if {[llength $places] >= $count} {
+            break
+        }
+        set pitch [expr {$pitch * 0.95}]
+    }
+
+    # Give the registers of the westmost pins the westmost places, spread evenly over the lattice
+    set places [lsort -integer -index 0 [lsort -integer -index 1 $places]]
+    set index 0
+    foreach item [lsort -real -index 0 $registers] {
+        set register [lindex $item 1]
+        lassign [lindex $places [expr {$index * [llength $places] / $count}]] x y
+        $register setLocation $x $y
+        $register setPlacementStatus FIRM
+        lappend ::port_register_insts $register
+        incr index
+    }
+    puts "top_port_registers: spread $count L2 port registers over [format %.0f [expr {$area / $units / $units}]] um2\
+        of the spine beside the notch and the row channel above it, every $rows rows and $sites sites"
+}
+
 # Hold each chain on the sites inward from its pin
 proc port_registers_hold {} {
     set block [ord::get_db_block]
@@ -55,7 +143,7 @@ proc port_registers_hold {} {
     set ::port_register_insts {}
     set ports 0
     set missed {}
-    set l2_slot 0
+    set l2_registers {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {![string match rop_* $name] && ![string match rast_* $name] && ![string match l2_* $name]} {
@@ -68,18 +156,10 @@ proc port_registers_hold {} {
         }
         incr ports
 
-        # Hold the L2 port registers at the notch's inner corner, which both revisions' pins reach, in rows of 40 on
-        # the notch-south strip below the pass-mask registers; their pin buffers stay free
+        # Keep the L2 port registers for the spread below, with their pin's place along the north edge
         if {[string match l2_* $name]} {
-            set register [lindex $chain end]
-            set x [expr {$notch_x + $gap + ($l2_slot % 40) * 30 * $site_width}]
-            set y [expr {$notch_y - 5 * $gap - ($l2_slot / 40) * 4 * $row_height}]
-            set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
-            set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
-            $register setLocation $x $y
-            $register setPlacementStatus FIRM
-            lappend ::port_register_insts $register
-            incr l2_slot
+            set box [$bterm getBBox]
+            lappend l2_registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [lindex $chain end]]
             continue
         }
         set box [$bterm getBBox]
@@ -109,8 +189,9 @@ proc port_registers_hold {} {
             }
         }
     }
-    puts "top_port_registers: held [llength $::port_register_insts] cells on the paths of $ports ports beside their pins"
-    puts "top_port_registers: held $l2_slot L2 port registers at the notch's inner corner"
+    puts "top_port_registers: held [llength $::port_register_insts] cells on the paths of\
+        [expr {$ports - [llength $l2_registers]}] raster and pass-mask ports beside their pins"
+    port_registers_spread_l2 $l2_registers
     if {[llength $missed] > 0} {
         puts "top_port_registers: [llength $missed] raster, pass-mask or L2 ports reach no single register: $missed"
     }
