@@ -11,7 +11,9 @@ HORIZONTAL = ("M2", "M4", "M6")
 LIMIT = 0.60
 
 
-def region_of(x, y, slices, west_edge, east_edge):
+def region_of(x, y, slices, west_edge, east_edge, notch):
+    if notch and notch[0] <= x < notch[2] and notch[1] <= y < notch[3]:
+        return "notch, outside the die"
     for x0, y0, x1, y1 in slices:
         if x0 <= x < x1 and y0 <= y < y1:
             return "over slices"
@@ -28,6 +30,22 @@ def region_of(x, y, slices, west_edge, east_edge):
     if x >= east_edge and y >= 354.0:
         return "notch-south strip"
     return "row channels"
+
+
+def notch_of(points):
+    """The box cut out of the die's bounding box: from the outline's inner corner to the box corner that is not a
+    vertex of the outline; None for a rectangle"""
+    xs, ys = [x for x, _ in points], [y for _, y in points]
+    left, bottom, right, top = min(xs), min(ys), max(xs), max(ys)
+    inner = [(x, y) for x, y in points if left < x < right and bottom < y < top]
+    if len(points) <= 4 or len(inner) != 1:
+        return None
+    (x, y), = inner
+    corner = [(cx, cy) for cx in (left, right) for cy in (bottom, top) if (cx, cy) not in points]
+    if len(corner) != 1:
+        return None
+    (cx, cy), = corner
+    return (min(x, cx), min(y, cy), max(x, cx), max(y, cy))
 
 
 def usable_tracks(width, layers, with_cells):
@@ -148,6 +166,18 @@ def main():
     west_edge = min(box[2] for box in slices)
     east_edge = max(box[0] for box in slices)
 
+    # Read the outline. The router's grid covers the die's bounding box, and the notch of an L has no capacity but
+    # still takes wires that cut the corner, which count apart from the strips beside it.
+    match = re.search(r"DIEAREA((?: \( -?\d+ -?\d+ \))+) ;", definition)
+    if not match:
+        print(f"congestion_regions: FAIL no DIEAREA in {arguments.def_file}")
+        return 1
+    points = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", match.group(1))]
+    notch = notch_of(points)
+    if len(points) > 2 and notch is None:
+        print(f"congestion_regions: FAIL the outline {points} is neither a rectangle nor an L")
+        return 1
+
     # Read every overflowing cell of the report
     try:
         lines = open(arguments.report).read().splitlines()
@@ -169,7 +199,7 @@ def main():
         box = re.match(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer", text)
         if box and entry:
             x0, y0, x1, y1 = (float(value) for value in box.groups())
-            region = region_of((x0 + x1) / 2, (y0 + y1) / 2, slices, west_edge, east_edge)
+            region = region_of((x0 + x1) / 2, (y0 + y1) / 2, slices, west_edge, east_edge, notch)
             capacity, usage, excess = entry
             cells[region] = cells.get(region, 0) + 1
             overflow[region] = overflow.get(region, 0) + excess
@@ -182,7 +212,7 @@ def main():
 
     # Report each region
     regions = ["west strip", "south strip", "spine", "row channels", "east strip", "notch-south strip",
-               "north strip", "over slices"]
+               "north strip", "over slices", "notch, outside the die"]
     failures = 0
     for region in regions:
         if region in cells:
