@@ -87,6 +87,21 @@ proc destroy_signal_wires {nets} {
     }
     return $count
 }
+# Route the nets of the detailed route's last violations again as well (ECO_REROUTE_NETS)
+if {[info exists ::env(ECO_REROUTE_NETS)]} {
+    foreach name $::env(ECO_REROUTE_NETS) {
+        set found {}
+        foreach net [$block getNets] {
+            if {[string map {\\ {}} [$net getName]] eq [string map {\\ {}} $name]} {
+                set found [$net getName]
+            }
+        }
+        if {$found eq ""} {
+            error "eco: no net $name to route again"
+        }
+        dict set touched $found 1
+    }
+}
 set rerouted [destroy_signal_wires [lmap name [dict keys $touched] {$block findNet $name}]]
 puts "eco: $rerouted nets to route again"
 
