@@ -107,7 +107,9 @@ proc trunk_sites {} {
                 set used [list [expr {([$box xMin] - $row_x0) / $pitch}] \
                     [expr {([$box xMax] - $row_x0 + $pitch - 1) / $pitch}]]
                 dict lappend cells "[$box yMin] $row_x0" $used
-                if {[string match clock_* [$inst getName]]} {
+                # Keep the fallback off fixed cells too: it put a trunk buffer on a tap cell in trials t5pa to
+                # t5pc, which the detailed placer cannot move (DPL-0033)
+                if {[string match clock_* [$inst getName]] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
                     dict lappend trunk "[$box yMin] $row_x0" $used
                 }
             }
