@@ -81,3 +81,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 025_timing_causes_and_clock_trees,top,global route (L2 port registers at the notch corner; t4),,,,7109,,,
 025_timing_causes_and_clock_trees,revision,global route of the ECO (base of runs record 024),,,,24178,,,
 025_timing_causes_and_clock_trees,revision,detailed route of the ECO (stopped in its second iteration),,,,,46156,,
+026_slice_reset_leaf_gates_band_edge,slice,clock tree (reset registered; no M5 pair at the band edge; s3),-96.0,-826.4,,,,,
+026_slice_reset_leaf_gates_band_edge,slice,clock tree (gates hang up only on nets under 16 sinks; s4),-92.0,-1080.4,,,,,
+026_slice_reset_leaf_gates_band_edge,slice,clock tree (port-fed gates split into ICGx4 clones; s5),-51.2,-758.4,,,,,
+026_slice_reset_leaf_gates_band_edge,slice,global route (s5),,,,8,,,
+026_slice_reset_leaf_gates_band_edge,slice,detailed route (s5; 30 iterations),,,,,1,,
+026_slice_reset_leaf_gates_band_edge,slice,sign-off (s5),-208.4,-13530,met,,1,10678,
+026_slice_reset_leaf_gates_band_edge,top,global route (t3 tree; 40 iterations; grt4),-1260.5,,,24,,,
+026_slice_reset_leaf_gates_band_edge,top,global route (revised L2 pins on the base placement; grtr),,,,18455,,,
+026_slice_reset_leaf_gates_band_edge,top,global route (new RTL; L2 port registers spread; t5b),,,,2962,,,
+026_slice_reset_leaf_gates_band_edge,top,global route (t5b with 25 iterations; t5bi),-1989.9,,,865,,,
