@@ -222,7 +222,7 @@ After the finish stage,
      - -16.6 ps, 4 endpoints
    * - slack, hold
      - met
-     - met at every corner
+     - met at every corner, +6.2 ps at FF
    * - clocks, port registers
      - 318 over 45.45 ps, worst +135.4 ps
      - 1 over, ``reset_n`` -54.3 ps at SS

@@ -86,7 +86,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 026_slice_reset_leaf_gates_band_edge,slice,clock tree (port-fed gates split into ICGx4 clones; s5),-51.2,-758.4,,,,,
 026_slice_reset_leaf_gates_band_edge,slice,global route (s5),,,,8,,,
 026_slice_reset_leaf_gates_band_edge,slice,detailed route (s5; 30 iterations),,,,,1,,
-026_slice_reset_leaf_gates_band_edge,slice,sign-off (s5),-208.4,-13530,met,,1,10678,
+026_slice_reset_leaf_gates_band_edge,slice,sign-off (s5),-208.4,-13530,6.2,,1,10678,
 026_slice_reset_leaf_gates_band_edge,top,global route (t3 tree; 40 iterations; grt4),-1260.5,,,24,,,
 026_slice_reset_leaf_gates_band_edge,top,global route (revised L2 pins on the base placement; grtr),,,,18455,,,
 026_slice_reset_leaf_gates_band_edge,top,global route (new RTL; L2 port registers spread; t5b),,,,2962,,,
