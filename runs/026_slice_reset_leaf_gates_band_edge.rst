@@ -210,7 +210,7 @@ After the finish stage,
      - 1 M3 spacing violation (above)
    * - ir
      - VSS 1.30% against 1.0%
-     - pass (the pending row is gone)
+     - pass, 0.33% on VDD and on VSS (the pending row is gone)
    * - slack, setup at SS
      - -163.1 ps, 951 endpoints
      - -208.4 ps, 343 endpoints, TNS -13.53 ns
@@ -235,6 +235,12 @@ After the finish stage,
    * - lvs, drc, gatesim, equiv, rtl, power, mutants
      - pass
      - pass
+   * - SLVT share, routed (``make vt-share``)
+     - 25.1%
+     - 26.2% of cells, 25.7% of area
+   * - Hold repair cells (``make cell-classes``)
+     - 13,980 repair buffers
+     - 11,970
 
 The worst setup path leaves the origin's slope register through
 ``place9420`` (BUFx5, 16 loads, 58 fF) and reaches
