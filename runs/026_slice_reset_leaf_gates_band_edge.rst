@@ -238,9 +238,9 @@ After the finish stage,
    * - SLVT share, routed (``make vt-share``)
      - 25.1%
      - 26.2% of cells, 25.7% of area
-   * - Hold repair cells (``make cell-classes``)
-     - 13,980 repair buffers
-     - 11,970
+   * - Cells by class (``make cell-classes``)
+     - 62,510 logic, 1,679 clock tree, 13,980 repair, 3,887 port buffers
+     - 64,320 logic, 1,791 clock tree, 13,923 repair (11,970 hold, 1,953 setup), 3,869 port buffers
 
 The worst setup path leaves the origin's slope register through
 ``place9420`` (BUFx5, 16 loads, 58 fF) and reaches
