@@ -52,33 +52,53 @@ their causes:
   equivalence, structure, crossings, size and placement checks, but it has
   not been routed.
 
-The slice was built again on the new RTL and tree (variant `s2`). Its
-detailed route held six violations against the power grid at its band's
-inner edge from its 21st iteration on and had not ended when this landed,
-so it has no new sign-off run. The top has not been routed on the new RTL. The release run (`make signoff`), which builds the
-slice, its ECO, the top on the routed slice's views and the revision from a
-clean checkout, has not run to its end. The figures below come from runs
-record 024 unless the table names runs record 025. Every open item is in
-`signoff/pending`.
+Runs record 026 rebuilt the slice from its synthesis and routed it
+(variant `s5`):
+
+- The slice registers its reset beside its pin (the top gained the matching
+  stage), because the reset's fanout into every clock gate's enable missed
+  setup at the tree stage.
+- Clock gates fed from an input port are split into ICGx4 clones that clock
+  their registers directly, and the tree's gate balancing no longer piles
+  gates onto one net. At the tree stage the registers spread 55.1 ps at SS.
+- The slice's grid leaves out the M5 pair at the M6 band's inner edge, where
+  the earlier route had stuck at six violations. The global route overflowed
+  by 8 tracks (36 before), and the detailed route ended at one violation.
+- Its sign-off on that route is OPEN on slack (setup -208.4 ps at SS on 343
+  endpoints, from slow broadcast nets of the origin to the lanes; hold met),
+  clocks (only the new reset register, 54 ps early), electrical (slew on 175
+  pins) and routing (the one violation). Static drop (0.33%), LVS, DRC,
+  power, gate-level simulation and equivalence pass. Its timing ECO had not
+  finished when this landed.
+
+The top was judged at global route only. With its L2 port registers spread
+over the spine above the notch's corner and the row channel there, the
+overflow fell from 7,109 to 2,962 tracks (865 with 25 router iterations),
+still above the 60% track budget in the spine and row channels. No top has
+been built on the routed `s5`. The release run (`make signoff`), which
+builds the slice, its ECO, the top on the routed slice's views and the
+revision from a clean checkout, has not run to its end. The figures below
+come from runs record 024 unless the table names a later record. Every open
+item is in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Hit rate | at least 128 samples/cycle | 128.00 | bench `test=workload` (RTL and both netlists) |
 | Hit rate at the clock | at least 140.8 Gsamples/s | 140.81 at 909 ps, once timing closes | run 024, sign-off |
 | Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` |
-| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -163.1 ps, 951 endpoints; hold +3.7 ps (miss) | run 024, sign-off |
+| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -208.4 ps, 343 endpoints; hold +6.2 ps at FF (miss) | run 026, sign-off of `s5` |
 | Core clock, top | 909 ps | setup -646.7 ps, 1,244 endpoints; hold -186.4 ps at FF (miss); routed on the placed slice's abstract with 206 route violations | run 024, sign-off |
-| Slice cells | about 67,000 placed before the tree (first estimate 26,000); size check at most 78,000 synthesized logic cells (1.5 times the bar of 52,000) | 62,778 logic cells in the size check (pass); 62,510 logic, 1,679 clock tree, 13,980 repair and 3,887 port buffers routed | run 024, sign-off and `make cell-classes` |
+| Slice cells | about 67,000 placed before the tree (first estimate 26,000); size check at most 78,000 synthesized logic cells (1.5 times the bar of 52,000) | size check pass; 64,320 logic, 1,791 clock tree, 13,923 repair and 3,869 port buffers routed | run 026, sign-off of `s5` and `make cell-classes` |
 | Top cells | about 26,000 placed before the tree (first estimate 15,000); size check at most 45,000 synthesized logic cells (1.5 times the bar of 30,000) | 17,861 logic cells in the size check (pass); 20,750 logic, 1,362 clock tree, 15,007 repair and 1,047 port buffers routed | run 024, sign-off and `make cell-classes` |
-| Route violations | none at either level | slice 0; top 206 at the iteration limit, and 997 DRC markers on 612 of its 3,060 windows (miss) | run 024 |
+| Route violations | none at either level | slice 1 after 30 iterations (run 026); top 206 at the iteration limit, and 997 DRC markers on 612 of its 3,060 windows (run 024) (miss) | runs 024, 026 |
 | Flat timing across the hierarchy | 909 ps at every corner and mode | func SS setup -646.7 ps (-528.7 ps across the hierarchy), hold -115.4 ps; FF hold -186.4 ps; shift hold -23.7 to -110.1 ps (miss) | run 024, `make flat-timing` |
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
-| Top congestion by region | under 60% | 884 tracks of overflow at global route (M6 720) on the routed slice's views with the new abstract handling and band moat (variant t3), against 2,931 before them (miss) | run 025 |
-| SLVT share | 28% or less | slice 25.1%, top 11.2% | run 024 |
-| Core skew across the hierarchy | 100 ps | 592.1 ps at SS on the flat routed design; 383.6 ps at the top's clock tree stage with its trunk, 381.8 ps of it inside the old slice, whose new tree spreads 51.7 ps at its own tree stage (miss) | runs 024, 025 |
-| Static IR drop | 1.0% slice, 2.0% top | slice VDD 0.59%, VSS 1.30% (miss); top VDD 3.11%, VSS 3.41% (miss); the new grids read 0.52%/0.50% and 1.62%/1.57% on copies of those routes with only the grid rebuilt | runs 024, 025, sign-off |
+| Top congestion by region | under 60% | 2,962 tracks of overflow at global route with the L2 port registers spread (variant t5b), 865 with 25 router iterations; by guides the spine at 131% to 136% and the row channels at 106% to 118% of their usable tracks (miss) | run 026 |
+| SLVT share | 28% or less | slice 26.2% (run 026), top 11.2% (run 024) | runs 024, 026, `make vt-share` |
+| Core skew across the hierarchy | 100 ps | 592.1 ps at SS on the flat routed design; 383.6 ps at the top's clock tree stage with its trunk, 381.8 ps of it inside the old slice, whose new tree spreads its registers from 330.1 to 457.4 ps at SS once routed (run 026, mean 393.5 ps, not yet measured across the hierarchy) (miss) | runs 024, 025, 026 |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.33% on VDD and VSS (run 026, pass); top VDD 3.11%, VSS 3.41% (miss), 1.62%/1.57% on a copy of that route with only the new grid rebuilt (run 025) | runs 024, 025, 026, sign-off |
 | Power | about 0.5 W for the block | 310.8 mW for the block on the workload at TT, 37.66 mW of it each slice | run 024, sign-off |
 | Scan shift, every chain | every chain shifts | all 39 top chains and 4 slice chains pass on the routed final databases | run 024 |
 | Line and branch coverage | 90% | 99.75% lines, 98.85% branches | `signoff --only coverage` |
