@@ -284,6 +284,23 @@ abstract, facing the row channels, cut the overflow of a placed top from
 31,223 to 9,165 tracks (runs record 015) and left the spine almost clear. That needs the pin
 sides of the plan and of ``scripts/check_floorplan.tcl`` changed first.
 
+L2 port registers
+~~~~~~~~~~~~~~~~~
+
+The L2 port registers serve both revisions' pins, on the north edge and on
+the east edge below the notch, so they stand near the notch's inner corner.
+``flow/scripts/top_port_registers.tcl`` holds them in the spine beside the
+notch, from its inner corner up to the row channel above the slice there,
+and in 120 um of that channel west of the spine, ordered by their north-edge
+pins, so that the base's L2 wires climb onto M7 over the west column from
+the channel. Any cut of the spine between the corner and the north edge
+carries the base's 559 L2 wires and the upper slices' fill broadcast
+wherever the registers stand: in trial t5bi of runs record 026, 598 nets
+crossed it beside the notch against 438 usable tracks. Held as one block on
+the notch-south strip, the registers' north-bound wires cut the corner
+through the notch, where the router has no tracks, and the global route
+overflowed by 7,109 tracks instead of 2,962.
+
 M6 bands at the slices' pin edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
