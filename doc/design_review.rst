@@ -275,7 +275,12 @@ built. A row whose cover has not run yet says so.
      - The failing enables are listed with a registered coarse enable and a
        hold mux ahead of D as their fix; the RTL change has not been made.
      - Open: the mask, plane and fill gate enables miss by 17 to 115 ps in
-       trial clk7
+       trial clk7. In the slice the reset now reaches the gates from a
+       register beside its pin, and port-fed gates are split into clones
+       that clock their registers directly; the fill beat gate's clones
+       still miss by 16.6 ps at TT on the routed slice, and the top's fill
+       data gate is its worst endpoint after the tree (-52.5 ps, trial t5b,
+       runs record 026)
    * - C-9
      - Timing repair cloned clock gates, and the clones fell outside the
        alignment.
