@@ -277,9 +277,16 @@ before the repair, far from the sign-off's extracted -208.4 ps and met hold.
 The detailed route of the 2,227 touched nets with every other wire kept
 counted 3,324,927 violations in its first pass and was stopped, as the
 slice's first ECO had been with its wires kept (runs record 024). The ECO
-that routes every signal net again on its guides was started after it; the
-net of the last route violation is routed again with the repaired ones
-(``ECO_REROUTE_NETS``, commit eba0fcc).
+that routes every signal net again on its guides (83,733 nets) was started
+after it, with the net of the last route violation among the repaired ones
+(``ECO_REROUTE_NETS``, commit eba0fcc). Its detailed route converged more
+slowly than the first: 33,145, 7,953, 5,878, 1,219, 818, 726, 605, 492, 465,
+462, 418, 339 and 265 violations after its first 13 iterations (1 h 8 min),
+against 389 after the first route's 11th. It was still running when this
+record landed, so the ECO has no result. Since the ECO repairs on estimated
+wires that read +43.6 ps where the sign-off reads -208.4 ps, it may not see
+the detoured broadcast nets at all; buffering those nets before the
+detailed route, or repairing on extracted wires, is the next attempt.
 
 The top's global route
 ----------------------
