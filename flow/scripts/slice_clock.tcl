@@ -554,6 +554,52 @@ for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -placement
 }
 
+# Bring the registers that no gate clocks up to the mean with stages ahead of their clock pins. The reset register
+# beside the rst_n pin hangs on a short leaf of the root tree and was clocked 54.3 ps before the registers' mean at
+# SS in variant s5, over the port registers' 45.45 ps (runs record 026).
+proc gated {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[clock_gate $inst]} {
+            return 1
+        }
+        if {![tree_buffer $inst]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+set ungated {}
+foreach inst [$block getInsts] {
+    if {[register $inst] && [$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL" \
+        && ![gated [$inst findITerm CLK]]} {
+        lappend ungated [$inst findITerm CLK]
+    }
+}
+estimate_parasitics -placement
+set lifted 0
+foreach iterm $ungated {
+    set name [tidy [[$iterm getInst] getName]]
+    for {set stage 0} {$stage < 8} {incr stage} {
+        set error [expr {[late_arrival $iterm] - $target}]
+        if {$error >= -$half_stage} {
+            break
+        }
+        buffer_ahead $block $iterm BUFx2_ASAP7_75t_L "clock_lift_${name}_$stage"
+        incr lifted
+        estimate_parasitics -placement
+    }
+    puts [format "slice_clock: ungated %s at %+.1f ps from the registers' mean" [plain [[$iterm getInst] getName]] \
+        [expr {[late_arrival $iterm] - $target}]]
+}
+puts "slice_clock: $lifted stages ahead of [llength $ungated] ungated registers"
+
 # Legalise and trim the stage drives
 detailed_placement
 set stages {}
