@@ -26,11 +26,37 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 check_placement
 
+# Repair again on the routes that the incremental routes left. In variant s5 the repair ended at -80.4 ps of setup,
+# and the incremental route after it, with its congestion allowed, detoured the new and resized nets: the stage then
+# read -186.5 ps, and the sign-off -208.4 ps, worst through one buffer driving the slope broadcast of lanes 4 to 7
+# over 295 um of wire with 0.65 ns of slew at its far pins (runs record 026). Each further pass repairs slew,
+# capacitance, setup and hold on the routes as they now stand, with the config's slew margin kept for the detailed
+# route's own detours.
+set passes [expr {[info exists ::env(SLICE_GRT_REPAIR_PASSES)] ? $::env(SLICE_GRT_REPAIR_PASSES) : 1}]
+if {[info exists ::env(SLICE_GRT_TNS_END_PERCENT)]} {
+    set ::env(TNS_END_PERCENT) $::env(SLICE_GRT_TNS_END_PERCENT)
+}
+for {set pass 1} {$pass < $passes} {incr pass} {
+    estimate_parasitics -global_routing
+    puts "slice_grt: repair pass [expr {$pass + 1}] of $passes"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    repair_design -verbose -slew_margin $::env(SLICE_GRT_SLEW_MARGIN) -cap_margin $::env(SLICE_GRT_CAP_MARGIN)
+    estimate_parasitics -global_routing
+    repair_timing_helper
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_pass$pass.rpt
+    check_placement
+}
+
 # Report timing on the global routes
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

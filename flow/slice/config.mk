@@ -74,3 +74,11 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.35 M4 0.10 M5 0.10
 # repair at global route is left out, because its incremental routes stop on the congestion (runs record 025).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export CLOCK_NDR_OFF = 1
+# After the incremental routes the global route repairs again (flow/scripts/slice_grt.tcl): in variant s5 they took
+# setup from -80.4 to -186.5 ps. The further pass keeps 20% of slew and 10% of capacitance in hand for the detailed
+# route's detours (175 pins over slew at the sign-off of s5) and works on 30% of the failing endpoints instead of 5%
+# (runs record 027).
+export SLICE_GRT_REPAIR_PASSES = 2
+export SLICE_GRT_SLEW_MARGIN = 20
+export SLICE_GRT_CAP_MARGIN = 10
+export SLICE_GRT_TNS_END_PERCENT = 30
