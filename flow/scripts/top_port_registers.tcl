@@ -78,11 +78,24 @@ proc port_registers_spread_l2 {registers} {
     set channel_y1 [tcl::mathfunc::min {*}[lmap box $west {expr {[lindex $box 1] > $channel_y0 ? [lindex $box 1] : 1e12}}]]
     set channel_y1 [expr {int($channel_y1)}]
 
-    # Take the spine from the notch's corner up to the channel's top, and 120 um of the channel west of the spine
+    # Take the spine from the notch's corner up to the channel's top, and 120 um of the channel west of the spine. The
+    # channel in front of the moat is blocked (port_registers_block_moat), because a register there reaches its
+    # north-edge pin only across a slice strip with no vertical track. The channel part reaches further west by the
+    # moat's width instead.
     set channel_length [expr {round(120.0 * $units)}]
-    set areas [list \
-        [list [expr {$spine_x0 + $margin}] [expr {$notch_y + $margin}] [expr {$spine_x1 - $margin}] [expr {$channel_y1 - $margin}]] \
-        [list [expr {$spine_x0 - $channel_length}] [expr {$channel_y0 + $margin}] $spine_x0 [expr {$channel_y1 - $margin}]]]
+    set band [expr {round(([info exists ::env(SLICE_BAND)] ? $::env(SLICE_BAND) : 0) * $units)}]
+    set moat [expr {round(([info exists ::env(SLICE_BAND_MOAT)] ? $::env(SLICE_BAND_MOAT) : 0) * $units)}]
+    set channel_y0 [expr {$channel_y0 + $margin}]
+    set channel_y1 [expr {$channel_y1 - $margin}]
+    set areas [list [list [expr {$spine_x0 + $margin}] [expr {$notch_y + $margin}] [expr {$spine_x1 - $margin}] $channel_y1]]
+    if {$moat > 0} {
+        set moat_x1 [expr {$spine_x0 - $band}]
+        set moat_x0 [expr {$moat_x1 - $moat}]
+        lappend areas [list [expr {$spine_x0 - $channel_length - $moat}] $channel_y0 [expr {$moat_x0 - $margin}] $channel_y1]
+        lappend areas [list [expr {$moat_x1 + $margin}] $channel_y0 $spine_x0 $channel_y1]
+    } else {
+        lappend areas [list [expr {$spine_x0 - $channel_length}] $channel_y0 $spine_x0 $channel_y1]
+    }
     set area 0.0
     foreach box $areas {
         lassign $box x0 y0 x1 y1
@@ -126,6 +139,84 @@ proc port_registers_spread_l2 {registers} {
     }
     puts "top_port_registers: spread $count L2 port registers over [format %.0f [expr {$area / $units / $units}]] um2\
         of the spine beside the notch and the row channel above it, every $rows rows and $sites sites"
+}
+
+# Keep cells out of the row channels where they face the moat, the strip past each band's inner edge where the global
+# router takes M7 off its grid (SLICE_BAND_MOAT in flow/scripts/top_grt.tcl). A cell there that connects across a
+# slice finds neither a vertical track over the slice nor a horizontal one, since the slice blocks M6 outside its
+# band. In trial t5bi of runs record 026, 731 of the 865 tracks of overflow lay over the moat of W3 and W4, at zero
+# capacity, where the arbiter's packing logic in the channels on either side of W3 crossed it. The blockages are
+# cut around the tap cells, because a tap cell inside a blockage fails the detailed placer's row check.
+proc port_registers_block_moat {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set band [expr {round(([info exists ::env(SLICE_BAND)] ? $::env(SLICE_BAND) : 0) * $units)}]
+    set moat [expr {round(([info exists ::env(SLICE_BAND_MOAT)] ? $::env(SLICE_BAND_MOAT) : 0) * $units)}]
+    if {$moat <= 0} {
+        return
+    }
+
+    # Find the channels between the slices of each column, and the moat's columns above them
+    set columns {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "depth_slice"} {
+            dict lappend columns [[$inst getBBox] xMin] $inst
+        }
+    }
+    set boxes {}
+    dict for {x column} $columns {
+        set column [lsort -integer -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $column]
+        for {set row 1} {$row < [llength $column]} {incr row} {
+            set below [[lindex $column [expr {$row - 1}]] getBBox]
+            set above [lindex $column $row]
+            set box [$above getBBox]
+            if {[$above getOrient] eq "R0"} {
+                set x1 [expr {[$box xMax] - $band}]
+                set x0 [expr {$x1 - $moat}]
+            } else {
+                set x0 [expr {[$box xMin] + $band}]
+                set x1 [expr {$x0 + $moat}]
+            }
+            lappend boxes [list $x0 [$below yMax] $x1 [$box yMin]]
+        }
+    }
+
+    # Block each row's stretch between its tap cells
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+            set box [$inst getBBox]
+            lappend taps [list [$box xMin] [$box yMin] [$box xMax]]
+        }
+    }
+    set count 0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box yMin] < $y0 || [$row_box yMax] > $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} {
+                continue
+            }
+            set start $x0
+            foreach tap [lsort -integer -index 0 $taps] {
+                lassign $tap tap_x0 tap_y tap_x1
+                if {$tap_y != [$row_box yMin] || $tap_x1 <= $x0 || $tap_x0 >= $x1} {
+                    continue
+                }
+                if {$tap_x0 > $start} {
+                    odb::dbBlockage_create $block $start [$row_box yMin] $tap_x0 [$row_box yMax]
+                    incr count
+                }
+                set start $tap_x1
+            }
+            if {$start < $x1} {
+                odb::dbBlockage_create $block $start [$row_box yMin] $x1 [$row_box yMax]
+                incr count
+            }
+        }
+    }
+    puts "top_port_registers: [llength $boxes] row channels kept free of cells over [expr {$moat / double($units)}] um\
+        past the bands ($count blockages)"
 }
 
 # Hold each chain on the sites inward from its pin
@@ -209,5 +300,6 @@ proc port_registers_release {} {
 if {[info exists ::port_register_insts]} {
     port_registers_release
 } else {
+    port_registers_block_moat
     port_registers_hold
 }
