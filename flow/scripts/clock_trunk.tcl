@@ -46,7 +46,9 @@ proc trunk_place {inst x y} {
             }
             set span [expr {int(ceil($width / double($pitch)))}]
             set column [expr {max(0, min(($row_x1 - $row_x0) / $pitch - $span, round(($left - $row_x0) / double($pitch))))}]
-            for {set shift 0} {$shift < 80} {incr shift} {
+            # The fallback searches 26 um to either side, past a blocked stretch of a row channel
+            set shifts [expr {$kind eq "cells" ? 80 : 960}]
+            for {set shift 0} {$shift < $shifts} {incr shift} {
                 set trial [expr {$column + ($shift % 2 ? 1 : -1) * (($shift + 1) / 2)}]
                 set free [expr {$trial >= 0 && $row_x0 + ($trial + $span) * $pitch <= $row_x1}]
                 if {$free && [dict exists $taken "$row_y $row_x0"]} {
@@ -112,6 +114,29 @@ proc trunk_sites {} {
                 if {[string match clock_* [$inst getName]] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
                     dict lappend trunk "[$box yMin] $row_x0" $used
                 }
+            }
+        }
+    }
+
+    # Take the sites under placement blockages too, such as the row channels in front of the moat
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
+        set box [$blockage getBBox]
+        dict for {row_y segments} $sites {
+            if {$row_y < [$box yMin] || $row_y >= [$box yMax]} {
+                continue
+            }
+            foreach segment $segments {
+                lassign $segment row_x0 row_x1 orient pitch
+                if {[$box xMax] <= $row_x0 || [$box xMin] >= $row_x1} {
+                    continue
+                }
+                set used [list [expr {max(0, ([$box xMin] - $row_x0) / $pitch)}] \
+                    [expr {(min([$box xMax], $row_x1) - $row_x0 + $pitch - 1) / $pitch}]]
+                dict lappend cells "$row_y $row_x0" $used
+                dict lappend trunk "$row_y $row_x0" $used
             }
         }
     }
