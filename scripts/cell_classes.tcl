@@ -37,7 +37,19 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     set class logic
+    # Count a buffer on a clock net with the tree, whatever its name: the slice's gate delays and lifts
+    # (slice_clock.tcl) drive clock nets under names of their own
+    if {![string match ICG* [$master getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set class clock_tree
+            }
+        }
+    }
     dict for {candidate prefixes} $classes {
+        if {$class ne "logic"} {
+            break
+        }
         foreach prefix $prefixes {
             if {[string match "${prefix}*" $name]} {
                 set class $candidate
