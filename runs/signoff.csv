@@ -1,19 +1,19 @@
 name,figure,value
-depth_slice,bench_cycles,5607
+depth_slice,bench_cycles,5838
 depth_slice,bench_hit_latency_cycles,11
 depth_slice,bench_hit_samples_per_cycle,128
-depth_slice,cell_area_um2,10400.4
+depth_slice,cell_area_um2,10644.4
 depth_slice,core_area_um2,21266.4
 depth_slice,die_area_um2,21934.7
 depth_slice,excepted_endpoints,0
 depth_slice,exceptions,4
-depth_slice,hold_slack_ns,0.003743
+depth_slice,hold_slack_ns,0.004423
 depth_slice,period_ns,0.909
-depth_slice,power_mw,37.662
-depth_slice,setup_slack_ns,-0.163111
-depth_slice,synth_cells,66943
-depth_slice,timed_endpoints,32636
-depth_slice,wire_length_um,588120
+depth_slice,power_mw,39.0069
+depth_slice,setup_slack_ns,-0.135182
+depth_slice,synth_cells,68991
+depth_slice,timed_endpoints,33344
+depth_slice,wire_length_um,628977
 depth_unit,bench_cycles,5607
 depth_unit,bench_hit_latency_cycles,11
 depth_unit,bench_hit_samples_per_cycle,128
