@@ -133,13 +133,17 @@ on the same edge at x = 166.43 um and clocks only the register ring node.
 The two clocks are asynchronous to each other. Drive both from your clock
 tree at the pin.
 
-The insertion delay from ``clk`` to the top's registers is 953.6 ps at the
-slow corner on average, with each slice's registers 49.6 ps earlier to
-160.8 ps later (runs record 024, ``make hierarchy-skew`` on the routed
-base). This figure is current and open: the core skew across the hierarchy
-is 592.1 ps against the specification's 100 ps, and the clock distribution
-is being redesigned, which will shorten the insertion. The revision's ECO
-does not touch the clock tree, so its insertion is the base's.
+The insertion delay from ``clk`` to the top's registers is 740.8 ps at the
+slow corner on average, and each slice's registers arrive 8.1 to 11.0 ps
+later, with the clock trunk at its tree stage and the routed slice (runs
+record 027, ``make hierarchy-skew-cts``: the top's wires estimated from
+placement, the slice's extracted). The core skew across the hierarchy there
+is 94.9 ps at SS, 92.3 ps at TT and 97.6 ps at FF against the
+specification's 100 ps. The routed base last measured, in runs record 024
+before the trunk, read 953.6 ps and 592.1 ps of skew; a routed top with the
+trunk has not been measured, so treat the figure as an estimate. The
+revision's ECO does not touch the clock tree, so its insertion is the
+base's.
 
 Power
 -----

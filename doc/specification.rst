@@ -348,13 +348,15 @@ the top aims at this figure:
 ============ ============== ================ ==================
 Corner       Mean insertion Flops            SRAM clock pins
 ============ ============== ================ ==================
-Slow (SS)    357.7 ps       283.9 to 543.1   153.7 to 268.6 ps
-Typical (TT) 272.7 ps       219.0 to 422.2   122.4 to 218.5 ps
-Fast (FF)    225.2 ps       181.6 to 356.7   105.6 to 191.4 ps
+Slow (SS)    404.0 ps       348.5 to 447.5   361.4 to 412.7 ps
+Typical (TT) 322.4 ps       263.6 to 357.8   295.9 to 329.0 ps
+Fast (FF)    276.7 ps       215.1 to 313.9   258.7 to 283.1 ps
 ============ ============== ================ ==================
 
-The figures are for the routed slice of runs record 024 (variant ``sband30``)
-with its extracted wires; the SRAM columns give ``rclk`` only. After the tree,
+The figures are for the routed slice of runs record 027 (variant ``s6``)
+with its extracted wires; the SRAM column gives both ``rclk`` and ``wclk``.
+The slice of runs record 024 read 357.7 ps at SS, its flops 283.9 to
+543.1 ps and its SRAM clock pins 153.7 to 268.6 ps. After the tree,
 the flow delays each tap, and then each clock gate and ungated flop below it,
 in stages of the trunk's buffer placed beside its clock pin, until the mean
 arrival of the registers behind it meets the slice pins' arrival plus
@@ -418,14 +420,15 @@ record 024). The unshared part and the cost of the derates by class of path:
 Paths between                     Unshared,      Setup at SS  Hold at FF
                                   each side (SS)
 ================================= ============== ============ ===========
-A top and a slice register of the 418 ps         42 ps        26 ps
+A top and a slice register of the 464 ps         46 ps        30 ps
 same row
-Registers of different rows, or   594 ps         60 ps        38 ps
+Registers of different rows, or   640 ps         64 ps        41 ps
 the top's registers and a far row
 ================================= ============== ============ ===========
 
 The same-row figure is the row node and the slice buffer (60 ps) and the
-slice's 358 ps on one side, matched by the tap chain, stages and gate on the
+slice's 404 ps on one side (the routed slice of runs record 027; 358 ps in
+runs record 024 gave 418 ps and 594 ps), matched by the tap chain, stages and gate on the
 other; paths between rows add up to four fold stages (176 ps) on each side.
 The cost is 5% late on the launch and 5% early on the capture, on top of the
 setup uncertainty of 27 ps and the hold uncertainty of 8 ps. The slice's
