@@ -277,10 +277,12 @@ built. A row whose cover has not run yet says so.
      - Open: the mask, plane and fill gate enables miss by 17 to 115 ps in
        trial clk7. In the slice the reset now reaches the gates from a
        register beside its pin, and port-fed gates are split into clones
-       that clock their registers directly; the fill beat gate's clones
-       still miss by 16.6 ps at TT on the routed slice, and the top's fill
-       data gate is its worst endpoint after the tree (-52.5 ps, trial t5b,
-       runs record 026)
+       that clock their registers directly; the fill beat gate is the
+       routed slice's worst endpoint, -135.2 ps at SS from ``fill_id`` with
+       178 ps of the path in the buffers that carry the enable to its 17
+       gates (variant s6, runs record 027), and the top's fill data gate is
+       its worst endpoint after the tree (-52.5 ps in trial t5b, runs
+       record 026; -64.4 ps in t6, runs record 027)
    * - C-9
      - Timing repair cloned clock gates, and the clones fell outside the
        alignment.
@@ -294,7 +296,8 @@ built. A row whose cover has not run yet says so.
      - ``make hierarchy-skew-cts`` estimates the top's wires from placement
        and fails on a partly annotated driver.
      - Trials clk2 to clk6: 383.6 ps at SS, 381.8 ps of it inside the old
-       slice
+       slice; trial t6 with the routed slice s6: 94.9 ps at SS, 92.3 ps at
+       TT, 97.6 ps at FF (runs record 027)
    * - C-11
      - The slice insertion that the top aims at is a constant and goes stale
        when the slice changes.
@@ -302,7 +305,9 @@ built. A row whose cover has not run yet says so.
      - ``slice_insertion.tcl`` measures one corner a run, and the
        specification asks for a new measure with each slice; reading it from
        the slice build is not automated.
-     - Open
+     - Open: set by hand to s6's 404 ps, and the tree of t6, padded to s5's
+       394 ps, put the slices 8.1 to 11.0 ps after the top at SS (runs
+       record 027)
    * - C-12
      - The SRAM write clock pins were not counted in the skew.
      - low

@@ -71,11 +71,28 @@ Runs record 026 rebuilt the slice from its synthesis and routed it
   power, gate-level simulation and equivalence pass. Its timing ECO had not
   finished when this landed.
 
+Runs record 027 rebuilt the slice's tree and routes on that placement
+(variant `s6`):
+
+- The global route repairs a second time on the routes that its incremental
+  routes left, because in `s5` they had detoured the repaired nets (setup
+  -80.4 ps before them, -186.5 ps after). The reset register is lifted
+  towards the registers' mean at the tree stage.
+- The detailed route ends with no violation. The sign-off is OPEN on slack
+  (setup -135.2 ps at SS on 280 endpoints, worst into the fill beat gate's
+  enable from `fill_id`; output setup -17.2 ps; hold met), clocks (the
+  reset register, 47.3 ps early) and electrical (slew on 50 pins).
+  Everything else passes, and `runs/signoff.csv` holds its figures.
+- The top was built for the first time in the release order, from
+  synthesis on the routed slice `s5`'s views (trial `t6`). At its tree stage,
+  with the routed `s6`, the skew across the hierarchy is 94.9 ps at SS,
+  92.3 ps at TT and 97.6 ps at FF against 100 ps (`make hierarchy-skew-cts`).
+
 The top was judged at global route only. With its L2 port registers spread
 over the spine above the notch's corner and the row channel there, the
 overflow fell from 7,109 to 2,962 tracks (865 with 25 router iterations),
 still above the 60% track budget in the spine and row channels. No top has
-been built on the routed `s5`. The release run (`make signoff`), which
+been routed in detail since runs record 024. The release run (`make signoff`), which
 builds the slice, its ECO, the top on the routed slice's views and the
 revision from a clean checkout, has not run to its end. The figures below
 come from runs record 024 unless the table names a later record. Every open
@@ -86,18 +103,18 @@ item is in `signoff/pending`.
 | Hit rate | at least 128 samples/cycle | 128.00 | bench `test=workload` (RTL and both netlists) |
 | Hit rate at the clock | at least 140.8 Gsamples/s | 140.81 at 909 ps, once timing closes | run 024, sign-off |
 | Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` |
-| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -208.4 ps, 343 endpoints; hold +6.2 ps at FF (miss) | run 026, sign-off of `s5` |
+| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -135.2 ps, 280 endpoints; output setup -17.2 ps; hold met at every corner (miss) | run 027, sign-off of `s6` |
 | Core clock, top | 909 ps | setup -646.7 ps, 1,244 endpoints; hold -186.4 ps at FF (miss); routed on the placed slice's abstract with 206 route violations | run 024, sign-off |
-| Slice cells | about 67,000 placed before the tree (first estimate 26,000); size check at most 78,000 synthesized logic cells (1.5 times the bar of 52,000) | size check pass; 64,320 logic, 1,791 clock tree, 13,923 repair and 3,869 port buffers routed | run 026, sign-off of `s5` and `make cell-classes` |
+| Slice cells | about 67,000 placed before the tree (first estimate 26,000); size check at most 78,000 synthesized logic cells (1.5 times the bar of 52,000) | size check pass; 64,207 logic, 1,907 clock tree, 13,152 repair and 3,879 port buffers routed | run 027, sign-off of `s6` and `make cell-classes` |
 | Top cells | about 26,000 placed before the tree (first estimate 15,000); size check at most 45,000 synthesized logic cells (1.5 times the bar of 30,000) | 17,861 logic cells in the size check (pass); 20,750 logic, 1,362 clock tree, 15,007 repair and 1,047 port buffers routed | run 024, sign-off and `make cell-classes` |
-| Route violations | none at either level | slice 1 after 30 iterations (run 026); top 206 at the iteration limit, and 997 DRC markers on 612 of its 3,060 windows (run 024) (miss) | runs 024, 026 |
+| Route violations | none at either level | slice 0 after 15 iterations (run 027, pass); top 206 at the iteration limit, and 997 DRC markers on 612 of its 3,060 windows (run 024) (miss) | runs 024, 027 |
 | Flat timing across the hierarchy | 909 ps at every corner and mode | func SS setup -646.7 ps (-528.7 ps across the hierarchy), hold -115.4 ps; FF hold -186.4 ps; shift hold -23.7 to -110.1 ps (miss) | run 024, `make flat-timing` |
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
 | Top congestion by region | under 60% | 2,962 tracks of overflow at global route with the L2 port registers spread (variant t5b), 865 with 25 router iterations; by guides the spine at 131% to 136% and the row channels at 106% to 118% of their usable tracks (miss) | run 026 |
-| SLVT share | 28% or less | slice 26.2% (run 026), top 11.2% (run 024) | runs 024, 026, `make vt-share` |
-| Core skew across the hierarchy | 100 ps | 592.1 ps at SS on the flat routed design; 383.6 ps at the top's clock tree stage with its trunk, 381.8 ps of it inside the old slice, whose new tree spreads its registers from 330.1 to 457.4 ps at SS once routed (run 026, mean 393.5 ps, not yet measured across the hierarchy) (miss) | runs 024, 025, 026 |
+| SLVT share | 28% or less | slice 27.1% (run 027), top 11.2% (run 024) | runs 024, 027, `make vt-share` |
+| Core skew across the hierarchy | 100 ps | at the top's clock tree stage in the release order (trial `t6`, wires estimated from placement) with the routed slice `s6`: 94.9 ps at SS, 92.3 ps at TT, 97.6 ps at FF (pass at that stage); 592.1 ps at SS on the last flat routed design, before the trunk (run 024); no top with the trunk has been routed (miss) | runs 024, 027, `make hierarchy-skew-cts` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.33% on VDD and VSS (run 026, pass); top VDD 3.11%, VSS 3.41% (miss), 1.62%/1.57% on a copy of that route with only the new grid rebuilt (run 025) | runs 024, 025, 026, sign-off |
 | Power | about 0.5 W for the block | 310.8 mW for the block on the workload at TT, 37.66 mW of it each slice | run 024, sign-off |
 | Scan shift, every chain | every chain shifts | all 39 top chains and 4 slice chains pass on the routed final databases | run 024 |
