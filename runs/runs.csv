@@ -91,3 +91,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 026_slice_reset_leaf_gates_band_edge,top,global route (revised L2 pins on the base placement; grtr),,,,18455,,,
 026_slice_reset_leaf_gates_band_edge,top,global route (new RTL; L2 port registers spread; t5b),,,,2962,,,
 026_slice_reset_leaf_gates_band_edge,top,global route (t5b with 25 iterations; t5bi),-1989.9,,,865,,,
+027_slice_repair_after_route_and_top_release_order,slice,clock tree (s5 placement; ungated reset register lifted; s6),-52.1,-765.7,,,,,
+027_slice_repair_after_route_and_top_release_order,slice,global route (second repair pass after the incremental routes; s6),-112.6,-2166.8,12.9,3,,,
+027_slice_repair_after_route_and_top_release_order,slice,detailed route (s6; 15 iterations),,,,,0,,
+027_slice_repair_after_route_and_top_release_order,slice,sign-off (s6),-135.2,-6635,4.4,,0,10644,
+027_slice_repair_after_route_and_top_release_order,top,clock tree (release order on routed s5 views; t6),-64.4,,8.2,,,,
+027_slice_repair_after_route_and_top_release_order,top,clock tree (moat channels blocked; t6a),-35.0,,-20.2,,,,
