@@ -339,6 +339,17 @@ in part, and 235 past the bands' inner edges; that grid doubled the drop,
 and the flow's grid, with wider M3 straps, left 1,304 on 30 um bands. The
 flow takes 30 um.
 
+The row channels in front of each band's moat (the 20 um past the band's
+inner edge, where ``flow/scripts/top_grt.tcl`` takes M7 off the router's
+grid) hold no cells. A cell there joins cells in the channels on either
+side across a slice where the router has neither M6 nor M7: in trial t5bi
+731 of the 865 tracks of overflow lay over the moat of W3 and W4, at zero
+capacity, on the arbiter's packing path (runs record 027).
+``flow/scripts/top_port_registers.tcl`` blocks those channel stretches
+before global placement, and the L2 registers' channel part ends 20 um
+further west round them. The global route with the blockages (trial t6a)
+has no result yet.
+
 Clocking
 --------
 
