@@ -347,8 +347,10 @@ side across a slice where the router has neither M6 nor M7: in trial t5bi
 capacity, on the arbiter's packing path (runs record 027).
 ``flow/scripts/top_port_registers.tcl`` blocks those channel stretches
 before global placement, and the L2 registers' channel part ends 20 um
-further west round them. The global route with the blockages (trial t6a)
-has no result yet.
+further west round them. With the blockages (trial t6a) the global route
+still overflowed, by 1,186 tracks, now over W4's moat beside the notch's
+corner, and the spine still carries 134% to 138% of its usable tracks by
+guides: the demand through the spine is the cause still to cut.
 
 Clocking
 --------

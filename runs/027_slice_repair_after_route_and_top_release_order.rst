@@ -275,9 +275,41 @@ Setup after the tree is -35.0 ps on 22 endpoints (worst
 reason not found.
 
 ``t6a``'s global route without repair, with t5bi's 25 overflow iterations so
-that the two compare (4 threads, from 17:58 UTC), was at its 20th iteration
-at 19:03 UTC, about 11 minutes an iteration, and had no result when this
-record was written.
+that the two compare (4 threads, 17:58 to 20:02 UTC), overflowed by 1,186
+tracks, more than t5bi's 865:
+
+.. list-table:: Top global route, 25 iterations, no repair
+   :header-rows: 1
+
+   * - Trial
+     - Overflow (M6, M7)
+     - Spine / row channels / over slices / notch
+     - Spine below / beside the notch, by guides
+     - Row channels, by guides
+   * - t5bi (runs record 026, tree-stage slice views)
+     - 865 (670 on M6)
+     - 22 / 20 / 764 / 30
+     - 131% / 136%
+     - 56% to 118%
+   * - t6a (routed s5 views, moat channels blocked)
+     - 1,186 (966, 107)
+     - 42 / 14 / 1,057 / 68
+     - 134% / 138%
+     - 67% to 119%
+
+Before any repair ``t6a`` reads setup -1,696.3 ps and hold -89.2 ps at
+global route. The blockages did not cure the overflow: it moved from W3's
+moat to W4's, beside the notch's inner corner, as horizontal M6 lines over
+the slice at x = 160 to 190 um. The two trials also differ in the slice's
+views (the routed slice's abstract obstructs its edge strips), so not all of
+the change is the blockages'. The spine's demand by guides is unchanged at
+134% and 138% of its usable tracks, so the cause is still the number of
+nets through the spine, not only where the channel cells stand.
+
+.. image:: img/top_grt_t6a.png
+
+Trial t6a at global route: cells in blue, grid cells with overflow in red,
+over W4 beside the notch's inner corner.
 
 Not run or not finished
 -----------------------
@@ -289,6 +321,7 @@ Not run or not finished
   first global route of ``t6a`` with its repair (2 threads, from 16:19 UTC)
   ended without a result when the session that ran it stopped; the route
   reported above is a second one, without repair.
+- CI on a clean clone of 1711a37 passed in 22 minutes 49 seconds.
 - The slice still misses setup at the fill beat gate's enable, its reset
   register's clock and slew on 50 pins (the pending rows give the figures).
   Neither the per-gate compare nor a lift at the global route stage was

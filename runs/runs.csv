@@ -97,3 +97,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 027_slice_repair_after_route_and_top_release_order,slice,sign-off (s6),-135.2,-6635,4.4,,0,10644,
 027_slice_repair_after_route_and_top_release_order,top,clock tree (release order on routed s5 views; t6),-64.4,,8.2,,,,
 027_slice_repair_after_route_and_top_release_order,top,clock tree (moat channels blocked; t6a),-35.0,,-20.2,,,,
+027_slice_repair_after_route_and_top_release_order,top,global route (moat channels blocked; 25 iterations; no repair; t6a),-1696.3,-237820.6,-89.2,1186,,,

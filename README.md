@@ -87,6 +87,8 @@ Runs record 027 rebuilt the slice's tree and routes on that placement
   synthesis on the routed slice `s5`'s views (trial `t6`). At its tree stage,
   with the routed `s6`, the skew across the hierarchy is 94.9 ps at SS,
   92.3 ps at TT and 97.6 ps at FF against 100 ps (`make hierarchy-skew-cts`).
+  With the row channels in front of the moats blocked, its global route
+  still overflows, by 1,186 tracks (t6a).
 
 The top was judged at global route only. With its L2 port registers spread
 over the spine above the notch's corner and the row channel there, the
@@ -112,7 +114,7 @@ item is in `signoff/pending`.
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
-| Top congestion by region | under 60% | 2,962 tracks of overflow at global route with the L2 port registers spread (variant t5b), 865 with 25 router iterations; by guides the spine at 131% to 136% and the row channels at 106% to 118% of their usable tracks (miss) | run 026 |
+| Top congestion by region | under 60% | 1,186 tracks of overflow at global route in the release order with the moat channels blocked (variant t6a, 25 iterations), 865 for t5bi (run 026); by guides the spine at 134% to 138% and the row channels at 67% to 119% of their usable tracks (miss) | runs 026, 027 |
 | SLVT share | 28% or less | slice 27.1% (run 027), top 11.2% (run 024) | runs 024, 027, `make vt-share` |
 | Core skew across the hierarchy | 100 ps | at the top's clock tree stage in the release order (trial `t6`, wires estimated from placement) with the routed slice `s6`: 94.9 ps at SS, 92.3 ps at TT, 97.6 ps at FF (pass at that stage); 592.1 ps at SS on the last flat routed design, before the trunk (run 024); no top with the trunk has been routed (miss) | runs 024, 027, `make hierarchy-skew-cts` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.33% on VDD and VSS (run 026, pass); top VDD 3.11%, VSS 3.41% (miss), 1.62%/1.57% on a copy of that route with only the new grid rebuilt (run 025) | runs 024, 025, 026, sign-off |
