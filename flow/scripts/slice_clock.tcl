@@ -1,116 +1,12 @@
 # Slice clock tree after the tree builder
 
 source [file join [file dirname [info script]] slice_clock_banks.tcl]
+source [file join [file dirname [info script]] slice_clock_procs.tcl]
 
 set block [ord::get_db_block]
 set ::slice_units [expr {double([$block getDbUnitsPerMicron])}]
 bank_columns $block
 set_propagated_clock [all_clocks]
-
-# Recognise tree buffers
-proc tree_buffer {inst} {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-        return 0
-    }
-    set input [$inst findITerm A]
-    expr {$input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"}
-}
-
-# Recognise the builder's dummy loads, which drive nothing
-proc dummy_load {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return 0
-        }
-    }
-    return 1
-}
-
-proc clock_gate {inst} {
-    string match ICG* [[$inst getMaster] getName]
-}
-
-proc register {inst} {
-    set master [$inst getMaster]
-    expr {[$master isSequential] && ![$master isBlock] && ![clock_gate $inst]}
-}
-
-proc plain {name} {
-    string map {\\ {}} $name
-}
-
-proc tidy {name} {
-    string map {\\ {} [ _ ] {} . _ / _} $name
-}
-
-proc centre {iterms} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    list [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]
-}
-
-proc distance {a b} {
-    lassign [$a getAvgXY] found ax ay
-    lassign [$b getAvgXY] found bx by
-    expr {abs($ax - $bx) + abs($ay - $by)}
-}
-
-proc clock_net {block name} {
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-proc new_buffer {block master name x y} {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-# Insert a buffer ahead of a pin
-proc buffer_ahead {block iterm master name} {
-    set net [$iterm getNet]
-    lassign [$iterm getAvgXY] found x y
-    set buffer [new_buffer $block $master $name $x $y]
-    [$buffer findITerm A] connect $net
-    set output [clock_net $block "${name}_net"]
-    [$buffer findITerm Y] connect $output
-    $iterm disconnect
-    $iterm connect $output
-    return $buffer
-}
-
-# Read a late arrival at the slow corner, the first loaded
-proc late_arrival {iterm} {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set value [get_property [get_pins $name] arrival_max_rise]
-    if {$value eq ""} {
-        error "slice_clock: no clock arrival at $name"
-    }
-    return $value
-}
-
-# Collect the registers' late arrivals by name
-proc register_arrivals {} {
-    set arrivals {}
-    foreach pin [all_registers -clock_pins] {
-        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-            continue
-        }
-        dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
-    }
-    return $arrivals
-}
-
-proc average {values} {
-    expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}
-}
 
 # Find the register clock pins below a gate
 proc gate_registers {gate} {
@@ -557,48 +453,7 @@ for {set round 0} {$round < 10} {incr round} {
 # Bring the registers that no gate clocks up to the mean with stages ahead of their clock pins. The reset register
 # beside the rst_n pin hangs on a short leaf of the root tree and was clocked 54.3 ps before the registers' mean at
 # SS in variant s5, over the port registers' 45.45 ps (runs record 026).
-proc gated {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set inst [$driver getInst]
-        if {[clock_gate $inst]} {
-            return 1
-        }
-        if {![tree_buffer $inst]} {
-            return 0
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return 0
-}
-set ungated {}
-foreach inst [$block getInsts] {
-    if {[register $inst] && [$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL" \
-        && ![gated [$inst findITerm CLK]]} {
-        lappend ungated [$inst findITerm CLK]
-    }
-}
-estimate_parasitics -placement
-set lifted 0
-foreach iterm $ungated {
-    set name [tidy [[$iterm getInst] getName]]
-    for {set stage 0} {$stage < 8} {incr stage} {
-        set error [expr {[late_arrival $iterm] - $target}]
-        if {$error >= -$half_stage} {
-            break
-        }
-        buffer_ahead $block $iterm BUFx2_ASAP7_75t_L "clock_lift_${name}_$stage"
-        incr lifted
-        estimate_parasitics -placement
-    }
-    puts [format "slice_clock: ungated %s at %+.1f ps from the registers' mean" [plain [[$iterm getInst] getName]] \
-        [expr {[late_arrival $iterm] - $target}]]
-}
-puts "slice_clock: $lifted stages ahead of [llength $ungated] ungated registers"
+lift_ungated $block $target $half_stage placement clock_lift
 
 # Legalise and trim the stage drives
 detailed_placement

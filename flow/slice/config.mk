@@ -82,3 +82,7 @@ export SLICE_GRT_REPAIR_PASSES = 2
 export SLICE_GRT_SLEW_MARGIN = 20
 export SLICE_GRT_CAP_MARGIN = 10
 export SLICE_GRT_TNS_END_PERCENT = 30
+# The registers that no gate clocks (the reset register beside rst_n) are lifted to the registers' mean again on the
+# global routes, since the tree stage's placement estimate of the mean was 42 ps short of the routed one in variant s6
+# (flow/scripts/slice_grt.tcl, runs record 028).
+export SLICE_GRT_LIFT = 1
