@@ -71,7 +71,20 @@ proc clone_clock_gates {limit span {only {}}} {
             }
         }
         set groups [clone_gate_split $sinks $limit $span]
+
+        # Move a gate that needs no clone beside its registers. Registers that a later step places, such as the top's
+        # L2 port registers, left arbiter/input_gate 122 um from its five registers, whose clock then slewed by 181 ps
+        # at SS, because nothing buffers a gate's output (trial t7p, runs record 028).
         if {[llength $groups] == 1} {
+            set centre [clone_gate_centre $sinks]
+            lassign [$out getAvgXY] found gate_x gate_y
+            set units [$block getDbUnitsPerMicron]
+            set distance [expr {abs($gate_x - [lindex $centre 0]) + abs($gate_y - [lindex $centre 1])}]
+            if {[llength $sinks] && $distance > $span * $units / 2} {
+                $inst setLocation {*}$centre
+                puts [format "clone_gates: %s moved %.1f um to its %d sinks" [$inst getName] \
+                    [expr {$distance / double($units)}] [llength $sinks]]
+            }
             continue
         }
         if {[llength [$net getBTerms]] > 0} {

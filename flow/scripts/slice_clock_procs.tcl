@@ -144,8 +144,16 @@ proc lift_ungated {block target half_stage parasitics prefix} {
             if {$error >= -$half_stage} {
                 break
             }
+            # On global routes each stage is routed at once, since repair refuses nets without routes (EST-0104)
+            if {$parasitics eq "global_routing"} {
+                global_route -start_incremental
+            }
             buffer_ahead $block $iterm BUFx2_ASAP7_75t_L "${prefix}_${name}_$stage"
             incr lifted
+            if {$parasitics eq "global_routing"} {
+                detailed_placement
+                global_route -end_incremental -allow_congestion
+            }
             estimate_parasitics -$parasitics
         }
         puts [format "slice_clock: ungated %s at %+.1f ps from the registers' mean" [plain [[$iterm getInst] getName]] \
