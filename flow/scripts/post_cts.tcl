@@ -19,7 +19,8 @@ proc leaf_nets {net} {
             if {[string match clkload* [$inst getName]]} {
                 continue
             }
-            if {[string match clkbuf* [$inst getName]]} {
+            # The tree's own buffers, and those that repair_clock_nets puts on a long root wire (wire*)
+            if {[string match clkbuf* [$inst getName]] || [string match wire* [$inst getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]

@@ -10,20 +10,6 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# Lift the registers that no gate clocks to the registers' mean again, now on the global routes. The tree stage
-# lifts them on wires estimated from placement, where the registers' mean read 401 ps at SS in variant s6; routed,
-# it read 442.7 ps, and the reset register beside the rst_n pin was clocked 47.3 ps before it, over the port
-# registers' 45.45 ps. Timed on a fresh global route of s6 it read 26.8 ps early (runs record 027). The first
-# incremental route below routes the new stages.
-if {[info exists ::env(SLICE_GRT_LIFT)] && $::env(SLICE_GRT_LIFT)} {
-    source [file join [file dirname [info script]] slice_clock_procs.tcl]
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
-    set lift_target [average [dict values [register_arrivals]]]
-    puts [format "slice_grt: registers' mean late arrival %.1f ps at SS on the global routes" $lift_target]
-    lift_ungated [ord::get_db_block] $lift_target 10.0 global_routing clock_lift_grt
-}
-
 # Repair slew, capacitance, setup and hold on the global routes, with the congestion allowed in the incremental
 # routes. Without it the slice of runs record 025 went to detailed routing at -161.5 ps of setup and -26.6 ps of hold.
 set_propagated_clock [all_clocks]
@@ -63,6 +49,21 @@ for {set pass 1} {$pass < $passes} {incr pass} {
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_pass$pass.rpt
     check_placement
+}
+
+# Lift the registers that no gate clocks to the registers' mean again, now on the global routes. The tree stage
+# lifts them on wires estimated from placement, where the registers' mean read 401 ps at SS in variant s6; routed,
+# it read 442.7 ps, and the reset register beside the rst_n pin was clocked 47.3 ps before it, over the port
+# registers' 45.45 ps. Timed on a fresh global route of s6 it read 26.8 ps early (runs record 027). The lift comes
+# after the repairs, because repair_design stopped on EST-0104 once the stages had been added (variant s7).
+if {[info exists ::env(SLICE_GRT_LIFT)] && $::env(SLICE_GRT_LIFT)} {
+    orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+    source [file join [file dirname [info script]] slice_clock_procs.tcl]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    set lift_target [average [dict values [register_arrivals]]]
+    puts [format "slice_grt: registers' mean late arrival %.1f ps at SS on the global routes" $lift_target]
+    lift_ungated [ord::get_db_block] $lift_target 10.0 global_routing clock_lift_grt
 }
 
 # Report timing on the global routes
