@@ -279,6 +279,7 @@ module depth_slice #(
     wire [1:0]   encoding;
     wire         credit_available;
     wire         read_outstanding;
+    wire         beat_take;
     wire         beat_valid;
     wire [1:0]   beat_encoding;
     wire [103:0] header_plane;
@@ -338,6 +339,7 @@ module depth_slice #(
         .encoding          (encoding),
         .credit_available  (credit_available),
         .read_outstanding  (read_outstanding),
+        .beat_take         (beat_take),
         .beat_valid        (beat_valid),
         .beat_encoding     (beat_encoding),
         .fill_capture_base (fill_capture_base),
@@ -669,6 +671,7 @@ module depth_slice #(
         .fill_id          (fill_id),
         .fill_data        (fill_data),
         .read_outstanding (read_outstanding),
+        .beat_take        (beat_take),
         .beat_valid       (beat_valid),
         .beat_encoding    (beat_encoding),
         .header_plane     (header_plane),

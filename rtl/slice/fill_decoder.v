@@ -8,6 +8,7 @@ module fill_decoder (
     input  [2:0]   fill_id,
     input  [255:0] fill_data,
     input          read_outstanding,
+    output reg     beat_take,
     output reg     beat_valid,
     output [1:0]   beat_encoding,
     output [103:0] header_plane,
@@ -23,23 +24,27 @@ module fill_decoder (
     wire         beat_clock;
     wire         base_clock;
 
-    // Take beats for this slice while a read is outstanding
+    // Judge each beat by its id, which comes a cycle ahead of its data
     wire beat_accept = fill_valid & (fill_id == slice_id) & read_outstanding;
 
+    // Open on fill_valid alone, so that the id compare stays off the enable
     clock_gate valid_gate (
         .clk         (clk),
-        .enable      (!rst_n | beat_accept | beat_valid),
+        .enable      (!rst_n | fill_valid | beat_take | beat_valid),
         .test_enable (scan_en),
         .gated_clk   (valid_clock)
     );
 
     always @(posedge valid_clock) begin
-        beat_valid <= rst_n & beat_accept;
+        beat_take <= rst_n & beat_accept;
+        beat_valid <= rst_n & beat_take;
     end
 
+    // Load the beat in the cycle after its take. The gate's copies clock
+    // ahead of the beat registers, so a flop drives the enable.
     clock_gate beat_gate (
         .clk         (clk),
-        .enable      (beat_accept),
+        .enable      (beat_take),
         .test_enable (scan_en),
         .gated_clk   (beat_clock)
     );

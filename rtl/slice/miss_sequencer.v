@@ -47,6 +47,7 @@ module miss_sequencer #(
     output reg [1:0]  encoding,
     input             credit_available,
     output            read_outstanding,
+    input             beat_take,
     input             beat_valid,
     input      [1:0]  beat_encoding,
     output            fill_capture_base,
@@ -185,9 +186,10 @@ module miss_sequencer #(
     assign fill_quad = fill_delta ? data_index[3:0] : data_index[4:1];
     assign fill_banks = fill_delta ? 8'hFF : (data_index[0] ? 8'hF0 : 8'h0F);
 
-    // Count the beats a cycle after the decoder takes them, to keep the fill
-    // inputs off the counter, and leave out the beat still to be counted
-    assign read_outstanding = (beats_left != 6'd0) & !(beat_valid & (beats_left == 6'd1));
+    // Count each beat at the decoder's registered take, which keeps the fill
+    // inputs off the counter. A beat taken but not yet counted is left out,
+    // or a beat right behind a read's last would be taken as well.
+    assign read_outstanding = (beats_left != 6'd0) & !(beat_take & (beats_left == 6'd1));
     assign fill_done = state == FILL_DONE;
 
     // Requests
@@ -324,7 +326,7 @@ module miss_sequencer #(
 
             if (granted & !l2_req_write) begin
                 beats_left <= l2_req_len + 6'd1;
-            end else if (beat_valid) begin
+            end else if (beat_take) begin
                 beats_left <= beats_left - 6'd1;
             end
         end

@@ -63,6 +63,7 @@ module l2_arbiter (
     reg          fill_held;
     reg  [2:0]   fill_slice;
     reg  [255:0] fill_beat;
+    reg  [255:0] fill_bus_beat;
     reg          fill_low_held;
     reg  [2:0]   fill_low_slice;
     reg  [255:0] fill_low_beat;
@@ -83,6 +84,7 @@ module l2_arbiter (
     wire         data_clock;
     wire         input_clock;
     wire         fill_data_clock;
+    wire         fill_bus_clock;
     wire         fill_low_clock;
     wire         fill_low_data_clock;
 
@@ -413,6 +415,19 @@ module l2_arbiter (
         fill_beat <= l2_fill_data;
     end
 
+    // Send each fill beat a cycle behind its valid and id, so that a slice
+    // registers its take before its beat gate opens
+    clock_gate fill_bus_gate (
+        .clk(clk),
+        .enable(fill_held),
+        .test_enable(scan_en),
+        .gated_clk(fill_bus_clock)
+    );
+
+    always @(posedge fill_bus_clock) begin
+        fill_bus_beat <= fill_beat;
+    end
+
     // Fill broadcast, registered once more beside rows 0 and 1, whose slices
     // lie too far from the port for one cycle
     clock_gate fill_low_gate (
@@ -434,20 +449,20 @@ module l2_arbiter (
 
     clock_gate fill_low_data_gate (
         .clk(clk),
-        .enable(fill_held),
+        .enable(fill_low_held),
         .test_enable(scan_en),
         .gated_clk(fill_low_data_clock)
     );
 
     always @(posedge fill_low_data_clock) begin
-        fill_low_beat <= fill_beat;
+        fill_low_beat <= fill_bus_beat;
     end
 
     assign grant = granted;
     assign evict_credit = half_credit;
     assign fill_valid = fill_held;
     assign fill_id = fill_slice;
-    assign fill_data = fill_beat;
+    assign fill_data = fill_bus_beat;
     assign fill_low_valid = fill_low_held;
     assign fill_low_id = fill_low_slice;
     assign fill_low_data = fill_low_beat;
