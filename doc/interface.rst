@@ -394,9 +394,9 @@ l2_grant        in    1      Request granted
 evict_credit    in    1      One evict half may be sent
 evict_valid     out   1      Evict half valid
 evict_data      out   128    Evict half. 0 when not valid
-fill_valid      in    1      Fill beat on the broadcast bus
-fill_id         in    3      Destination slice
-fill_data       in    256    Fill beat
+fill_valid      in    1      Fill beat valid, a cycle ahead of its fill_data
+fill_id         in    3      Destination slice, with fill_valid
+fill_data       in    256    Fill beat, in the cycle after its fill_valid
 =============== ===== ====== ==================================================
 
 ``quad_data`` is {dzdy[31:0], dzdx[31:0], z0[39:0], cover[15:0], qy[9:0], qx[9:0]}.
@@ -424,3 +424,12 @@ one for each ``evict_credit`` pulse that it has received, low half of each beat
 first. ``evict_valid`` and ``evict_data`` are driven from the slice's output
 register, and ``evict_data`` is 0 in every cycle in which ``evict_valid`` is 0.
 A read is granted once, and its beats arrive later on ``fill_*``.
+
+Fill: the top drives ``fill_valid`` and ``fill_id`` of a beat one cycle ahead
+of its ``fill_data``. Beats may come in consecutive cycles, so the data of one
+beat is on the pins together with the valid and id of the next. The slice
+takes a beat when ``fill_valid`` is 1, ``fill_id`` equals ``slice_id`` and its
+read has a beat that it has not yet taken. It ignores every other beat, which
+includes a beat for it in the cycle right after its read's last beat. The
+lead is the same on every slice row (see the specification, section Flow
+control), and the block's ``l2_fill_*`` port has no such lead.

@@ -37,8 +37,9 @@ l2_arbiter         Request registers, a round-robin arbiter of the slices'
                    cycle before the send, the 128-bit evict chain with a
                    register stage beside rows 0 and 1 and one beside rows 2
                    to 4, packed into 256-bit beats in the next cycle, the
-                   256-bit fill broadcast with one more register stage for
-                   rows 0 and 1, the L2 credit counter
+                   256-bit fill broadcast with its beat a cycle behind its
+                   valid and id and one more register stage for rows 0 and
+                   1, the L2 credit counter
 ================== ============================================================
 
 Wrappers keep every technology cell behind a module: ``clock_gate`` (an
@@ -203,9 +204,26 @@ read's credit is taken when the choice is made. A slice's request therefore
 leaves on ``l2_req_valid`` three cycles after the slice raises it, and the
 grant reaches the slice one cycle before that. An evict half leaves the slice
 from an output register of its own, passes one chain stage and is packed into
-its beat in the next cycle. A fill beat reaches the slices of rows 2 to 4 one
-cycle after the port, and those of rows 0 and 1 two cycles after it, from a
-second register beside those rows.
+its beat in the next cycle.
+
+A fill beat's valid and id reach the slices of rows 2 to 4 one cycle after the
+port, from the port registers, and its data one cycle later, from a second
+register of the beat. Rows 0 and 1 get all three a cycle later again, from
+registers beside those rows, so every slice sees the id one cycle ahead of the
+data. The slice compares the id with its own in the cycle that the id arrives
+and registers the result (``beat_take``), and that register alone opens the
+clock gate of the beat register in the next cycle. The copies of that gate
+clock their registers directly and lead them by about 114 ps, which leaves
+too little of the port's share of the cycle for the compare and the enable's
+fanout to the copies. Each L2 read takes one cycle more than with the id and
+data together, so a miss that reads a header and then data beats takes two
+more. The hit latency is unchanged.
+
+The sequencer counts a read's beats down at ``beat_take``, and the decoder may
+take a beat only while the count is above the beats taken and not yet
+counted. A beat for the same slice in the cycle right after its read's last
+beat is therefore ignored (Depth unit interface, section Slice partition
+ports).
 
 Every credit counter is zero after a reset. The sender of data raises a
 registered link-up signal in the second cycle after its own reset ends, and
