@@ -9,7 +9,9 @@ first review and R2-1 to R2-6 from the second. Rows C-1 to C-14 are from a
 third review, of the clock distribution alone, in which a reviewer who saw
 only the requirements, the plan and the proposed clock sections of the
 specification and the floorplan document broke the design before it was
-built. A row whose cover has not run yet says so.
+built. Row T-1 comes from the routed slice's sign-off timing, not from a
+review, and changes the fill interface between the top and the slices. A row
+whose cover has not run yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +282,8 @@ built. A row whose cover has not run yet says so.
        that clock their registers directly; the fill beat gate is the
        routed slice's worst endpoint, -135.2 ps at SS from ``fill_id`` with
        178 ps of the path in the buffers that carry the enable to its 17
-       gates (variant s6, runs record 027), and the top's fill data gate is
+       gates (variant s6, runs record 027), which row T-1 answers in the
+       RTL, and the top's fill data gate is
        its worst endpoint after the tree (-52.5 ps in trial t5b, runs
        record 026; -64.4 ps in t6, runs record 027)
    * - C-9
@@ -326,3 +329,25 @@ built. A row whose cover has not run yet says so.
      - low
      - Trunk cells go on sites free of every placed cell.
      - Trial clk7
+   * - T-1
+     - The routed slice (variant s6, runs record 027) misses setup by 135.2
+       ps at SS from ``fill_id[0]`` to
+       ``decoder/beat_gate/cell_clone_*/ENA``. The compare of ``fill_id``
+       with ``slice_id``, with ``fill_valid`` and ``read_outstanding``, takes
+       116 ps, and the buffers that carry the enable to the 17 ICGx4 copies
+       of the beat gate take 178 ps, against 158.6 ps left after the port's
+       budget. The copies clock their registers directly, so their clock pins
+       are about 114 ps earlier than the registers'.
+     - high
+     - The enable is registered a cycle earlier. The top sends a fill beat's
+       valid and id a cycle ahead of its data, the decoder registers its take
+       (``beat_take``) in the cycle of the id and opens the beat gate with
+       that register alone, and the sequencer counts a beat at its take so
+       that a beat right behind a read's last is still ignored. The L2 port
+       and the hit latency are unchanged, and each read takes one cycle more
+       (Depth unit specification, section Flow control, and Depth unit
+       interface, section Slice partition ports).
+     - Bench run ``test=encodings`` (a beat for the same slice in the cycle
+       after the last beat of every read, and beats for an idle slice) and
+       every run with misses. The slice's timing on this RTL has not been
+       run
