@@ -143,12 +143,12 @@ the causes of setup misses, and the last row answers the worst path of runs reco
 | 1d59d6f | chain stages' clock gates open on a registered flag | `evict_valid` to `chain[0].half_gate` ENA -499.7 ps |
 | 28381b6 | fill broadcast registered once more for rows 0 and 1 | `fill_beat` to `slice_0` `fill_data` -330.6 ps |
 | e7252a5 | slice registers `rst_n` beside its pin, the top adds the matching reset stage | `rst_n` to `input_stage/input_gate` ENA -84.4 ps at the slice's tree stage (runs record 026) |
-| 080c716 | fill valid and id a cycle ahead of the beat, and the slice's registered take alone opens its beat gate | `fill_id[0]` to `decoder/beat_gate/cell_clone_*/ENA` -135.2 ps at SS in the routed slice `s6` (runs record 027) |
+| 559350a | fill valid and id a cycle ahead of the beat, and the slice's registered take alone opens its beat gate | `fill_id[0]` to `decoder/beat_gate/cell_clone_*/ENA` -135.2 ps at SS in the routed slice `s6` (runs record 027) |
 
 Hit latency is unchanged; a miss takes about 2 cycles longer, a dirty miss
-about 4, and since 080c716 each L2 read takes one cycle more. The bench, the
+about 4, and since 559350a each L2 read takes one cycle more. The bench, the
 four-state simulation and the model's tests pass on the new RTL. The slice and
-the top have not been rebuilt on 080c716.
+the top have not been rebuilt on 559350a.
 
 ## Tools you need
 
