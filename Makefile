@@ -27,8 +27,10 @@ place: slice-place top-place
 # SRAM view without power groups
 views: $(BUILD)/views/fakeregfile_128x64.lib
 
+# The view keeps its date when its content is unchanged, since the flow redoes synthesis when it is newer
 $(BUILD)/views/fakeregfile_128x64.lib: flow/views/sram_liberty.tcl
-	tclsh flow/views/sram_liberty.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
+	tclsh flow/views/sram_liberty.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Slice partition
 slice-synth: views
