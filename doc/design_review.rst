@@ -349,5 +349,7 @@ whose cover has not run yet says so.
        interface, section Slice partition ports).
      - Bench run ``test=encodings`` (a beat for the same slice in the cycle
        after the last beat of every read, and beats for an idle slice) and
-       every run with misses. The slice's timing on this RTL has not been
-       run
+       every run with misses. The routed slice on this RTL (variant s8, runs
+       record 028) misses setup by 52.8 ps at SS, worst from
+       ``sequencer/victim[2]``, and no path into the beat gate's enable
+       is among the worst paths of its setup report

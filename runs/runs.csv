@@ -98,3 +98,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 027_slice_repair_after_route_and_top_release_order,top,clock tree (release order on routed s5 views; t6),-64.4,,8.2,,,,
 027_slice_repair_after_route_and_top_release_order,top,clock tree (moat channels blocked; t6a),-35.0,,-20.2,,,,
 027_slice_repair_after_route_and_top_release_order,top,global route (moat channels blocked; 25 iterations; no repair; t6a),-1696.3,-237820.6,-89.2,1186,,,
+028_slice_rebuilt_fill_take_and_top_gates,slice,clock tree (rebuilt from synthesis; repeats s6; s7),-52.1,-765.7,,,,,
+028_slice_rebuilt_fill_take_and_top_gates,slice,global route (reset register lifted on the routes; s7),-112.6,-2166.8,12.9,3,,,
+028_slice_rebuilt_fill_take_and_top_gates,slice,detailed route (s7; 14 iterations),,,,,0,,
+028_slice_rebuilt_fill_take_and_top_gates,slice,sign-off (s7),-139.9,-7008,,,0,,
+028_slice_rebuilt_fill_take_and_top_gates,slice,clock tree (fill take registered a cycle earlier; s8),-21.9,-21.9,,,,,
+028_slice_rebuilt_fill_take_and_top_gates,slice,global route (s8),-74.3,-870.7,17.7,0,,,
+028_slice_rebuilt_fill_take_and_top_gates,slice,detailed route (s8; 10 iterations),,,,,0,,
+028_slice_rebuilt_fill_take_and_top_gates,slice,sign-off (s8),-52.8,-2048,-9.7,,0,,
+028_slice_rebuilt_fill_take_and_top_gates,top,clock tree (new RTL on s8's tree-stage views; t7),-54.4,-20604.2,-20.3,,,,
+028_slice_rebuilt_fill_take_and_top_gates,top,global route (t7; 25 iterations; no repair),,,,221,,,

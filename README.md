@@ -90,6 +90,27 @@ Runs record 027 rebuilt the slice's tree and routes on that placement
   With the row channels in front of the moats blocked, its global route
   still overflows, by 1,186 tracks (t6a).
 
+Runs record 028 started on a replaced machine and built the slice again
+from synthesis:
+
+- The committed flow repeats `s6`'s tree exactly (variant `s7`). The global
+  route now lifts the reset register to the registers' mean once more on
+  its routes, and the routed `s7` passes the sign-off's clocks check.
+- The fill beat gate's enable is registered a cycle earlier: the top sends
+  a fill beat's valid and id a cycle ahead of its data, and the slice opens
+  the gate from a register (design review T-1). On that RTL the routed slice
+  `s8` misses setup by 52.8 ps at SS on 142 endpoints (from -139.9 ps on
+  288 in `s7`), meets it at TT and at its outputs, misses hold by 9.7 ps at
+  FF on 11 fill data inputs, and leaves slew over the limit on 2 pins.
+  Its tree spreads its registers wider, though (85.0 ps at SS at the tree
+  stage, 55.1 ps in `s7`), and the skew across the hierarchy with the top's
+  tree (trial `t7`) is 140.0 ps at SS and 114.9 ps at FF.
+- The top's clock gates now stand beside their registers, which took the
+  worst clock slew of the top's own registers at the tree stage from 181.7
+  to 73.1 ps at SS. Trial `t7`, on the new RTL and `s8`'s tree-stage views,
+  overflowed by 221 tracks at global route, but by guides the spine still
+  carries 131% and 136% of its usable tracks.
+
 The top was judged at global route only. With its L2 port registers spread
 over the spine above the notch's corner and the row channel there, the
 overflow fell from 7,109 to 2,962 tracks (865 with 25 router iterations),
@@ -105,18 +126,18 @@ item is in `signoff/pending`.
 | Hit rate | at least 128 samples/cycle | 128.00 | bench `test=workload` (RTL and both netlists) |
 | Hit rate at the clock | at least 140.8 Gsamples/s | 140.81 at 909 ps, once timing closes | run 024, sign-off |
 | Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` |
-| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -135.2 ps, 280 endpoints; output setup -17.2 ps; hold met at every corner (miss) | run 027, sign-off of `s6` |
+| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -52.8 ps at SS, 142 endpoints (worst `sequencer/victim[2]` to `tags/plane_equal`); met at TT and at the outputs; hold -9.7 ps at FF on 11 fill data inputs (miss) | run 028, sign-off of `s8` |
 | Core clock, top | 909 ps | setup -646.7 ps, 1,244 endpoints; hold -186.4 ps at FF (miss); routed on the placed slice's abstract with 206 route violations | run 024, sign-off |
-| Slice cells | about 67,000 placed before the tree (first estimate 26,000); size check at most 78,000 synthesized logic cells (1.5 times the bar of 52,000) | size check pass; 64,207 logic, 1,907 clock tree, 13,152 repair and 3,879 port buffers routed | run 027, sign-off of `s6` and `make cell-classes` |
+| Slice cells | about 67,000 placed before the tree (first estimate 26,000); size check at most 78,000 synthesized logic cells (1.5 times the bar of 52,000) | size check pass; 65,246 logic, 1,923 clock tree, 12,457 hold repair, 1,969 setup repair and 3,882 port buffers routed | run 028, sign-off of `s8` and `make cell-classes` |
 | Top cells | about 26,000 placed before the tree (first estimate 15,000); size check at most 45,000 synthesized logic cells (1.5 times the bar of 30,000) | 17,861 logic cells in the size check (pass); 20,750 logic, 1,362 clock tree, 15,007 repair and 1,047 port buffers routed | run 024, sign-off and `make cell-classes` |
-| Route violations | none at either level | slice 0 after 15 iterations (run 027, pass); top 206 at the iteration limit, and 997 DRC markers on 612 of its 3,060 windows (run 024) (miss) | runs 024, 027 |
+| Route violations | none at either level | slice 0 after 10 iterations (run 028, pass); top 206 at the iteration limit, and 997 DRC markers on 612 of its 3,060 windows (run 024) (miss) | runs 024, 028 |
 | Flat timing across the hierarchy | 909 ps at every corner and mode | func SS setup -646.7 ps (-528.7 ps across the hierarchy), hold -115.4 ps; FF hold -186.4 ps; shift hold -23.7 to -110.1 ps (miss) | run 024, `make flat-timing` |
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
-| Top congestion by region | under 60% | 1,186 tracks of overflow at global route in the release order with the moat channels blocked (variant t6a, 25 iterations), 865 for t5bi (run 026); by guides the spine at 134% to 138% and the row channels at 67% to 119% of their usable tracks (miss) | runs 026, 027 |
-| SLVT share | 28% or less | slice 27.1% (run 027), top 11.2% (run 024) | runs 024, 027, `make vt-share` |
-| Core skew across the hierarchy | 100 ps | at the top's clock tree stage in the release order (trial `t6`, wires estimated from placement) with the routed slice `s6`: 94.9 ps at SS, 92.3 ps at TT, 97.6 ps at FF (pass at that stage); 592.1 ps at SS on the last flat routed design, before the trunk (run 024); no top with the trunk has been routed (miss) | runs 024, 027, `make hierarchy-skew-cts` |
+| Top congestion by region | under 60% | 221 tracks of overflow at global route on the new RTL with the slice's tree-stage views (trial t7, 25 iterations, run 028); 1,186 in the release order on the routed slice's views (t6a, run 027); by guides the spine at 131% to 136%, the west strip at 111% and the row channels at 43% to 114% of their usable tracks (miss) | runs 027, 028 |
+| SLVT share | 28% or less | slice 26.1% (run 028), top 11.2% (run 024) | runs 024, 028, `make vt-share` |
+| Core skew across the hierarchy | 100 ps | at the top's clock tree stage (trial `t7`, wires estimated from placement) with the routed slice `s8`: 140.0 ps at SS, 125.2 at TT, 114.9 ps at FF (miss; run 028); with `t6` and `s6`: 94.9 ps at SS (run 027); 592.1 ps at SS on the last flat routed design, before the trunk (run 024); no top with the trunk has been routed | runs 024, 027, 028, `make hierarchy-skew-cts` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.33% on VDD and VSS (run 026, pass); top VDD 3.11%, VSS 3.41% (miss), 1.62%/1.57% on a copy of that route with only the new grid rebuilt (run 025) | runs 024, 025, 026, sign-off |
 | Power | about 0.5 W for the block | 310.8 mW for the block on the workload at TT, 37.66 mW of it each slice | run 024, sign-off |
 | Scan shift, every chain | every chain shifts | all 39 top chains and 4 slice chains pass on the routed final databases | run 024 |
@@ -147,8 +168,9 @@ the causes of setup misses, and the last row answers the worst path of runs reco
 
 Hit latency is unchanged; a miss takes about 2 cycles longer, a dirty miss
 about 4, and since 559350a each L2 read takes one cycle more. The bench, the
-four-state simulation and the model's tests pass on the new RTL. The slice and
-the top have not been rebuilt on 559350a.
+four-state simulation and the model's tests pass on the new RTL. The slice was
+routed on 559350a (`s8`, runs record 028), and the top built to its global
+route on it (`t7`).
 
 ## Tools you need
 
