@@ -201,7 +201,8 @@ renewed ``runs/signoff.csv``):
 
 The run ended FAIL on clocks, because the pending row ``depth_slice:clocks``
 had been taken out after ``s7`` passed it; the row is back with ``s8``'s
-figure. Every other check passes; slack and electrical are OPEN on their
+figure. A run of that check alone with the row back
+(``--only clocks``) reads OPEN. Every other check passes; slack and electrical are OPEN on their
 pending rows. The new hold misses are fill data inputs into the beat
 registers, whose gate is no longer split into copies,.
 
