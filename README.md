@@ -264,9 +264,15 @@ the placed slice's views and its finish on the routed slice's (variants
 `sband30` and `pdnm6wb30`, signed off with `-D variant=sband30` and `-D
 top=pdnm6wb30 -D slice=sband30`); the release run takes the routed slice's
 views from the top's synthesis on. `make arbiter-miter` compares the L2 arbiter
-with its copy at the RTL freeze on random stimulus, cycle by cycle. It fails
-since the arbiter's choice was registered a cycle ahead of the send (commit
-7f398b6), which is listed in `signoff/pending`.
+with its copy at the RTL freeze (ed91407) by transactions: each side runs
+with its own models of the slices and the L2 on one random script that keeps
+the interface's rules, and the L2 requests, grants, evict credits and fill
+beats of both fill buses must agree in order and content, each at most 19
+cycles after the frozen one's (measured: 0 to 10). It passes on 5 seeds of
+200,000 cycles, and fails on copies with two fill ids swapped or a write
+beat dropped. Its limits, stated in the bench: the script avoids races
+between slices, whose order the interface leaves free, and the lag bound
+rests on an argument in the bench, not a proof.
 
 ## Contents
 
