@@ -104,9 +104,15 @@ proc clone_clock_gates {limit span {only {}}} {
         foreach group [lrange $groups 1 end] {
             incr count
             set name "[$inst getName]_clone_$count"
-            set clone [odb::dbInst_create $block [$inst getMaster] $name]
+            # The clone goes into the gate's own module, on the module nets of its inputs as well, so that the
+            # hierarchy stays whole
+            set clone [odb::dbInst_create $block [$inst getMaster] $name 0 [$inst getModule]]
             foreach {pin input} $inputs {
                 [$clone findITerm $pin] connect $input
+                set modnet [[$inst findITerm $pin] getModNet]
+                if {$modnet ne "NULL"} {
+                    [$clone findITerm $pin] connect $modnet
+                }
             }
             set gated [odb::dbNet_create $block "[$net getName]_clone_$count"]
             $gated setSigType CLOCK
@@ -168,13 +174,62 @@ proc port_fed_gates {} {
     return $found
 }
 
-# Clone every gate, or only those fed from a port where the level says so
+# Find the gates whose clock sinks spread over more than a span (width plus height of their box, um). The tree
+# builder hangs such a gate high by the depth of the wide tree below it, and that tree's leaves arrive far apart:
+# with its fill take registered, the slice's fill beat gate (256 registers over 186.5 um) was no longer fed from a
+# port and so no longer split, and the registers spread over 85.0 ps at SS against 55.1 ps split (variants s7 and
+# s8, runs record 028; runs records 026 and 029).
+proc wide_gates {span} {
+    set found {}
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set out [$inst findITerm GCLK]
+        set net [$out getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $out && [$iterm getIoType] eq "INPUT"} {
+                lassign [$iterm getAvgXY] present x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$spread > $span * $units} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+
+# Clone every gate, or only those fed from a port (and those spread wide) where the level says so
 set only {}
 if {[info exists ::env(CLONE_GATE_PORT_FED)] && $::env(CLONE_GATE_PORT_FED)} {
     set only [port_fed_gates]
     puts "clone_gates: [llength $only] clock gates take an input port into their enable: [join $only {, }]"
     if {![llength $only]} {
         error "clone_gates: CLONE_GATE_PORT_FED is set, but no clock gate takes an input port"
+    }
+    if {[info exists ::env(CLONE_GATE_SPREAD)]} {
+        set wide [wide_gates $::env(CLONE_GATE_SPREAD)]
+        puts "clone_gates: [llength $wide] clock gates clock registers spread over more than $::env(CLONE_GATE_SPREAD) um:\
+            [join $wide {, }]"
+        foreach name $wide {
+            if {[lsearch -exact $only $name] < 0} {
+                lappend only $name
+            }
+        }
     }
 }
 set made [clone_clock_gates $::env(CLONE_GATE_FANOUT) $::env(CLONE_GATE_SPAN) $only]

@@ -78,8 +78,11 @@ if {[info exists ::clock_trunk]} {
 }
 
 # Buffer the clock gates' enable nets, which the gate clones lengthened after placement's design repair: unbuffered,
-# one reached 44 gates with a slew of 1.65 ns and missed setup by 210 ps (trial clk6)
-if {[info exists ::env(CLONE_GATE_FANOUT)]} {
+# one reached 44 gates with a slew of 1.65 ns and missed setup by 210 ps (trial clk6). CLONE_ENABLE_REPAIR=0 leaves
+# them to the global route stage's repair, which starts from the saved database: in the slice, with the fill beat
+# gate split, this repair met a pin that was no longer in the design and crashed, with the timing graph built again
+# or not (variants s12 to s16, runs record 029).
+if {[info exists ::env(CLONE_GATE_FANOUT)] && (![info exists ::env(CLONE_ENABLE_REPAIR)] || $::env(CLONE_ENABLE_REPAIR))} {
     estimate_parasitics -placement
     repair_design_helper
 }
@@ -96,4 +99,6 @@ if {[info exists ::env(REPAIR_BUFFER_PERCENT)]} {
     set limits [list -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT)]
 }
 repair_timing_helper {*}$limits
+source [file join [file dirname [info script]] repair_hold.tcl]
+repair_hold_again {*}$limits
 detailed_placement

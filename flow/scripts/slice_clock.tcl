@@ -239,6 +239,30 @@ proc set_gate_level {block gate home level delays} {
     list $reached $delays
 }
 
+# The net that a gate would reach by whole levels up the tree
+proc upper_net {home level} {
+    set net $home
+    for {set reached 0} {$reached > $level} {incr reached -1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+# Count the gates that the balance has hung up onto a net
+proc hung_gates {gates net} {
+    set count 0
+    dict for {gate entry} $gates {
+        if {[lindex $entry 2] < 0 && [[$gate findITerm CLK] getNet] eq $net} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Count the sinks on the net that a gate would reach by whole levels up the tree
 proc upper_sinks {home level} {
     set net $home
@@ -258,6 +282,10 @@ proc upper_sinks {home level} {
 # 108 ps, and the gates below it ended 56 to 65 ps late (runs record 026).
 set half_stage 10.0
 set upper_limit 16
+# A net of 16 sinks or more still takes up to 4 gates hung from below. With none, the latest gates of variant s9 stayed
+# 40 to 48 ps after the mean on leaf nets of 2 to 5 sinks, whose parents the builder had given 16 or more (runs
+# record 029).
+set upper_extra 4
 set gates {}
 foreach inst [$block getInsts] {
     if {[clock_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
@@ -267,46 +295,92 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set settled {}
-for {set round 1} {$round <= 8} {incr round} {
+
+# Every round times every gate again, since a gate that moves changes the load on the nets that it leaves and joins
+# and so the arrival of the other gates there. A gate settles only when its next level has been tried, at the best
+# level of its history. In variant s8 gates were settled for good once within half a stage, and after the later
+# rounds' moves the gates' means lay from -38.3 to +50.9 ps about the registers' mean (runs record 029).
+proc balance_gates {label rounds} {
+    upvar 1 gates gates block block half_stage half_stage upper_limit upper_limit upper_extra upper_extra
+    set settled {}
+    set restarts {}
+    dict for {gate entry} $gates {
+        dict set gates $gate [lreplace $entry 4 4 {}]
+        dict set restarts $gate 0
+    }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set arrivals [register_arrivals]
+        set mean [average [dict values $arrivals]]
+        set changes 0
+        set worst 0.0
+        dict for {gate entry} $gates {
+            lassign $entry pins home level delays history
+            set error [expr {[average [lmap pin $pins {dict get $arrivals $pin}]] - $mean}]
+            set worst [expr {max($worst, abs($error))}]
+            # A settled gate that other gates' moves have pushed over two half stages off starts again, with its
+            # history cleared, at most twice
+            if {[dict exists $settled $gate] && abs($error) > 2 * $half_stage && [dict get $restarts $gate] < 2} {
+                dict unset settled $gate
+                dict incr restarts $gate
+                set history {}
+            }
+            if {[dict exists $settled $gate] || abs($error) <= $half_stage} {
+                continue
+            }
+            dict set history $level $error
+            set next [expr {$error < 0 ? $level + 1 : $level - 1}]
+            if {$next < 0 && $next < $level && [upper_sinks $home $next] >= $upper_limit \
+                && [hung_gates $gates [upper_net $home $next]] >= $upper_extra} {
+                dict set settled $gate 1
+                dict set gates $gate [list $pins $home $level $delays $history]
+                continue
+            }
+            if {[dict exists $history $next]} {
+                set next [lindex [lsort -real -index 1 [lmap {key value} $history {list $key [expr {abs($value)}]}]] 0 0]
+                dict set settled $gate 1
+            }
+            if {$next == $level} {
+                dict set gates $gate [list $pins $home $level $delays $history]
+                continue
+            }
+            lassign [set_gate_level $block $gate $home $next $delays] reached delays
+            if {$reached != $next} {
+                dict set settled $gate 1
+            }
+            dict set gates $gate [list $pins $home $reached $delays $history]
+            incr changes
+        }
+        puts [format "slice_clock: %s round %d, registers' mean %.1f ps, worst gate %.1f ps off it, %d gates moved" \
+            $label $round $mean $worst $changes]
+        if {!$changes} {
+            break
+        }
+    }
+}
+
+# Report the gates whose registers lie over a stage from the registers' mean
+proc report_gates {label} {
+    upvar 1 gates gates
     estimate_parasitics -placement
     set arrivals [register_arrivals]
     set mean [average [dict values $arrivals]]
-    set changes 0
+    set off 0
     dict for {gate entry} $gates {
-        if {[dict exists $settled $gate]} {
-            continue
-        }
-        lassign $entry pins home level delays history
+        lassign $entry pins home level
         set error [expr {[average [lmap pin $pins {dict get $arrivals $pin}]] - $mean}]
-        dict set history $level $error
-        if {abs($error) <= $half_stage} {
-            dict set settled $gate 1
-            dict set gates $gate [list $pins $home $level $delays $history]
-            continue
+        if {abs($error) > 20.0} {
+            incr off
+            puts [format "slice_clock: %s %s %+.1f ps, %d registers, level %d, clock net %s of %d sinks" $label \
+                [$gate getName] $error [llength $pins] $level [[[$gate findITerm CLK] getNet] getName] \
+                [expr {[llength [[[$gate findITerm CLK] getNet] getITerms]] - 1}]]
         }
-        set next [expr {$error < 0 ? $level + 1 : $level - 1}]
-        if {$next < 0 && $next < $level && [upper_sinks $home $next] >= $upper_limit} {
-            dict set settled $gate 1
-            dict set gates $gate [list $pins $home $level $delays $history]
-            continue
-        }
-        if {[dict exists $history $next]} {
-            set next [lindex [lsort -real -index 1 [lmap {key value} $history {list $key [expr {abs($value)}]}]] 0 0]
-            dict set settled $gate 1
-        }
-        lassign [set_gate_level $block $gate $home $next $delays] reached delays
-        if {$reached != $next} {
-            dict set settled $gate 1
-        }
-        dict set gates $gate [list $pins $home $reached $delays $history]
-        incr changes
     }
-    puts [format "slice_clock: round %d, registers' mean %.1f ps, %d gates moved" $round $mean $changes]
-    if {!$changes} {
-        break
-    }
+    puts "slice_clock: $label $off gates over 20 ps from the registers' mean"
 }
+
+balance_gates balance 8
+report_gates balanced
 set levels {}
 dict for {gate entry} $gates {
     dict incr levels [lindex $entry 2]
@@ -472,8 +546,13 @@ dict for {bank entry} $branches {
 }
 trim_drives $stages
 
-# Legalise and report
+# Legalise and report the gates off the mean. A second balance here, after the banks' branches, moved gates whose
+# delay stages had become a bank's tap, and the next repair crashed on the destroyed net (variant s10, runs record
+# 029).
 detailed_placement
+report_gates final
+
+# Report
 estimate_parasitics -placement
 set arrivals [register_arrivals]
 set mean [average [dict values $arrivals]]

@@ -51,6 +51,16 @@ for {set pass 1} {$pass < $passes} {incr pass} {
     check_placement
 }
 
+# Repair hold again on its own while it gains (flow/scripts/repair_hold.tcl)
+source [file join [file dirname [info script]] repair_hold.tcl]
+estimate_parasitics -global_routing
+repair_hold_again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+check_placement
+
 # Lift the registers that no gate clocks to the registers' mean again, now on the global routes. The tree stage
 # lifts them on wires estimated from placement, where the registers' mean read 401 ps at SS in variant s6; routed,
 # it read 442.7 ps, and the reset register beside the rst_n pin was clocked 47.3 ps before it, over the port

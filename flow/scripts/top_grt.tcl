@@ -211,6 +211,8 @@ if {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR)} {
         set limits [list -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT)]
     }
     repair_timing_helper {*}$limits
+    source [file join [file dirname [info script]] repair_hold.tcl]
+    repair_hold_again {*}$limits
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -54,6 +54,15 @@ export CLONE_GATE_FANOUT = 16
 export CLONE_GATE_SPAN = 30
 export CLONE_GATE_MASTER = ICGx4_ASAP7_75t_R
 export CLONE_GATE_PORT_FED = 1
+# A gate whose registers spread over more than 175 um (width plus height) is split too: the fill beat gate, whose 256
+# registers span 186.5 um, hung high on a wide tree once its enable came from a register, and the gates' register
+# means spread from -38.3 to +50.9 ps at SS about the registers' mean, against -18.1 to +27.5 ps split. At 150 um
+# s5_gate and s6_gate (28 and 26 registers over 163 and 166 um) split as well, into 12 and 13 clones, and the means
+# spread to +41.3 ps (variants s8, s11 and s12, runs records 028 and 029).
+export CLONE_GATE_SPREAD = 175
+# The clones' enable nets are buffered by the global route stage's repair, not by the tree stage's: with the beat gate
+# split, the tree stage's repair_design crashed on a pin no longer in the design (variants s12 to s16, runs record 029)
+export CLONE_ENABLE_REPAIR = 0
 
 # Detailed routing, stopped after 30 iterations so that a route that does not converge still ends with its
 # violations listed (the route of runs record 025 held 6 violations from its 21st iteration on)
