@@ -265,15 +265,7 @@ proc hung_gates {gates net} {
 
 # Count the sinks on the net that a gate would reach by whole levels up the tree
 proc upper_sinks {home level} {
-    set net $home
-    for {set reached 0} {$reached > $level} {incr reached -1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} {
-            break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    expr {[llength [$net getITerms]] - 1}
+    expr {[llength [[upper_net $home $level] getITerms]] - 1}
 }
 
 # Balance the gates' registers to their common mean. The builder's own latency balance left the means of the gates'

@@ -30,13 +30,13 @@ export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds
 # Clock trunk (flow/scripts/clock_trunk.tcl): from the clk pin to every slice pin and to the top's register clusters,
 # in equal buffers and equal steps of at most 130 um. After the tree each tap is delayed in stages of about 20 ps
 # until its registers arrive at the slices' registers: the slice pins' arrival plus the slices' mean insertion at
-# the slow corner, 430.0 ps by scripts/slice_insertion.tcl on the routed slice of runs record 028 (variant s8) with
-# its extracted wires; s6 of runs record 027 gave 404.0 ps and s5 393.5 ps, and on a top padded to s5's figure the
-# slices' registers arrived 8.1 to 11.0 ps after the top's at SS (runs record 027).
+# the slow corner, 408.4 ps by scripts/slice_insertion.tcl on the routed slice of runs record 029 (variant s17) with
+# its extracted wires; s8 of runs record 028 gave 430.0 ps, s6 404.0 ps and s5 393.5 ps, and on a top padded to s5's
+# figure the slices' registers arrived 8.1 to 11.0 ps after the top's at SS (runs record 027).
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_SEGMENT = 130
 export CLOCK_TRUNK_STAGE = 20
-export SLICE_INSERTION = 430
+export SLICE_INSERTION = 408
 # Each tap's sinks spread over at most 120 um (width plus height), so that its leaf tree stays shallow, and the
 # chains to the taps step at most 60 um, so that their wire, which does not scale with the corner, stays small
 export CLOCK_TAP_SPAN = 120
