@@ -319,7 +319,10 @@ the registers of all gates to their common mean arrival. A gate whose enable
 comes from an input port within the cycle is split into ICGx4 copies of at
 most 16 registers each, which clock their registers without a tree below
 them, so that the gate sits low on the tree and its enable keeps most of the
-port's share of the cycle. Each bank's clock pins
+port's share of the cycle. A gate whose registers spread over more than
+175 um (width plus height) is split the same way, because the tree below it
+would reach across the slice and its registers would arrive far apart: this
+is the fill beat gate, whose 256 registers span the slice's width. Each bank's clock pins
 hang on a branch of their own that reaches the same mean. The banks therefore
 take no intended skew: their read data has ample hold margin, the fill data
 into them has little setup margin to give, and the 50 ps hold at their inputs
@@ -366,15 +369,18 @@ the top aims at this figure:
 ============ ============== ================ ==================
 Corner       Mean insertion Flops            SRAM clock pins
 ============ ============== ================ ==================
-Slow (SS)    404.0 ps       348.5 to 447.5   361.4 to 412.7 ps
-Typical (TT) 322.4 ps       263.6 to 357.8   295.9 to 329.0 ps
-Fast (FF)    276.7 ps       215.1 to 313.9   258.7 to 283.1 ps
+Slow (SS)    408.4 ps       378.8 to 467.3   380.7 to 404.2 ps
+Typical (TT) 319.7 ps       295.1 to 372.0   296.5 to 314.5 ps
+Fast (FF)    267.9 ps       244.9 to 317.8   246.9 to 261.6 ps
 ============ ============== ================ ==================
 
-The figures are for the routed slice of runs record 027 (variant ``s6``)
+The figures are for the routed slice of runs record 029 (variant ``s17``)
 with its extracted wires; the SRAM column gives both ``rclk`` and ``wclk``.
-The slice of runs record 024 read 357.7 ps at SS, its flops 283.9 to
-543.1 ps and its SRAM clock pins 153.7 to 268.6 ps. After the tree,
+The routed slice of runs record 028 (``s8``), whose fill beat gate was not
+split, read 430.0 ps at SS with its flops from 389.6 to 532.0 ps; that of
+runs record 027 (``s6``) 404.0 ps, its flops 348.5 to 447.5 ps; and that of
+runs record 024 357.7 ps, its flops 283.9 to 543.1 ps and its SRAM clock
+pins 153.7 to 268.6 ps. After the tree,
 the flow delays each tap, and then each clock gate and ungated flop below it,
 in stages of the trunk's buffer placed beside its clock pin, until the mean
 arrival of the registers behind it meets the slice pins' arrival plus

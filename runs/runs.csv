@@ -108,3 +108,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 028_slice_rebuilt_fill_take_and_top_gates,slice,sign-off (s8),-52.8,-2048,-9.7,,0,,
 028_slice_rebuilt_fill_take_and_top_gates,top,clock tree (new RTL on s8's tree-stage views; t7),-54.4,-20604.2,-20.3,,,,
 028_slice_rebuilt_fill_take_and_top_gates,top,global route (t7; 25 iterations; no repair),,,,221,,,
+029_slice_tree_rebalanced_hold_repair_top_release_order,slice,clock tree (beat gate split; gates rebalanced; s17),-30.8,-30.8,20.0,,,,
+029_slice_tree_rebalanced_hold_repair_top_release_order,slice,global route (s17),-82.1,-534.0,20.0,0,,,
+029_slice_tree_rebalanced_hold_repair_top_release_order,slice,detailed route (s17; 5 iterations),,,,,0,,
+029_slice_tree_rebalanced_hold_repair_top_release_order,slice,sign-off (s17),-64.6,-3711,10.0,,0,10732.6,84475
+029_slice_tree_rebalanced_hold_repair_top_release_order,top,clock tree (release order on routed s8; t8),-51.6,-20861.2,-27.4,,,,
+029_slice_tree_rebalanced_hold_repair_top_release_order,top,global route (t8; 25 iterations; repair stopped),,,,778,,,
+029_slice_tree_rebalanced_hold_repair_top_release_order,top,clock tree (t8 with the hold repair repeated; t8h),,,2.8,,,,
+029_slice_tree_rebalanced_hold_repair_top_release_order,top,clock tree (release order on routed s17; t9),-80.9,-20621.0,7.0,,,,

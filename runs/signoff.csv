@@ -2,18 +2,18 @@ name,figure,value
 depth_slice,bench_cycles,5849
 depth_slice,bench_hit_latency_cycles,11
 depth_slice,bench_hit_samples_per_cycle,128
-depth_slice,cell_area_um2,10805.5
+depth_slice,cell_area_um2,10732.6
 depth_slice,core_area_um2,21266.4
 depth_slice,die_area_um2,21934.7
 depth_slice,excepted_endpoints,0
 depth_slice,exceptions,4
-depth_slice,hold_slack_ns,-0.009743
+depth_slice,hold_slack_ns,0.009971
 depth_slice,period_ns,0.909
-depth_slice,power_mw,38.6951
-depth_slice,setup_slack_ns,-0.052835
+depth_slice,power_mw,39.0214
+depth_slice,setup_slack_ns,-0.064612
 depth_slice,synth_cells,69493
-depth_slice,timed_endpoints,33294
-depth_slice,wire_length_um,615807
+depth_slice,timed_endpoints,33338
+depth_slice,wire_length_um,619209
 depth_unit,bench_cycles,5607
 depth_unit,bench_hit_latency_cycles,11
 depth_unit,bench_hit_samples_per_cycle,128

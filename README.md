@@ -111,6 +111,31 @@ from synthesis:
   overflowed by 221 tracks at global route, but by guides the spine still
   carries 131% and 136% of its usable tracks.
 
+Runs record 029 traced the wider spread of `s8`'s tree and built the top in
+the release order on the routed slice:
+
+- The fill beat gate (256 registers across the slice) is split into ICGx4
+  clones again, now because its registers spread over more than 175 um, and
+  the tree script times every gate again in each balance round. At the tree
+  stage the routed slice `s17`'s registers spread 43.9 ps at SS (85.0 ps in
+  `s8`), and routed 88.5 ps (142.4 ps).
+- With the top's tree built on the routed `s17`'s views (trial `t9`), the
+  skew across the hierarchy at the top's tree stage is 84.3 ps at SS,
+  73.5 ps at TT and 76.8 ps at FF against 100 ps (`make hierarchy-skew-cts`).
+- The hold repair is called again on its own while it gains, because the
+  resizer's combined call stops after an undo resets its count; at the top's
+  tree stage hold at FF went from -27.4 to +2.8 ps.
+- `s17` signs off OPEN on slack (setup -64.6 ps at SS on 240 endpoints,
+  worst an input path that carries hold buffers; output setup -8.9 ps on
+  one; hold met), clocks (one evict output register 51.9 ps after the mean)
+  and electrical (slew on 19 pins). Everything else passes.
+- The top on the routed `s8`'s views (trial `t8`) overflowed by 778 tracks
+  at global route, most of them horizontal at zero capacity in the moats of
+  the west column's upper slices, where the row channels beside the notch's
+  corner are full.
+- `make arbiter-miter` compares the arbiter with its frozen copy by
+  transactions and passes.
+
 The top was judged at global route only. With its L2 port registers spread
 over the spine above the notch's corner and the row channel there, the
 overflow fell from 7,109 to 2,962 tracks (865 with 25 router iterations),
@@ -126,18 +151,18 @@ item is in `signoff/pending`.
 | Hit rate | at least 128 samples/cycle | 128.00 | bench `test=workload` (RTL and both netlists) |
 | Hit rate at the clock | at least 140.8 Gsamples/s | 140.81 at 909 ps, once timing closes | run 024, sign-off |
 | Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` |
-| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -52.8 ps at SS, 142 endpoints (worst `sequencer/victim[2]` to `tags/plane_equal`); met at TT and at the outputs; hold -9.7 ps at FF on 11 fill data inputs (miss) | run 028, sign-off of `s8` |
+| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -64.6 ps at SS, 240 endpoints (worst `pattern_data[3]` to `pattern_entry[5].offsets[3]`, through hold buffers); output setup -8.9 ps on `evict_data[110]`; met at TT and FF; hold met at every corner (miss) | run 029, sign-off of `s17` |
 | Core clock, top | 909 ps | setup -646.7 ps, 1,244 endpoints; hold -186.4 ps at FF (miss); routed on the placed slice's abstract with 206 route violations | run 024, sign-off |
-| Slice cells | about 67,000 placed before the tree (first estimate 26,000); size check at most 78,000 synthesized logic cells (1.5 times the bar of 52,000) | size check pass; 65,246 logic, 1,923 clock tree, 12,457 hold repair, 1,969 setup repair and 3,882 port buffers routed | run 028, sign-off of `s8` and `make cell-classes` |
+| Slice cells | about 67,000 placed before the tree (first estimate 26,000); size check at most 78,000 synthesized logic cells (1.5 times the bar of 52,000) | size check pass; 64,811 logic, 1,929 clock tree, 11,911 hold repair, 1,979 setup repair and 3,845 port buffers routed | run 029, sign-off of `s17` and `make cell-classes` |
 | Top cells | about 26,000 placed before the tree (first estimate 15,000); size check at most 45,000 synthesized logic cells (1.5 times the bar of 30,000) | 17,861 logic cells in the size check (pass); 20,750 logic, 1,362 clock tree, 15,007 repair and 1,047 port buffers routed | run 024, sign-off and `make cell-classes` |
-| Route violations | none at either level | slice 0 after 10 iterations (run 028, pass); top 206 at the iteration limit, and 997 DRC markers on 612 of its 3,060 windows (run 024) (miss) | runs 024, 028 |
+| Route violations | none at either level | slice 0 after 5 iterations (run 029, pass); top 206 at the iteration limit, and 997 DRC markers on 612 of its 3,060 windows (run 024) (miss) | runs 024, 029 |
 | Flat timing across the hierarchy | 909 ps at every corner and mode | func SS setup -646.7 ps (-528.7 ps across the hierarchy), hold -115.4 ps; FF hold -186.4 ps; shift hold -23.7 to -110.1 ps (miss) | run 024, `make flat-timing` |
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
-| Top congestion by region | under 60% | 221 tracks of overflow at global route on the new RTL with the slice's tree-stage views (trial t7, 25 iterations, run 028); 1,186 in the release order on the routed slice's views (t6a, run 027); by guides the spine at 131% to 136%, the west strip at 111% and the row channels at 43% to 114% of their usable tracks (miss) | runs 027, 028 |
-| SLVT share | 28% or less | slice 26.1% (run 028), top 11.2% (run 024) | runs 024, 028, `make vt-share` |
-| Core skew across the hierarchy | 100 ps | at the top's clock tree stage (trial `t7`, wires estimated from placement) with the routed slice `s8`: 140.0 ps at SS, 125.2 at TT, 114.9 ps at FF (miss; run 028); with `t6` and `s6`: 94.9 ps at SS (run 027); 592.1 ps at SS on the last flat routed design, before the trunk (run 024); no top with the trunk has been routed | runs 024, 027, 028, `make hierarchy-skew-cts` |
+| Top congestion by region | under 60% | 778 tracks of overflow at global route in the release order on the routed slice `s8`'s views (trial t8, 25 iterations, run 029); 221 on the new RTL with the slice's tree-stage views (trial t7, run 028); 1,186 in the release order on the routed slice's views (t6a, run 027); by guides the spine at 131% to 136%, the west strip at 111% and the row channels at 43% to 114% of their usable tracks (miss) | runs 027, 028, 029 |
+| SLVT share | 28% or less | slice 26.0% (run 029), top 11.2% (run 024) | runs 024, 029, `make vt-share` |
+| Core skew across the hierarchy | 100 ps | at the top's clock tree stage (trial `t9`, in the release order, wires estimated from placement) with the routed slice `s17`: 84.3 ps at SS, 73.5 ps at TT, 76.8 ps at FF (pass at the tree stage; run 029); with `t7` and `s8`: 140.0 ps at SS (run 028); 592.1 ps at SS on the last flat routed design, before the trunk (run 024); no top with the trunk has been routed | runs 024, 028, 029, `make hierarchy-skew-cts` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.33% on VDD and VSS (run 026, pass); top VDD 3.11%, VSS 3.41% (miss), 1.62%/1.57% on a copy of that route with only the new grid rebuilt (run 025) | runs 024, 025, 026, sign-off |
 | Power | about 0.5 W for the block | 310.8 mW for the block on the workload at TT, 37.66 mW of it each slice | run 024, sign-off |
 | Scan shift, every chain | every chain shifts | all 39 top chains and 4 slice chains pass on the routed final databases | run 024 |
