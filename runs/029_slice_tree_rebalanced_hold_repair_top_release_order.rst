@@ -378,6 +378,13 @@ minute (2,000 of 40,868 in 12 minutes) and was stopped, so ``t8`` has no
 repaired database, guides or timing on its routes. With this overflow it
 would not have been routed in detail in any case.
 
+Scan shift
+----------
+
+``make scan-shift-slice DB=.../s17/6_final.odb`` passes all 4 chains of the
+routed ``s17`` (73 s), and ``make scan-shift-top`` on ``t9``'s tree-stage
+database with the routed ``s17`` passes all 39 chains (4 min 26 s).
+
 The arbiter miter
 -----------------
 

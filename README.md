@@ -165,7 +165,7 @@ item is in `signoff/pending`.
 | Core skew across the hierarchy | 100 ps | at the top's clock tree stage (trial `t9`, in the release order, wires estimated from placement) with the routed slice `s17`: 84.3 ps at SS, 73.5 ps at TT, 76.8 ps at FF (pass at the tree stage; run 029); with `t7` and `s8`: 140.0 ps at SS (run 028); 592.1 ps at SS on the last flat routed design, before the trunk (run 024); no top with the trunk has been routed | runs 024, 028, 029, `make hierarchy-skew-cts` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.33% on VDD and VSS (run 026, pass); top VDD 3.11%, VSS 3.41% (miss), 1.62%/1.57% on a copy of that route with only the new grid rebuilt (run 025) | runs 024, 025, 026, sign-off |
 | Power | about 0.5 W for the block | 310.8 mW for the block on the workload at TT, 37.66 mW of it each slice | run 024, sign-off |
-| Scan shift, every chain | every chain shifts | all 39 top chains and 4 slice chains pass on the routed final databases | run 024 |
+| Scan shift, every chain | every chain shifts | all 4 chains of the routed slice `s17`, and all 39 top chains on `t9`'s tree-stage database with it (run 029); all chains on both routed final databases of run 024 | runs 024, 029 |
 | Line and branch coverage | 90% | 99.75% lines, 98.85% branches | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 control | block: 29 of 30 and 18 of 20; slice: 28 of 30 and 20 of 20; the block's survivors proved equivalent by `make mutant-proofs`, the slice's caught outside the check (listed in `signoff/pending`) | run 025, `--only mutants` |
 | Protocol models | no counterexample | both pass, each broken variant fails | `make model` |
