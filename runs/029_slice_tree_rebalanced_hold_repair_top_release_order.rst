@@ -6,7 +6,7 @@ wider spread of the slice's registers after the fill take was registered
 (``s8``), the top's hold repair that stops after the tree, and the top built
 in the release order on the routed slice. It also mends the arbiter miter.
 
-Code for these runs: commits 2f662cf (miter) and d5fe6a0 (flow).
+Code for these runs: commits 2f662cf (miter), d5fe6a0 and 4da5562 (flow).
 
 Why the slice's registers spread wider in ``s8``
 ------------------------------------------------
@@ -378,6 +378,25 @@ minute (2,000 of 40,868 in 12 minutes) and was stopped, so ``t8`` has no
 repaired database, guides or timing on its routes. With this overflow it
 would not have been routed in detail in any case.
 
+The top's global route on the routed ``s17`` (``t9``)
+------------------------------------------------------
+
+``t9``'s global route (25 iterations, no repair, 4 threads, 1 h 53 min of
+routing) overflowed by 1,186 tracks: M6 1,048, M7 76, M5 26, M4 18, M3 9,
+M2 9. ``make congestion-regions`` places 30 in the spine, 24 in the row
+channels, 1,111 over the slices and 13 in the notch, the same pattern as
+``t8`` (778) but larger: horizontal wires at zero capacity in the moats of
+W4 and W3 beside the notch's corner. By guides the spine carries 585 nets
+below the notch and 605 beside it against 438 usable tracks (133% and
+138%), the west strip 107%, and five row channels 64% to 117% against the
+60% budget. Before any repair its estimate reads setup -1,939.8 ps and hold
+-85.4 ps. Its floorplan checks (pins on their sides, notch 0.200, widest
+channel 11.99 um, all 7 core and ring chains stitched) pass.
+
+.. image:: img/top_grt_t9.png
+
+Trial ``t9`` at global route (cells in blue, overflowing grid cells in red).
+
 Scan shift
 ----------
 
@@ -408,8 +427,8 @@ Not run or not finished
 -----------------------
 
 - No top was routed in detail. ``t8``'s global route overflowed by 778
-  tracks and its repair was stopped; ``t9``'s global route ran without the
-  repair (next section, if it ended before this record landed).
+  tracks and its repair was stopped; ``t9``'s global route, run without
+  the repair, overflowed by 1,186. Neither was fit for a detailed route.
 - The slice's setup, output setup, clocks and slew misses of ``s17`` were
   not repaired: its timing ECO (``make slice-eco``) routes every signal net
   again, which has not converged in earlier records, and it was not run.

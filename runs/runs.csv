@@ -116,3 +116,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 029_slice_tree_rebalanced_hold_repair_top_release_order,top,global route (t8; 25 iterations; repair stopped),,,,778,,,
 029_slice_tree_rebalanced_hold_repair_top_release_order,top,clock tree (t8 with the hold repair repeated; t8h),,,2.8,,,,
 029_slice_tree_rebalanced_hold_repair_top_release_order,top,clock tree (release order on routed s17; t9),-80.9,-20621.0,7.0,,,,
+029_slice_tree_rebalanced_hold_repair_top_release_order,top,global route (t9; 25 iterations; no repair),-1939.8,-268672.8,-85.4,1186,,,

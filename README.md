@@ -129,10 +129,10 @@ the release order on the routed slice:
   worst an input path that carries hold buffers; output setup -8.9 ps on
   one; hold met), clocks (one evict output register 51.9 ps after the mean)
   and electrical (slew on 19 pins). Everything else passes.
-- The top on the routed `s8`'s views (trial `t8`) overflowed by 778 tracks
-  at global route, most of them horizontal at zero capacity in the moats of
-  the west column's upper slices, where the row channels beside the notch's
-  corner are full.
+- The top on the routed slices' views overflowed by 778 tracks at global
+  route on `s8` (trial `t8`) and 1,186 on `s17` (`t9`), most of them
+  horizontal at zero capacity in the moats of the west column's upper
+  slices, where the row channels beside the notch's corner are full.
 - `make arbiter-miter` compares the arbiter with its frozen copy by
   transactions and passes.
 
@@ -160,7 +160,7 @@ item is in `signoff/pending`.
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
-| Top congestion by region | under 60% | 778 tracks of overflow at global route in the release order on the routed slice `s8`'s views (trial t8, 25 iterations, run 029); 221 on the new RTL with the slice's tree-stage views (trial t7, run 028); 1,186 in the release order on the routed slice's views (t6a, run 027); by guides the spine at 131% to 136%, the west strip at 111% and the row channels at 43% to 114% of their usable tracks (miss) | runs 027, 028, 029 |
+| Top congestion by region | under 60% | 1,186 tracks of overflow at global route in the release order on the routed slice `s17`'s views (trial t9, 25 iterations, no repair; by guides the spine at 133% and 138%, run 029) and 778 on `s8`'s (t8); 221 on the new RTL with the slice's tree-stage views (trial t7, run 028); 1,186 in the release order on the routed slice's views (t6a, run 027); by guides the spine at 131% to 136%, the west strip at 111% and the row channels at 43% to 114% of their usable tracks (miss) | runs 027, 028, 029 |
 | SLVT share | 28% or less | slice 26.0% (run 029), top 11.2% (run 024) | runs 024, 029, `make vt-share` |
 | Core skew across the hierarchy | 100 ps | at the top's clock tree stage (trial `t9`, in the release order, wires estimated from placement) with the routed slice `s17`: 84.3 ps at SS, 73.5 ps at TT, 76.8 ps at FF (pass at the tree stage; run 029); with `t7` and `s8`: 140.0 ps at SS (run 028); 592.1 ps at SS on the last flat routed design, before the trunk (run 024); no top with the trunk has been routed | runs 024, 028, 029, `make hierarchy-skew-cts` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.33% on VDD and VSS (run 026, pass); top VDD 3.11%, VSS 3.41% (miss), 1.62%/1.57% on a copy of that route with only the new grid rebuilt (run 025) | runs 024, 025, 026, sign-off |
