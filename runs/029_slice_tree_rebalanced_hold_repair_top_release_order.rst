@@ -16,7 +16,8 @@ gate's registers to the registers' mean by whole levels: buffers ahead of an
 early gate, or a level up the tree for a late one. In ``s8`` the gates' means
 ended from -38.3 to +50.9 ps about the registers' mean at SS, against -14.5
 to +41.2 ps in ``s7``, and the registers spread over 85.0 ps against 55.1
-ps. Two causes were found.
+ps. Two suspects were examined; the trials below bear out the first and
+not the second.
 
 - **The fill beat gate was no longer split.** In ``s7`` the beat gate's
   enable came from the ``fill_id`` input, so ``flow/scripts/clone_gates.tcl``
@@ -31,7 +32,7 @@ ps. Two causes were found.
   the -9.7 ps hold miss on ``fill_data`` that runs record 028 listed. Runs
   record 026 had measured the same gate split and unsplit: 55.1 against
   104.1 ps of spread.
-- **A gate settled once was never timed again.** The balance marked a gate
+- **A gate settled once was never timed again** (suspected). The balance marked a gate
   settled as soon as it lay within half a stage (10 ps), but later rounds
   moved other gates onto and off the nets above it, which changes its
   arrival. In ``s8`` 125, 71 and 25 gates moved in the first three rounds.
@@ -48,7 +49,11 @@ The changes (commit d5fe6a0):
   others' moves push more than 20 ps off starts again with its history
   cleared, at most twice, and a net of 16 sinks or more still takes up to
   four gates hung from below. Alone, without the split, these rules did not
-  help: ``s13`` ended with the gates' means from -58.4 to +58.3 ps.
+  help: ``s13`` ended with the gates' means from -58.4 to +58.3 ps. With
+  the split they made no measurable difference either: ``s14`` (the split
+  with the tree script of runs record 028) read -18.3 to +27.1 ps, ``s12``
+  (the split with these rules) -18.1 to +27.5 ps. They stay in the flow,
+  since ``s17`` was built with them, but the gain is the split's.
 - The tree script reports each gate over 20 ps from the mean, with its
   level and the net it hangs on.
 

@@ -115,8 +115,8 @@ Runs record 029 traced the wider spread of `s8`'s tree and built the top in
 the release order on the routed slice:
 
 - The fill beat gate (256 registers across the slice) is split into ICGx4
-  clones again, now because its registers spread over more than 175 um, and
-  the tree script times every gate again in each balance round. At the tree
+  clones again, now because its registers spread over more than 175 um (the
+  tree script's new rebalancing rules made no measurable difference). At the tree
   stage the routed slice `s17`'s registers spread 43.9 ps at SS (85.0 ps in
   `s8`), and routed 88.5 ps (142.4 ps).
 - With the top's tree built on the routed `s17`'s views (trial `t9`), the
