@@ -176,11 +176,12 @@ least one of those cycles.
 
 While the core is in reset the block holds ``rast_ready``,
 ``rast_plane_ready``, ``rop_valid``, ``l2_req_valid`` and ``l2_link_up`` low.
-After the reset ends the block raises ``l2_link_up`` in the second cycle,
-and the L2 must grant its initial request credits only once it has seen
-``l2_link_up`` high and its own reset has ended. The block then loads the
-active sample pattern into every slice, and ``rast_ready`` rises once that
-load is complete.
+After it the block loads the active sample pattern into every slice, and
+``rast_ready`` rises once that load is complete. The L2 must grant its
+initial request credits only once it has seen ``l2_link_up`` high and its
+own reset has ended. The interface document gives the edges at which these
+outputs fall and ``l2_link_up`` rises (sections Resets and L2 fill and evict
+port).
 
 The ring keeps running through a core reset and answers accesses to core
 registers with status RESET. A ring reset alone leaves the core's registers

@@ -78,8 +78,12 @@ Rules for the raster:
   plane.
 * The raster must not rewrite a plane index while a quad that uses that index
   waits on any lane.
+* A quad must not use a plane index that has not been written since the last
+  core reset.
 * Every quad of one 8x8 tile must be sent on the same lane, because a tile is
-  cached in exactly one slice. Quads of one lane are processed in order.
+  cached in exactly one slice. A tile may move to another lane only after an
+  invalidate (a COMMAND invalidate, or a DEPTH_BASE or ``format`` change) or a
+  core reset. Quads of one lane are processed in order.
 * Quads on different lanes are independent, so their relative order is free.
 
 Pass masks to the color ROP (notch edges)
@@ -126,15 +130,14 @@ pulse on ``l2_req_credit`` for each request that it has taken out of its
 buffer. The block registers the pulse at the port, so the credit counts from
 the cycle after the pulse and the credit loop is one cycle longer than the
 wires. The L2's request buffer must cover that cycle. The block's counter holds
-up to 15 credits. The counter is zero after a core reset. ``l2_link_up`` is 0
-during a core reset and rises in the second cycle after the reset ends. The L2
+up to 15 credits. The counter is zero after a core reset. ``l2_link_up``
+rises at the sixth rising edge of ``clk`` after ``rst_n`` rises. The L2
 grants its initial credits only after it has seen ``l2_link_up`` high and its
 own reset has ended, so no credit is lost whichever side leaves reset first.
 
 The credit rule needs the block and the L2 to be in reset together for at
 least one cycle, so ``rst_n`` must stay low for at least 8 cycles of ``clk``.
-Each slice has at most one read outstanding, and the arbiter grants nothing
-while a write burst still has halves to come.
+Each slice has at most one read outstanding.
 
 The L2 applies requests in the order they arrive. A read returns exactly
 ``l2_req_len + 1`` beats, in address order, on ``l2_fill_*``. Beats of one read
@@ -174,7 +177,8 @@ Status  Name    Meaning
 ======= ======= ===============================================================
 0       OK      Access done. A write has been captured by the core
 1       RESET   The core was in reset. The access had no effect, reads give 0
-2       ERROR   No register at this address. No effect, reads give 0
+2       ERROR   No register at this address, also during a core reset. No
+                effect, reads give 0
 3       BUSY    The node held another request. No effect, reads give 0
 ======= ======= ===============================================================
 
@@ -211,8 +215,10 @@ when all four pixels have the same four offsets as pixel 0.
 
 ``busy`` is 1 while a state change or command runs. ``flush_done`` and
 ``invalidate_done`` are set when the command finishes and cleared when the
-next command starts. A COMMAND write with both bits set flushes and then
-invalidates.
+next command starts, and the flush and invalidate of a DEPTH_BASE or
+``format`` change clear and set them in the same way. A COMMAND write with
+both bits set flushes and then invalidates. A COMMAND write of 0 runs no
+command and leaves both bits as they are.
 
 Depth evaluation
 ----------------
@@ -264,8 +270,9 @@ and is read as raw. In the plane header, sample j's offsets are at
 The encoder chooses plane only for a tile that one plane covered and wrote
 entirely since the tile was filled, under one uniform pattern, with no write
 under a nonuniform pattern since the fill. Otherwise it chooses base-delta when
-every delta fits, else raw. An evict writes beat 0 then the data beats, in
-order.
+every delta fits, else raw. An evict is one write burst of beat 0 then the
+data beats, in order, and no other request leaves the L2 port between its
+beats.
 
 Cache and ordering
 ------------------
@@ -290,13 +297,14 @@ Quads on different lanes                     Independent, order between lanes is
 Ring write during traffic                    Applied between two quads: every quad accepted
                                              before the change uses the old state, every
                                              later one the new state
-Ring write during a core reset               Status RESET, no effect
+Ring write to a register during a core reset Status RESET, no effect
 Ring reset during a held core write          Applied completely or not at all. The response is
                                              lost. A read-back shows which
 Core reset during a ring access              Status RESET and no effect, or OK if the core
                                              captured it before the reset. A reset then
                                              returns every register to 0
 Two slices missing in one cycle              Round-robin at the L2 arbiter, order free
+Flush of a slice with several dirty tiles    Written back in any order
 ============================================ ==================================================
 
 State changes
@@ -315,21 +323,29 @@ in this order:
   every cached tile.
 
 A write to STATUS is answered OK and has no effect. Reads are answered
-without a drain, but only after any held write has finished its state change.
+without a drain, once any held write has been applied, so a read during the
+pattern load that follows the write shows the new values and ``busy`` = 1.
 When a write changes both ``format`` and ``pattern``, the flush runs under the
 old pattern.
 
 ``rast_ready`` rises only when all of this is done and every slice reports its
 pattern copy complete. Quads accepted after the change use the new state.
 
+The drain waits until every accepted quad has issued in its slice, and a slice
+issues a quad only while its mask FIFO has room. A ROP lane that holds
+``rop_ready`` low can therefore hold a state change, and ``rast_ready`` of
+every lane with it, for as long as it does.
+
 Resets
 ------
 
-A core reset clears every core-domain register, drops the cached tiles without
-writing them back, and holds ``rast_ready``, ``rast_plane_ready``, ``rop_valid``,
-``l2_req_valid`` and ``l2_link_up`` low while it lasts. After it the block loads
-the active pattern into every slice before ``rast_ready`` rises. The ring keeps
-running and answers with status RESET.
+A core reset clears every core-domain register but the plane table and drops
+the cached tiles without writing them back. ``rast_ready``,
+``rast_plane_ready``, ``rop_valid``, ``l2_req_valid`` and ``l2_link_up`` fall
+at the first rising edge of ``clk`` after ``rst_n`` falls and stay low while
+the reset lasts. After it the block loads the active pattern into every slice
+before ``rast_ready`` rises. The ring keeps running and answers an access to a
+register with status RESET.
 
 A ring reset clears the ring node's state and its side of the handshake. The
 core keeps its registers. A request that the core captured is applied, and
@@ -407,11 +423,12 @@ cycles, and the top reads ``pattern_loaded`` from the second cycle after word 7.
 
 Credits: the slice grants 8 quad credits, one a cycle, once ``quad_link_up`` is
 1 and its own reset has ended, and then one for each FIFO entry freed. It raises
-``mask_link_up`` in the second cycle after its reset ends. The top grants its
-mask credits only after it sees ``mask_link_up``.
+``mask_link_up`` at the third rising edge of ``clk`` that samples ``rst_n``
+high. The top grants its mask credits only after it sees ``mask_link_up``.
 
-Commands: ``idle`` is registered. The top waits two cycles after a command
-pulse, then waits for ``idle`` from every slice.
+Commands: ``cmd_flush`` and ``cmd_invalidate`` in the same cycle flush and
+then invalidate. ``idle`` is registered. The top waits two cycles after a
+command pulse, then waits for ``idle`` from every slice.
 
 Settings: the slice copies ``cfg_func``, ``cfg_write`` and ``cfg_format`` into
 a register at the end of every cycle in which ``idle`` is 1 or ``rst_n`` is 0,
