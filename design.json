@@ -60,7 +60,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=encodings +seed=2",
+      "+test=encodings +seed=2 +then=early_fill",
       "+test=same_tile +seed=3",
       "+test=nonuniform +seed=4",
       "+test=state +seed=5",
@@ -70,7 +70,7 @@
       "+test=dr4 +seed=9",
       "+test=dr5 +seed=10",
       "+test=dr6 +seed=11",
-      "+test=dr8 +seed=12"
+      "+test=dr8 +seed=12 +then=reset_write"
     ]
   },
   "spec": "doc/specification.rst",

@@ -110,10 +110,12 @@ whose cover has not run yet says so.
        its reset while the ring reports no effect.
      - medium
      - The core acknowledges on capture into a holding register that only
-       its reset clears, applies one at a time, and after its reset waits to
-       see the request low. The ring starts a request only after the
-       acknowledge has fallen.
-     - Bench run ``test=dr8``. The crossings check needs the final netlist
+       its reset clears and applies one at a time. After its reset it takes
+       no request until the ring shows, by a change of ``reset_seen``, that
+       it has seen the reset, and the ring starts a request only after two
+       samples of the core armed and the acknowledge low.
+     - Bench run ``test=dr8`` with its reset write sweep
+       (``then=reset_write``). The crossings check needs the final netlist
        (not run yet)
    * - DR-9
      - A repeater stage added on the east lanes after the slice is frozen

@@ -345,7 +345,10 @@ the cached tiles without writing them back. ``rast_ready``,
 at the first rising edge of ``clk`` after ``rst_n`` falls and stay low while
 the reset lasts. After it the block loads the active pattern into every slice
 before ``rast_ready`` rises. The ring keeps running and answers an access to a
-register with status RESET.
+register with status RESET. The core takes ring accesses again only once the
+ring has seen its reset, so an access that reaches the node up to four cycles
+of ``ring_clk`` after ``rst_n`` rises (40 ns at 10 ns) can still be answered
+RESET, with no effect.
 
 A ring reset clears the ring node's state and its side of the handshake. The
 core keeps its registers. A request that the core captured is applied, and

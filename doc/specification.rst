@@ -219,6 +219,16 @@ fanout to the copies. Each L2 read takes one cycle more than with the id and
 data together, so a miss that reads a header and then data beats takes two
 more. The hit latency is unchanged.
 
+The grant reaches a slice one cycle before its read request leaves the port,
+and the slice opens the read at the grant. A beat sent up to one cycle before
+the request (two for rows 0 and 1) would find the read open, so the arbiter
+clears the valid of a beat whose id names the slice whose read is registered
+for sending, at the port register and again at the register of rows 0 and 1.
+Every slice therefore ignores a beat that reaches the port before its
+request leaves. The clear adds a 3-bit compare to the path from
+``l2_fill_id`` into the port's valid register and nothing to the beat's data
+path, and it changes no latency.
+
 The sequencer counts a read's beats down at ``beat_take``, and the decoder may
 take a beat only while the count is above the beats taken and not yet
 counted. A beat for the same slice in the cycle right after its read's last
@@ -226,10 +236,12 @@ beat is therefore ignored (Depth unit interface, section Slice partition
 ports).
 
 Every credit counter is zero after a reset. The sender of data raises a
-registered link-up signal in the second cycle after its own reset ends, and
-the receiver grants its initial credits, one a cycle, only after it sees that
+registered link-up signal once its own reset has ended, and the receiver
+grants its initial credits, one a cycle, only after it sees that
 signal and its own reset has ended. The same rule holds on the L2 port, where
-``l2_link_up`` is the block's signal.
+``l2_link_up`` is the block's signal. The Depth unit interface gives the edges
+at which ``mask_link_up`` and ``l2_link_up`` rise (sections Slice partition
+ports and L2 fill and evict port).
 
 State changes
 -------------
@@ -299,19 +311,44 @@ seen through a two-flop synchronizer. The ring holds address, data and write
 in flops that its reset does not clear. It loads them when it takes a request,
 which is always while its request line is low, and raises the request only
 after it has seen the acknowledge low. The core captures a request into a
-holding register when it sees the request high, has applied the previous one
-and (after its own reset) has seen the request low once. For a read it captures
-the read data into a response register at the same edge. It then raises the
-acknowledge, and drops it when it sees the request low. The response register
-is read by the ring only while the synchronized acknowledge is high.
+holding register when it sees the request high, is armed and has applied the
+previous one. For a read it captures the read data into a response register
+at the same edge. It then raises the acknowledge, and drops it when it sees
+the request low. The response register is read by the ring only while the
+synchronized acknowledge is high.
+
+A core reset disarms the core, and it arms again only once the ring has shown
+that it has seen the reset. Two more levels cross for this, each through a
+two-flop synchronizer: ``accepting`` from the core (armed) and ``reset_seen``
+from the ring.
+
+* While the ring sees ``accepting`` low and has no request up, it inverts
+  ``reset_seen`` in every ring cycle.
+* The core keeps the synchronized ``reset_seen`` of its last reset cycle, and
+  arms at the first change from it, with the request seen low.
+* The ring answers RESET when it sees ``accepting`` low, before it raises the
+  request or while the request is up without an acknowledge. It raises a
+  request only after it has seen ``accepting`` high at two ring edges in a row.
+
+The ring inverts ``reset_seen`` only while no request is up, and it cannot
+raise the next request within two ring edges of that. A request raised after
+the core arms was therefore decided on a sample of ``accepting`` taken after
+the core's reset began, and a request that the ring answers RESET cannot be
+captured after that reset, because the core stays disarmed until a change of
+``reset_seen`` that follows the request's fall. Neither rule depends on the
+ratio of the two clocks. They need a core reset of at least three cycles
+(the synchronizer's two and one), and the reset pipeline gives at least five.
+A request answered RESET was never captured, or was captured before the core
+reset that cleared its effect, and every request that the core captures after
+a reset is answered OK.
 
 Clocks, test and crossings
 --------------------------
 
 ``clk`` enters on the south edge at the foot of the spine and is the only clock
 of the slices. ``ring_clk`` clocks only ``ring_node``. The only crossings are the
-ring handshake (request, acknowledge, and the held address, data and response
-words qualified by them) and the two resets.
+ring handshake (request, acknowledge, ``accepting``, ``reset_seen``, and the
+held address, data and response words qualified by them) and the two resets.
 
 Inside a slice, each clock gate drives the registers of one column between the
 SRAM banks, so that no clock wire has to cross a bank, and the tree balances

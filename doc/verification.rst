@@ -27,6 +27,10 @@ the project root with Verilator::
         tb/models/fakeregfile_128x64.v tb/depth_unit_tb.sv
     obj_dir/bench +test=workload +seed=1 +period_ns=0.909
 
+The plusarg ``+then=NAME`` runs one of the directed tests below after the
+program, and ``+test=NAME`` with a directed test's name runs it alone, with no
+case files.
+
 Each run prints its progress with the cycle number, one ``ERROR`` line for each
 failed check (the first twenty), a summary, ``FIGURE cycles N`` and finally
 ``BENCH PASS`` or ``BENCH FAIL``. A failing run also raises ``$error``. The
@@ -36,103 +40,162 @@ that passes the cycle limit given in its program.
 Runs
 ----
 
-The twelve runs together take about 123,000 core cycles and 15 to 20 s of RTL
-simulation.
+The twelve runs together take about 180,000 core cycles and 20 to 30 s of RTL
+simulation. The sign-off allows twelve runs at most, so the two directed tests
+follow the programs of the encodings and DR-8 runs.
 
-================================ ===============================================================
-Plusargs                         What the run checks
-================================ ===============================================================
-``+test=workload +seed=1``       Sustained hits on all eight lanes with no back-pressure, after a
-                                 warm-up that fills eight tiles a lane. It prints
-                                 ``FIGURE hit_samples_per_cycle`` (16 samples for every quad
-                                 accepted over 300 cycles of the steady stream) and
-                                 ``FIGURE hit_latency_cycles``, the worst over the eight lanes of
-                                 the latency (accept edge to ``rop_*`` transfer edge) of one hit
-                                 per lane on an idle block, and of one hit per lane accepted
-                                 in the first ready cycle after a DEPTH_CTRL write. The run
-                                 fails if a lane's latency differs from the specification's
-                                 pipeline table or passes its limit of 12 cycles. It is the
-                                 activity run for power.
-``+test=encodings +seed=2``      Misses of every encoding: fills from raw, base-delta, plane,
-                                 encoding 3 and never-written slots, and evictions of dirty
-                                 victims as plane, base-delta and raw, clean victims, a miss on the
-                                 tile just evicted, COMMAND flush, invalidate and both with their
-                                 STATUS bits, and fill beats for an idle slice, which it must
-                                 ignore. Then eight tiles on slice 0 at a fresh base test the
-                                 encoder's choice at its edges: a tile that one plane writes
-                                 except for one sample, a sample exactly 32,767 above the base
-                                 with a borrow from its low bits, and samples 36,864 above it at
-                                 six sample positions, each checked beat by beat against the
-                                 interface's encoding rules. Throughout the run the last beat
-                                 of every read is followed in the next cycle by a beat for the
-                                 same slice, which has no read outstanding and must ignore it.
-``+test=same_tile +seed=3``      Back-to-back quads on one quad address and on two, three and four
-                                 alternating addresses at full rate, under every depth function
-                                 with writes on and off, in D24 and D32F, a plane write
-                                 accepted in the same cycle as a quad that uses its index, and
-                                 planes that cross 0 and 1 or wrap at 40 bits, so that both
-                                 conversions clamp. Finally, in D24 and then D32F, pixel depths
-                                 just below and just above -64, -2, 0, 1, 2, 4, 8, 16, 32, 64
-                                 and 128 are offset across the boundary in both directions on
-                                 every lane and sample, and the L2 image shows every result.
-``+test=nonuniform +seed=4``     Evaluation at nonuniform sample patterns, no plane encoding for a
-                                 tile written under a nonuniform pattern, and a write to an entry
-                                 of the active pattern while tiles are plane-fit (drain, reload,
-                                 plane-fit cleared), against a write to an inactive pattern that
-                                 keeps it. Finally every slot of four slices is written under a
-                                 nonuniform pattern and rewritten under a uniform one, and none
-                                 may be plane-encoded.
-``+test=state +seed=5``          State changes between quads: depth function, write enable,
-                                 base, pattern and format, a flush and an inactive-pattern write
-                                 while quads keep arriving, reads during traffic, ERROR and BUSY
-                                 status, and ring packets with ``hop`` above 0 and responses
-                                 forwarded one ring cycle later while a read is outstanding.
-                                 Finally a function, write enable, base and format write is
-                                 each followed by one quad on every lane, which is accepted in
-                                 the first ready cycle. The function and write enable steps
-                                 alternate so that the quad's mask, or the next one's,
-                                 differs if it used the old setting. After the base and format
-                                 writes the quads miss and their fills show the setting used.
-``+test=backpressure +seed=6``   Random ``rop_ready`` (60% low), ``rop_ready`` held low for 300
-                                 cycles, one L2 credit and gaps between fill beats. Then every
-                                 lane dirties one tile, plane, base-delta and raw in turn, and
-                                 COMMAND flush evicts all eight at once while the L2 holds back
-                                 its single credit for random gaps and ``rop_ready`` is held
-                                 low. Misses with dirty victims follow. Last, every slice
-                                 misses on a clean victim while the L2 holds its credit, so
-                                 all eight wait with a read, and once the credit returns the
-                                 next eight reads must go round in slice order from the
-                                 slice granted last. This reads the specification's
-                                 round-robin arbiter as slice order. The interface leaves the
-                                 order free for the L2, which must not rely on it.
-``+test=dr1 +seed=7``            Review case DR-1: tiles plane-fit under one uniform pattern, the
-                                 pattern changed while they are dirty, evicted by misses and by
-                                 COMMAND, refilled, and tested with EQUAL so that a wrong encoding
-                                 or a rebuild at the local pattern copy changes the masks. Then
-                                 every slot of every slice is refitted with a second plane after a
-                                 pattern change and must be plane-encoded.
-``+test=dr2 +seed=8``            Review case DR-2: dirty tiles, then a base change, a format
-                                 change and a base change back. The L2 image shows where each
-                                 flush wrote, and a plane tile flushed at the format change must
-                                 be rebuilt in D32F.
-``+test=dr4 +seed=9``            Review case DR-4: a core reset in mid-traffic with the L2 leaving
-                                 its reset 6 cycles before the block, one L2 credit, a quad on
-                                 every lane offered in the first cycle after the reset, and a ring
-                                 write in the first ring cycle after it.
-``+test=dr5 +seed=10``           Review case DR-5: a core reset while tiles are cached, with the
-                                 L2 leaving its reset 40 cycles after the block. The tiles are
-                                 used again after the reset at another base, so a stale tag
-                                 changes the masks.
-``+test=dr6 +seed=11``           Review case DR-6: pattern changes and active-entry writes, each
-                                 followed by quads that are offered while ``rast_ready`` is low,
-                                 so the first is accepted in the first ready cycle.
-``+test=dr8 +seed=12``           Review case DR-8: a ring reset alone in mid-traffic with a request
-                                 in the first and second ring cycles after it (both
-                                 dropped) and in the third (answered), a ring reset while a core write is held by a blocked
-                                 drain followed by a second write, a core reset during a ring
-                                 write and during a held write, and a write during a core reset
-                                 (status RESET). Every case is read back.
-================================ ===============================================================
+============================================ =======================================================
+Plusargs                                     What the run checks
+============================================ =======================================================
+``+test=workload +seed=1``                   Sustained hits on all eight lanes with no
+                                             back-pressure, after a warm-up that fills eight tiles a
+                                             lane. It prints ``FIGURE hit_samples_per_cycle`` (16
+                                             samples for every quad accepted over 300 cycles of the
+                                             steady stream) and ``FIGURE hit_latency_cycles``, the
+                                             worst over the eight lanes of the latency (accept edge
+                                             to ``rop_*`` transfer edge) of one hit per lane on an
+                                             idle block, and of one hit per lane accepted in the
+                                             first ready cycle after a DEPTH_CTRL write. The run
+                                             fails if a lane's latency differs from the
+                                             specification's pipeline table or passes its limit of
+                                             12 cycles. It is the activity run for power.
+``+test=encodings +seed=2 +then=early_fill`` Misses of every encoding: fills from raw, base-delta,
+                                             plane, encoding 3 and never-written slots, and
+                                             evictions of dirty victims as plane, base-delta and
+                                             raw, clean victims, a miss on the tile just evicted,
+                                             COMMAND flush, invalidate and both with their STATUS
+                                             bits, and fill beats for an idle slice, which it must
+                                             ignore. Then eight tiles on slice 0 at a fresh base
+                                             test the encoder's choice at its edges: a tile that one
+                                             plane writes except for one sample, a sample exactly
+                                             32,767 above the base with a borrow from its low bits,
+                                             and samples 36,864 above it at six sample positions,
+                                             each checked beat by beat against the interface's
+                                             encoding rules. Throughout the run the last beat of
+                                             every read is followed in the next cycle by a beat for
+                                             the same slice, which has no read outstanding and must
+                                             ignore it. It then runs the early fill test (Directed
+                                             tests).
+``+test=same_tile +seed=3``                  Back-to-back quads on one quad address and on two,
+                                             three and four alternating addresses at full rate,
+                                             under every depth function with writes on and off, in
+                                             D24 and D32F, a plane write accepted in the same cycle
+                                             as a quad that uses its index, and planes that cross 0
+                                             and 1 or wrap at 40 bits, so that both conversions
+                                             clamp. Finally, in D24 and then D32F, pixel depths just
+                                             below and just above -64, -2, 0, 1, 2, 4, 8, 16, 32, 64
+                                             and 128 are offset across the boundary in both
+                                             directions on every lane and sample, and the L2 image
+                                             shows every result.
+``+test=nonuniform +seed=4``                 Evaluation at nonuniform sample patterns, no plane
+                                             encoding for a tile written under a nonuniform pattern,
+                                             and a write to an entry of the active pattern while
+                                             tiles are plane-fit (drain, reload, plane-fit cleared),
+                                             against a write to an inactive pattern that keeps it.
+                                             Finally every slot of four slices is written under a
+                                             nonuniform pattern and rewritten under a uniform one,
+                                             and none may be plane-encoded.
+``+test=state +seed=5``                      State changes between quads: depth function, write
+                                             enable, base, pattern and format, a flush and an
+                                             inactive-pattern write while quads keep arriving, reads
+                                             during traffic, ERROR and BUSY status, and ring packets
+                                             with ``hop`` above 0 and responses forwarded one ring
+                                             cycle later while a read is outstanding. Finally a
+                                             function, write enable, base and format write is each
+                                             followed by one quad on every lane, which is accepted
+                                             in the first ready cycle. The function and write enable
+                                             steps alternate so that the quad's mask, or the next
+                                             one's, differs if it used the old setting. After the
+                                             base and format writes the quads miss and their fills
+                                             show the setting used.
+``+test=backpressure +seed=6``               Random ``rop_ready`` (60% low), ``rop_ready`` held low
+                                             for 300 cycles, one L2 credit and gaps between fill
+                                             beats. Then every lane dirties one tile, plane,
+                                             base-delta and raw in turn, and COMMAND flush evicts
+                                             all eight at once while the L2 holds back its single
+                                             credit for random gaps and ``rop_ready`` is held low.
+                                             Misses with dirty victims follow. Last, every slice
+                                             misses on a clean victim while the L2 holds its credit,
+                                             so all eight wait with a read, and once the credit
+                                             returns the next eight reads must go round in slice
+                                             order from the slice granted last. This reads the
+                                             specification's round-robin arbiter as slice order. The
+                                             interface leaves the order free for the L2, which must
+                                             not rely on it.
+``+test=dr1 +seed=7``                        Review case DR-1: tiles plane-fit under one uniform
+                                             pattern, the pattern changed while they are dirty,
+                                             evicted by misses and by COMMAND, refilled, and tested
+                                             with EQUAL so that a wrong encoding or a rebuild at the
+                                             local pattern copy changes the masks. Then every slot
+                                             of every slice is refitted with a second plane after a
+                                             pattern change and must be plane-encoded.
+``+test=dr2 +seed=8``                        Review case DR-2: dirty tiles, then a base change, a
+                                             format change and a base change back. The L2 image
+                                             shows where each flush wrote, and a plane tile flushed
+                                             at the format change must be rebuilt in D32F.
+``+test=dr4 +seed=9``                        Review case DR-4: a core reset in mid-traffic with the
+                                             L2 leaving its reset 6 cycles before the block, one L2
+                                             credit, a quad on every lane offered in the first cycle
+                                             after the reset, and a ring write in the first ring
+                                             cycle after it.
+``+test=dr5 +seed=10``                       Review case DR-5: a core reset while tiles are cached,
+                                             with the L2 leaving its reset 40 cycles after the
+                                             block. The tiles are used again after the reset at
+                                             another base, so a stale tag changes the masks.
+``+test=dr6 +seed=11``                       Review case DR-6: pattern changes and active-entry
+                                             writes, each followed by quads that are offered while
+                                             ``rast_ready`` is low, so the first is accepted in the
+                                             first ready cycle.
+``+test=dr8 +seed=12 +then=reset_write``     Review case DR-8: a ring reset alone in mid-traffic
+                                             with a request in the first and second ring cycles
+                                             after it (both dropped) and in the third (answered), a
+                                             ring reset while a core write is held by a blocked
+                                             drain followed by a second write, a core reset during a
+                                             ring write and during a held write, and a write during
+                                             a core reset (status RESET). Every case is read back.
+                                             It then runs the reset write sweep (Directed tests).
+============================================ =======================================================
+
+Directed tests
+--------------
+
+These tests build their own stimulus and expectations in the bench. Each
+prints one line for every trial and a summary, and keeps going past the error
+limit so that the summary counts every failed trial.
+
+Reset write sweep (``reset_write``)
+  A DEPTH_BASE, SAMPLE_PATTERN (0x012) and COMMAND (flush and invalidate)
+  write in turn is sent to reach the node at a planned ``ring_clk`` edge,
+  and ``rst_n`` falls at a chosen time before or after that edge, clear of the
+  rising edge of ``clk``, for 8, 13, 27 or 68 cycles. The 182 writes reach the
+  node from 40 cycles before ``rst_n`` falls to 60 cycles after it rises,
+  every 0.25 cycles through an 8-cycle reset and the 6 cycles after it, so
+  that a DEPTH_BASE write of 0x00c16f18 reaches it 7 cycles into an 8-cycle
+  reset. After the response and the reset, the register is read back, or
+  STATUS once ``busy`` is 0. A write answered RESET must leave the register
+  at 0 (STATUS at 0 for COMMAND). A write answered OK must have taken effect
+  (STATUS 0x6 for COMMAND), or, if it reached the node before ``rst_n`` fell,
+  may read 0 because the reset followed its capture. Any other status, or a
+  read-back that is not answered OK, is a violation too. The sweep takes about 38,000
+  cycles.
+
+Early fill (``early_fill``)
+  Every lane misses on a tile of its own, one at a time, on an idle block
+  with DEPTH_CTRL at EQUAL with writes on in D24. The first round has no
+  extra beat, and gives each lane's distance from the accept edge to the
+  edge at which the header read leaves on ``l2_req_*``. In nine more rounds
+  the L2 sends a beat with ``l2_fill_id`` naming the slice 1, 2 or 3 cycles
+  before that edge, whose bits [1:0] are plane, raw or base-delta. The real
+  tile is raw or base-delta, with an encoding other than the early beat's
+  when that is raw or base-delta, so a taken beat changes the data read.
+  Four quads follow on the tile, each with a flat plane at the depth that
+  one quad of the tile holds in all its samples, and each must pass in full.
+  The trial fails if the header read leaves at another edge, if the next
+  request is not the data read of the real header (address and length), or
+  if a mask differs. After each round a COMMAND flush must write back every tile of the
+  round with exactly the beats it was filled from. The test takes about
+  11,000 cycles alone and 17,000 after the encodings program, whose L2
+  latency it keeps.
 
 Checks
 ------
@@ -310,6 +373,13 @@ enable, is simulated on the placed netlists (``make scan-shift-slice`` and
 simulation below. A quad accepted in the very cycle that a register write is captured
 is not produced, because the bench holds quads before a state change. Writes
 to STATUS and COMMAND writes with neither bit set are not made.
+
+The early fill test takes the edge at which a header read leaves from its own
+first round, because the documents give no miss latency at the ports. It
+needs that latency to be the same for every miss of a lane, and fails a trial
+in which the read leaves at another edge. The reset write sweep keeps ``ring_clk`` at its fixed offset and
+moves ``rst_n``, so the phase between the two clocks changes only through
+their slow drift during the run.
 
 Four-state reset simulation
 ---------------------------

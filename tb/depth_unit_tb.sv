@@ -17,6 +17,7 @@ module depth_unit_tb;
   localparam int RING_QUEUE_DEPTH = 64;
   localparam int ERROR_LIMIT = 20;
   localparam int HIT_LATENCY_LIMIT = 12;
+  localparam int DIRECTED_CYCLE_LIMIT = 150000;
 
   // Hit latency of the specification's pipeline; lanes 5 to 7 have the repeater stage
   localparam int HIT_LATENCY_NEAR = 10;
@@ -54,6 +55,7 @@ module depth_unit_tb;
   localparam logic [7:0] READ_CONSISTENT = 8'h01;
   localparam logic [7:0] READ_ANY_STATUS = 8'h04;
   localparam logic [7:0] READ_WAIT = 8'h08;
+  localparam logic [7:0] READ_ANY_DATA = 8'h10;
 
   localparam int STATUS_OK = 0;
   localparam int STATUS_RESET = 1;
@@ -168,6 +170,7 @@ module depth_unit_tb;
 
   // Run settings
   string test_name;
+  string then_name;
   real period_ns;
   int unsigned seed;
   int l2_credits;
@@ -198,6 +201,7 @@ module depth_unit_tb;
   int cycle;
   int errors;
   bit finished;
+  bit sweeping;
   int reset_edges;
   int cycles_since_release;
   bit link_seen;
@@ -321,6 +325,31 @@ module depth_unit_tb;
   bit ring_reset_dropped;
   logic [31:0] ring_reset_data;
   int ring_operations;
+  logic [31:0] ring_last_data;
+  real ring_sent_time;
+
+  // Directed tests
+  localparam int DIRECTED_RESET_WRITE = 1;
+  localparam int DIRECTED_EARLY_FILL = 2;
+  int directed_test = 0;
+  bit directed_done = 0;
+
+  // Early fill beats
+  localparam int REQUEST_LOG_DEPTH = 8;
+  bit early_armed;
+  int early_lane;
+  int early_ahead;
+  int early_lead [LANES];
+  int early_accept_cycle;
+  int early_beat_cycle;
+  logic [255:0] early_data;
+  bit request_log_on;
+  int request_log_count;
+  logic request_log_write [REQUEST_LOG_DEPTH];
+  logic [2:0] request_log_id [REQUEST_LOG_DEPTH];
+  logic [29:0] request_log_address [REQUEST_LOG_DEPTH];
+  logic [5:0] request_log_length [REQUEST_LOG_DEPTH];
+  int request_log_cycle [REQUEST_LOG_DEPTH];
 
   // Random streams
   logic [31:0] rop_random;
@@ -371,7 +400,8 @@ module depth_unit_tb;
     if (errors <= ERROR_LIMIT) begin
       $display("[%0d] ERROR %s", cycle, message);
     end
-    if (errors >= ERROR_LIMIT) begin
+    // A sweep counts every violation and ends with its own summary
+    if (errors >= ERROR_LIMIT && !sweeping) begin
       finish_run();
     end
   endtask
@@ -422,6 +452,7 @@ module depth_unit_tb;
     cycle = 0;
     errors = 0;
     finished = 0;
+    sweeping = 0;
     reset_edges = 0;
     cycles_since_release = 0;
     link_seen = 0;
@@ -519,9 +550,18 @@ module depth_unit_tb;
     ring_reset_dropped = 0;
     ring_reset_data = '0;
     ring_operations = 0;
+    ring_last_data = '0;
+    ring_sent_time = 0.0;
+    early_beat_cycle = -1;
+    early_armed = 0;
+    request_log_on = 0;
+    request_log_count = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
+    end
+    if (!$value$plusargs("then=%s", then_name)) begin
+      then_name = "";
     end
     trace = $test$plusargs("trace");
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -606,6 +646,13 @@ module depth_unit_tb;
         lane_head[lane]++;
         lane_taken[lane] = 1;
         accept_cycle[lane][accepted[lane] % FIFO_DEPTH] = cycle;
+        if (early_armed && lane == early_lane) begin
+          early_armed = 0;
+          early_accept_cycle = cycle;
+          if (early_ahead > 0) begin
+            early_beat_cycle = cycle + early_lead[lane] - early_ahead;
+          end
+        end
         accept_tag[lane][accepted[lane] % FIFO_DEPTH] = entry[56];
         accepted[lane]++;
         accepted_total++;
@@ -689,6 +736,14 @@ module depth_unit_tb;
         l2_queue_data[l2_queue_tail % L2_QUEUE_DEPTH] = l2_req_data;
         l2_queue_time[l2_queue_tail % L2_QUEUE_DEPTH] = cycle;
         l2_queue_tail++;
+        if (request_log_on && request_log_count < REQUEST_LOG_DEPTH) begin
+          request_log_write[request_log_count] = l2_req_write;
+          request_log_id[request_log_count] = l2_req_id;
+          request_log_address[request_log_count] = l2_req_addr;
+          request_log_length[request_log_count] = l2_req_len;
+          request_log_cycle[request_log_count] = cycle;
+          request_log_count++;
+        end
         if (l2_req_write && l2_req_len != 0) begin
           report_error($sformatf("L2 write with l2_req_len %0d", l2_req_len));
         end
@@ -825,8 +880,10 @@ module depth_unit_tb;
     rast_valid = '0;
     rast_plane_valid = 0;
     rop_ready = '0;
-    $display("[%0d] core reset: masks received in phase %0d per lane %0d %0d %0d %0d %0d %0d %0d %0d", cycle, phase,
-             received[0], received[1], received[2], received[3], received[4], received[5], received[6], received[7]);
+    if (!sweeping) begin
+      $display("[%0d] core reset: masks received in phase %0d per lane %0d %0d %0d %0d %0d %0d %0d %0d", cycle, phase,
+               received[0], received[1], received[2], received[3], received[4], received[5], received[6], received[7]);
+    end
     phase++;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_head[lane] = lane_tail[lane];
@@ -952,6 +1009,19 @@ module depth_unit_tb;
       end
     end
     fill_random = step_random(fill_random);
+
+    // Send the early beat so that the block samples it at early_beat_cycle
+    if (early_beat_cycle >= 0 && cycle == early_beat_cycle - 1) begin
+      if (fill_head != fill_tail || trailing) begin
+        report_error("bench: the fill port is busy at the early beat");
+      end
+      early_beat_cycle = -1;
+      l2_fill_valid = 1;
+      l2_fill_id = 3'(early_lane);
+      l2_fill_data = early_data;
+      return;
+    end
+
     if (trailing) begin
       // The slice's read has ended and it has no other, so it must ignore this beat
       trailing = 0;
@@ -1043,6 +1113,7 @@ module depth_unit_tb;
     pending_valid[match] = 0;
     pending_count--;
     current_result = int'(ring_out_status);
+    ring_last_data = ring_out_data;
 
     if (int'(ring_out_status) != pending_status[match] && !(pending_any[match] && int'(ring_out_status) == STATUS_RESET)) begin
       report_error($sformatf("ring %s of %03x: expected status %0d, got %0d", ring_out_write ? "write" : "read", ring_out_addr,
@@ -1055,7 +1126,7 @@ module depth_unit_tb;
       end else if (ring_out_data != pending_data[match]) begin
         report_error($sformatf("STATUS after the command: expected %08x, got %08x", pending_data[match], ring_out_data));
       end
-    end else begin
+    end else if (!(current_kind == KIND_READ && (current_flags & READ_ANY_DATA) != 0)) begin
       expected = ring_out_write || ring_out_status == 0 ? pending_data[match] : 32'h0;
       if (ring_out_data != expected) begin
         report_error($sformatf("ring %s of %03x with status %0d: expected data %08x, got %08x", ring_out_write ? "write" : "read",
@@ -1114,6 +1185,7 @@ module depth_unit_tb;
 
   task automatic send_packet(logic resp, logic write, logic [3:0] hop, logic [11:0] address, logic [31:0] data, logic [1:0] status);
     ring_in_valid = 1;
+    ring_sent_time = $realtime;
     ring_in_resp = resp;
     ring_in_write = write;
     ring_in_hop = hop;
@@ -1565,6 +1637,20 @@ module depth_unit_tb;
              test_name, count, l2_credits, l2_latency, rop_busy_percent, fill_gap_percent, seed);
   endtask
 
+  // Settings of a directed test run on its own, without case files
+  task automatic directed_settings();
+    l2_credits = 8;
+    max_cycles = DIRECTED_CYCLE_LIMIT;
+    l2_latency = 4;
+    rop_busy_percent = 0;
+    fill_gap_percent = 0;
+    l2_reset_offset = 0;
+    program_memory[1] = {OP_END, 184'd0};
+    final_image[0] = {2'd3, 286'd0};
+    then_name = test_name;
+    $display("run %s: directed, L2 credits %0d, L2 latency %0d, seed %0d", test_name, l2_credits, l2_latency, seed);
+  endtask
+
   task automatic check_image();
     bit excluded [logic [23:0]];
     logic [255:0] expected [logic [29:0]];
@@ -1882,6 +1968,500 @@ module depth_unit_tb;
     end
   endtask
 
+  // Ring writes across a core reset
+
+  localparam int SWEEP_REGISTERS = 3;
+  localparam int SWEEP_COMMAND = 2;
+  localparam int SWEEP_PLAN_DEPTH = 256;
+  localparam int SWEEP_STRETCHES = 13;
+  int sweep_length [SWEEP_STRETCHES] = '{8, 8, 8, 8, 13, 13, 27, 27, 27, 68, 68, 68, 68};
+  bit sweep_after_rise [SWEEP_STRETCHES] = '{0, 0, 1, 1, 0, 1, 0, 1, 1, 0, 1, 1, 1};
+  real sweep_from [SWEEP_STRETCHES] = '{-40.0, -2.0, 6.75, 24.0, -2.0, 7.0, -2.0, -3.0, 7.5, -2.0, -3.0, 7.5, 25.0};
+  real sweep_to [SWEEP_STRETCHES] = '{-5.0, 14.0, 22.0, 60.0, 19.0, 22.0, 12.0, 6.0, 22.0, 12.0, 6.0, 22.0, 60.0};
+  real sweep_step [SWEEP_STRETCHES] = '{7.0, 0.25, 1.5, 3.0, 1.0, 1.5, 1.5, 1.5, 2.5, 1.5, 1.5, 2.5, 5.0};
+  logic [11:0] sweep_address [SWEEP_REGISTERS] = '{ADDRESS_BASE, ADDRESS_PATTERN + 12'd2, ADDRESS_COMMAND};
+  logic [31:0] sweep_data [SWEEP_REGISTERS] = '{32'h00C16F18, 32'h5A3C96E1, 32'h00000003};
+  string sweep_name [SWEEP_REGISTERS] = '{"DEPTH_BASE", "SAMPLE_PATTERN", "COMMAND"};
+  real clock_period;
+  int sweep_writes;
+  int sweep_ok;
+  int sweep_reset;
+  int sweep_violations;
+
+  task automatic ring_read_value(logic [11:0] address, output logic [31:0] value, output int status);
+    int ticket;
+    make_room_in_ring_queue();
+    ticket = ring_enqueue(KIND_READ, READ_ANY_DATA, address, '0, '0, STATUS_OK, 0, '0, '0);
+    wait_ring(ticket);
+    value = ring_last_data;
+    status = ring_last_status;
+  endtask
+
+  task automatic release_core_reset_now();
+    rst_n = 1;
+    cycles_since_release = 0;
+    link_seen = 0;
+    l2_active = 1;
+  endtask
+
+  // Send one write that reaches the node "arrival" core cycles after rst_n falls, then read it back
+  task automatic reset_write_trial(int length, real arrival, int kind);
+    real clock_rise;
+    real start;
+    real edge_time;
+    real fall_time;
+    real offset;
+    real reached;
+    int ticket;
+    int write_status;
+    int read_status;
+    logic [31:0] value;
+    bit applied;
+    bit cleared;
+    string verdict;
+    string answer;
+    string source;
+    string note;
+
+    barrier();
+
+    // Hold the write until its planned ring edge
+    ring_hold = 1;
+    make_room_in_ring_queue();
+    ticket = ring_enqueue(KIND_WRITE, WRITE_ANY_STATUS, sweep_address[kind], sweep_data[kind], '0, STATUS_OK, 0, '0, '0);
+
+    // Place the reset against that edge
+    @(posedge clk);
+    clock_rise = $realtime;
+    @(posedge ring_clk);
+    start = $realtime;
+    edge_time = start + 10.0 * (1.0 + $ceil(((arrival > 0.0 ? arrival : 0.0) * clock_period + 1.0) / 10.0));
+    fall_time = edge_time - arrival * clock_period;
+
+    // Keep both reset edges clear of the rising edge of clk, so the bench's own sampling has no race
+    offset = (fall_time - clock_rise) / clock_period;
+    offset = offset - $floor(offset);
+    if (offset < 0.1) begin
+      fall_time = fall_time + 0.15 * clock_period;
+    end else if (offset > 0.9) begin
+      fall_time = fall_time - 0.15 * clock_period;
+    end
+    reached = (edge_time - fall_time) / clock_period;
+
+    fork
+      begin
+        #(fall_time - $realtime);
+        assert_core_reset();
+        #(length * clock_period);
+        release_core_reset_now();
+      end
+      begin
+        #(edge_time - 8.0 - $realtime);
+        ring_hold = 0;
+      end
+    join
+
+    wait_ring(ticket);
+    write_status = ring_last_status;
+    if (ring_sent_time < edge_time - 5.01 || ring_sent_time > edge_time - 4.99) begin
+      report_error($sformatf("bench: write sent at %0.3f ns, planned %0.3f ns", ring_sent_time, edge_time - 5.0));
+    end
+
+    // Give a late capture time to show before the read-back
+    repeat (3) @(posedge ring_clk);
+    barrier();
+
+    // Read the register back, or STATUS until the command has finished
+    for (int poll = 0; poll < 20; poll++) begin
+      ring_read_value(kind == SWEEP_COMMAND ? ADDRESS_STATUS : sweep_address[kind], value, read_status);
+      if (kind != SWEEP_COMMAND || read_status != STATUS_OK || !value[0]) begin
+        break;
+      end
+    end
+    applied = kind == SWEEP_COMMAND ? value == 32'h00000006 : value == sweep_data[kind];
+    cleared = value == 0;
+
+    // Judge by the interface's rule for each status
+    sweep_writes++;
+    verdict = "";
+    if (read_status != STATUS_OK) begin
+      verdict = $sformatf("the read-back was answered with status %0d", read_status);
+    end else if (write_status == STATUS_RESET) begin
+      sweep_reset++;
+      if (!cleared) begin
+        verdict = "answered RESET but took effect";
+      end
+    end else if (write_status == STATUS_OK) begin
+      sweep_ok++;
+      if (reached > 0.0 && !applied) begin
+        verdict = "answered OK but had no effect";
+      end else if (!applied && !cleared) begin
+        verdict = "answered OK but left neither its value nor the reset value";
+      end
+    end else begin
+      verdict = $sformatf("answered with status %0d", write_status);
+    end
+
+    if (write_status == STATUS_OK) begin
+      answer = "OK";
+    end else if (write_status == STATUS_RESET) begin
+      answer = "RESET";
+    end else begin
+      answer = $sformatf("status %0d", write_status);
+    end
+    source = sweep_name[kind];
+    if (kind == SWEEP_COMMAND) begin
+      source = "STATUS";
+    end
+    note = "";
+    if (verdict != "") begin
+      note = ", a violation";
+    end
+    $display("[%0d] rst_n low %0d cycles, %s write reaches the node %0.2f cycles after rst_n fell: %s, %s reads %08x%s", cycle,
+             length, sweep_name[kind], reached, answer, source, value, note);
+    if (verdict != "") begin
+      sweep_violations++;
+      report_error($sformatf("MISMATCH run %s: %s write of %08x reached the node %0.2f cycles after rst_n fell (low %0d cycles), %s, %s reads %08x",
+                             test_name, sweep_name[kind], sweep_data[kind], reached, length, verdict, source, value));
+    end
+  endtask
+
+  task automatic reset_write_test();
+    real rise;
+    int count;
+    real arrival;
+    real last;
+    int plan_length [SWEEP_PLAN_DEPTH];
+    real plan_arrival [SWEEP_PLAN_DEPTH];
+
+    sweeping = 1;
+    sweep_writes = 0;
+    sweep_ok = 0;
+    sweep_reset = 0;
+    sweep_violations = 0;
+    @(posedge clk);
+    rise = $realtime;
+    @(posedge clk);
+    clock_period = $realtime - rise;
+    $display("[%0d] reset write sweep: rst_n low 8, 13, 27 and 68 cycles, with DEPTH_BASE, SAMPLE_PATTERN and COMMAND writes in turn", cycle);
+
+    // Plan each stretch of arrivals, counted from the fall or, for the later ones, from the rise of rst_n
+    count = 0;
+    for (int i = 0; i < SWEEP_STRETCHES; i++) begin
+      arrival = sweep_from[i] + (sweep_after_rise[i] ? sweep_length[i] : 0.0);
+      last = sweep_to[i] + (sweep_after_rise[i] ? sweep_length[i] : 0.0);
+      while (arrival < last + 0.001 && count < SWEEP_PLAN_DEPTH) begin
+        plan_length[count] = sweep_length[i];
+        plan_arrival[count] = arrival;
+        count++;
+        arrival = arrival + sweep_step[i];
+      end
+    end
+
+    $display("[%0d] %0d writes reaching the node from 40 cycles before rst_n falls to 60 cycles after it rises, every 0.25 cycles in an 8-cycle reset",
+             cycle, count);
+    for (int index = 0; index < count; index++) begin
+      reset_write_trial(plan_length[index], plan_arrival[index], index % SWEEP_REGISTERS);
+    end
+
+    $display("[%0d] reset write sweep: %0d writes, %0d answered OK, %0d answered RESET, %0d violations", cycle, sweep_writes, sweep_ok,
+             sweep_reset, sweep_violations);
+    sweeping = 0;
+  endtask
+
+  // Fill beats ahead of a slice's read
+
+  localparam logic [23:0] EARLY_BASE = 24'h700000;
+  localparam logic [7:0] EARLY_TILE_Y = 8'd90;
+  localparam int EARLY_ROUNDS = 10;
+  localparam int EARLY_TRIALS = EARLY_ROUNDS * LANES;
+
+  int check_quad [4] = '{0, 5, 10, 15};
+  string early_style_name [3] = '{"plane", "raw", "base-delta"};
+  string cycle_word [2] = '{"cycle", "cycles"};
+  logic [1:0] early_style_bits [3] = '{2'd2, 2'd0, 2'd1};
+  logic [31:0] early_samples [16][16];
+  logic [255:0] early_beats [EARLY_TRIALS][33];
+  int early_beat_count [EARLY_TRIALS];
+  bit early_raw [EARLY_TRIALS];
+  bit early_failed [EARLY_TRIALS];
+
+  function automatic logic [23:0] early_slot(int trial);
+    return EARLY_BASE + 24'({EARLY_TILE_Y, 8'(trial)});
+  endfunction
+
+  // Build a trial's tile and its beats. Quads 0, 5, 10 and 15 hold one depth each, for the EQUAL checks.
+  task automatic early_tile(int trial, bit raw);
+    logic [31:0] base;
+    logic signed [32:0] delta;
+    base = 32'h00400000 + 32'(trial) * 32'h100;
+    for (int w = 0; w < 16; w++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (w % 5 == 0) begin
+          early_samples[w][k] = base + 32'(w * 1111);
+        end else if (raw) begin
+          early_samples[w][k] = base + 32'(((w * 16 + k) * 4951) % 32'h300000);
+        end else begin
+          early_samples[w][k] = base + 32'(((w * 16 + k) * 97) % 60000) - 32'd30000;
+        end
+      end
+    end
+    for (int i = 0; i < 33; i++) begin
+      early_beats[trial][i] = '0;
+    end
+    if (raw) begin
+      for (int w = 0; w < 16; w++) begin
+        for (int k = 0; k < 16; k++) begin
+          early_beats[trial][1 + 2 * w + k / 8][32 * (k % 8) +: 32] = early_samples[w][k];
+        end
+      end
+      early_beat_count[trial] = 33;
+    end else begin
+      early_beats[trial][0][1:0] = 2'd1;
+      early_beats[trial][0][63:32] = base;
+      for (int w = 0; w < 16; w++) begin
+        for (int k = 0; k < 16; k++) begin
+          delta = $signed({1'b0, early_samples[w][k]}) - $signed({1'b0, base});
+          early_beats[trial][1 + w][16 * k +: 16] = delta[15:0];
+        end
+      end
+      early_beat_count[trial] = 17;
+    end
+  endtask
+
+  task automatic early_trial(int round, int lane);
+    int trial;
+    int ahead;
+    int style;
+    int data_beats;
+    int errors_before;
+    int lead;
+    logic [23:0] slot;
+    logic [29:0] header;
+    logic [9:0] qx;
+    logic [9:0] qy;
+    logic [31:0] random;
+    string plan;
+    string encoding;
+    string result;
+
+    trial = round * LANES + lane;
+    ahead = round == 0 ? 0 : 1 + (round - 1) / 3;
+    style = round == 0 ? -1 : (round - 1) % 3;
+
+    // Give the real header an encoding other than the early beat's, so a taken beat changes the data read
+    early_raw[trial] = style == 1 ? 1'b0 : style == 2 ? 1'b1 : 1'((lane + round) % 2);
+    data_beats = early_raw[trial] ? 32 : 16;
+    slot = early_slot(trial);
+    header = {slot, 6'd0};
+    errors_before = errors;
+
+    // Load the real tile into the L2
+    early_tile(trial, early_raw[trial]);
+    for (int beat = 0; beat < 64; beat++) begin
+      if (l2_memory.exists(header + 30'(beat))) begin
+        report_error($sformatf("bench: slot %06x of the early fill cases is in use", slot));
+      end
+    end
+    for (int beat = 0; beat < early_beat_count[trial]; beat++) begin
+      l2_memory[header + 30'(beat)] = early_beats[trial][beat];
+    end
+
+    // Expect one fill and four quads that all pass under EQUAL
+    expected_fill[lane][expected_fill_count[lane]] = {4'(phase), slot};
+    expected_fill_count[lane]++;
+    for (int i = 0; i < 4; i++) begin
+      expected_mask[lane][expected_count[lane]] = {4'(phase), 6'(accepted[lane] + i), 16'hFFFF};
+      expected_count[lane]++;
+    end
+
+    // Arm the beat ahead of the header read
+    random = step_random(32'h3C6EF372 ^ 32'(trial * 7919 + 1));
+    early_data = {random, ~random, random ^ 32'h5A5A5A5A, random, ~random, random ^ 32'hA5A5A5A5, random, ~random};
+    if (style >= 0) begin
+      early_data[1:0] = early_style_bits[style];
+    end
+    early_lane = lane;
+    early_ahead = ahead;
+    early_beat_cycle = -1;
+    request_log_count = 0;
+    request_log_on = 1;
+    early_armed = 1;
+
+    // Send the planes and the quads, the first of which misses
+    for (int i = 0; i < 4; i++) begin
+      push_plane(2'(i), {64'd0, 8'd0, early_samples[check_quad[i]][0][23:0], 8'd0}, 0, 0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      qx = {8'(trial), 2'(check_quad[i] % 4)};
+      qy = {EARLY_TILE_Y, 2'(check_quad[i] / 4)};
+      push_quad(lane, {2'b00, 2'(i), 16'hFFFF, qy, qx}, 0, 0);
+    end
+    wait_idle();
+    request_log_on = 0;
+    if (early_armed || early_beat_cycle >= 0) begin
+      report_error($sformatf("bench: lane %0d trial %0d did not run as planned", lane, trial));
+      early_armed = 0;
+      early_beat_cycle = -1;
+    end
+
+    // Check the header read at its planned edge
+    lead = request_log_cycle[0] - early_accept_cycle;
+    if (request_log_count < 1 || request_log_write[0] || request_log_id[0] != 3'(lane) || request_log_address[0] != header
+        || request_log_length[0] != 0) begin
+      report_error($sformatf("MISMATCH run %s lane %0d: first L2 request is not the header read of slot %06x", test_name, lane, slot));
+    end else if (round == 0) begin
+      early_lead[lane] = lead;
+    end else if (lead != early_lead[lane]) begin
+      report_error($sformatf("bench: lane %0d header read left %0d cycles after the accept, planned %0d, so the beat was not %0d ahead",
+                             lane, lead, early_lead[lane], ahead));
+    end
+
+    // Check that the data read follows the real header
+    if (request_log_count < 2 || request_log_write[1] || request_log_id[1] != 3'(lane) || request_log_address[1] != header + 30'd1
+        || int'(request_log_length[1]) != data_beats - 1) begin
+      report_error($sformatf("MISMATCH run %s lane %0d: after the header read of slot %06x, expected a read of %08x length %0d, got %s",
+                             test_name, lane, slot, header + 30'd1, data_beats - 1,
+                             request_log_count < 2 ? "no request" : $sformatf("%s of %08x length %0d from slice %0d",
+                             request_log_write[1] ? "a write" : "a read", request_log_address[1], request_log_length[1], request_log_id[1])));
+    end else if (request_log_count > 2) begin
+      report_error($sformatf("MISMATCH run %s lane %0d: %0d L2 requests for one fill, expected 2", test_name, lane, request_log_count));
+    end
+
+    if (round == 0) begin
+      plan = "no beat ahead";
+    end else begin
+      plan = $sformatf("%s beat %0d %s ahead", early_style_name[style], ahead, cycle_word[ahead > 1]);
+    end
+    early_failed[trial] = errors > errors_before;
+    encoding = "base-delta";
+    if (early_raw[trial]) begin
+      encoding = "raw";
+    end
+    result = "ok";
+    if (early_failed[trial]) begin
+      result = "FAIL";
+    end
+    $display("[%0d] lane %0d: %s of the header read (accept + %0d), real header %s: %s", cycle, lane, plan, lead, encoding, result);
+  endtask
+
+  // Flush the round's tiles and compare every beat written back
+  task automatic early_flush_round(int round);
+    int trial;
+    int errors_before;
+    logic [29:0] header;
+    logic [255:0] actual;
+
+    // Clear the slots, so a tile that is not written back shows
+    for (int lane = 0; lane < LANES; lane++) begin
+      header = {early_slot(round * LANES + lane), 6'd0};
+      for (int beat = 0; beat < 64; beat++) begin
+        l2_memory.delete(header + 30'(beat));
+      end
+    end
+    choice_write(ADDRESS_COMMAND, 32'h00000001);
+    make_room_in_ring_queue();
+    wait_ring(ring_enqueue(KIND_POLL, '0, ADDRESS_STATUS, 32'h00000002, '0, STATUS_OK, 0, '0, '0));
+    wait_idle();
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      trial = round * LANES + lane;
+      header = {early_slot(trial), 6'd0};
+      errors_before = errors;
+      if (!l2_memory.exists(header)) begin
+        report_error($sformatf("MISMATCH run %s lane %0d: tile of slot %06x not written back by the flush", test_name, lane, early_slot(trial)));
+      end else begin
+        for (int beat = 0; beat < early_beat_count[trial]; beat++) begin
+          actual = l2_read(header + 30'(beat));
+          if (actual != early_beats[trial][beat]) begin
+            report_error($sformatf("MISMATCH run %s lane %0d evict of slot %06x beat %0d: expected %064x, got %064x", test_name, lane,
+                                   early_slot(trial), beat, early_beats[trial][beat], actual));
+            break;
+          end
+        end
+      end
+      if (errors > errors_before) begin
+        early_failed[trial] = 1;
+      end
+    end
+  endtask
+
+  task automatic early_fill_test();
+    int failed;
+    int trials;
+    string lanes;
+
+    sweeping = 1;
+    trailing_percent = 0;
+    credit_gap_percent = 0;
+    fill_gap_percent = 0;
+    rop_busy_percent = 0;
+    $display("[%0d] early fill: a beat for the slice 1, 2 and 3 cycles ahead of its header read, plane, raw and base-delta, on lanes 0 to 7",
+             cycle);
+
+    // Test EQUAL with writes on in D24 at a base that no program uses
+    for (int i = 0; i < 2; i++) begin
+      choice_write(i == 0 ? ADDRESS_CTRL : ADDRESS_BASE, i == 0 ? 32'h0000000A : 32'(EARLY_BASE));
+    end
+
+    // Measure each lane's header read edge with no early beat, then run the rounds
+    failed = 0;
+    trials = 0;
+    for (int round = 0; round < EARLY_ROUNDS; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        early_trial(round, lane);
+      end
+      early_flush_round(round);
+      lanes = "";
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (early_failed[round * LANES + lane]) begin
+          lanes = {lanes, $sformatf(" %0d", lane)};
+          failed++;
+        end
+      end
+      if (round > 0) begin
+        trials += LANES;
+        if (lanes == "") begin
+          lanes = " none";
+        end
+        $display("[%0d] early fill, %s beat %0d %s ahead: failing lanes%s", cycle, early_style_name[(round - 1) % 3],
+                 1 + (round - 1) / 3, cycle_word[round > 3], lanes);
+      end else if (lanes != "") begin
+        $display("[%0d] early fill, fills with no beat ahead: failing lanes%s", cycle, lanes);
+      end
+    end
+    $display("[%0d] early fill: %0d trials with an early beat and %0d without, %0d failed", cycle, trials, LANES, failed);
+    sweeping = 0;
+  endtask
+
+  // Hand a directed test to its own process and wait for it
+  task automatic run_directed(string name);
+    max_cycles = cycle + DIRECTED_CYCLE_LIMIT;
+    if (name != "reset_write" && name != "early_fill") begin
+      report_error($sformatf("bench: no directed test %s", name));
+      finish_run();
+    end
+    directed_done = 0;
+    directed_test = name == "reset_write" ? DIRECTED_RESET_WRITE : DIRECTED_EARLY_FILL;
+    wait (directed_done);
+    wait_idle();
+    check_arrivals();
+  endtask
+
+  // Each directed test runs in a process of its own, because inlined into the
+  // program's process it makes the simulator's C++ build take many minutes.
+  initial begin : reset_write_process
+    wait (directed_test == DIRECTED_RESET_WRITE);
+    reset_write_test();
+    directed_done = 1;
+  end
+
+  initial begin : early_fill_process
+    wait (directed_test == DIRECTED_EARLY_FILL);
+    early_fill_test();
+    directed_done = 1;
+  end
+
   task automatic end_run();
     wait_idle();
     check_arrivals();
@@ -1893,6 +2473,9 @@ module depth_unit_tb;
     if (test_name == "encodings") begin
       evict_choice_cases();
     end
+    if (then_name != "") begin
+      run_directed(then_name);
+    end
     finish_run();
   endtask
 
@@ -1901,7 +2484,11 @@ module depth_unit_tb;
     logic [191:0] next;
     logic [127:0] text;
     initialise();
-    load_case();
+    if (test_name == "reset_write" || test_name == "early_fill") begin
+      directed_settings();
+    end else begin
+      load_case();
+    end
 
     // Leave the power-on reset: the ring first, then the core with the L2 at its offset
     while (ring_reset_busy) begin

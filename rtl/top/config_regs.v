@@ -7,6 +7,7 @@ module config_regs (
     input  wire        ring_write,
     input  wire [4:0]  ring_address,
     input  wire [31:0] ring_data,
+    input  wire        reset_seen,
     output wire        acknowledge,
     output wire        accepting,
     output wire [31:0] response_data,
@@ -59,7 +60,8 @@ module config_regs (
     reg         loaded;
     reg         links_up;
     reg         acknowledged;
-    reg         request_seen_low;
+    reg         armed;
+    reg         reset_seen_level;
     reg         hold_valid;
     reg  [4:0]  hold_address;
     reg  [31:0] hold_data;
@@ -70,6 +72,7 @@ module config_regs (
     reg  [1:0]  pattern;
     reg  [23:0] base;
     wire        request_sync;
+    wire        reset_seen_sync;
     wire        handshake_clock;
     wire        hold_clock;
     wire        response_clock;
@@ -77,7 +80,8 @@ module config_regs (
     wire        register_clock;
 
     // Ring request capture
-    wire capture = request_sync & request_seen_low & !acknowledged & !hold_valid;
+    wire capture = request_sync & armed & !acknowledged & !hold_valid;
+    wire reset_answered = reset_seen_sync != reset_seen_level;
     wire state_change = ring_write & (ring_address[4] | (ring_address[1:0] != 2'd3));
     wire finish = state == FINISH;
     wire busy = state != OPEN;
@@ -88,9 +92,18 @@ module config_regs (
         .data_out(request_sync)
     );
 
+    sync_cell reset_seen_synchronizer (
+        .clk(clk),
+        .data_in(reset_seen),
+        .data_out(reset_seen_sync)
+    );
+
+    // Arm after a reset only at a change of reset_seen from its level in the
+    // reset's last cycle. The ring changes it only while no request is up, so
+    // a request that the ring may still answer RESET is never captured.
     clock_gate handshake_gate (
         .clk(clk),
-        .enable(!rst_n | (request_sync ^ acknowledged) | !request_seen_low | finish),
+        .enable(!rst_n | (request_sync ^ acknowledged) | !armed | finish),
         .test_enable(scan_en),
         .gated_clk(handshake_clock)
     );
@@ -98,11 +111,12 @@ module config_regs (
     always @(posedge handshake_clock) begin
         if (!rst_n) begin
             acknowledged <= 1'b0;
-            request_seen_low <= 1'b0;
+            armed <= 1'b0;
+            reset_seen_level <= reset_seen_sync;
             hold_valid <= 1'b0;
         end else begin
             acknowledged <= capture | (acknowledged & request_sync);
-            request_seen_low <= request_seen_low | !request_sync;
+            armed <= armed | (reset_answered & !request_sync);
             hold_valid <= (hold_valid & !finish) | (capture & state_change);
         end
     end
@@ -299,7 +313,7 @@ module config_regs (
     end
 
     assign acknowledge = acknowledged;
-    assign accepting = request_seen_low;
+    assign accepting = armed;
     assign response_data = response;
     assign accept_enable = open;
     assign cfg_func = func;

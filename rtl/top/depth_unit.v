@@ -108,6 +108,7 @@ module depth_unit (
     wire           ring_request_write;
     wire [4:0]     ring_request_address;
     wire [31:0]    ring_request_data;
+    wire           ring_reset_seen;
     wire           ring_acknowledge;
     wire           ring_accepting;
     wire [31:0]    ring_response_data;
@@ -162,6 +163,7 @@ module depth_unit (
         .ring_write(ring_request_write),
         .ring_address(ring_request_address),
         .ring_data(ring_request_data),
+        .reset_seen(ring_reset_seen),
         .acknowledge(ring_acknowledge),
         .accepting(ring_accepting),
         .response_data(ring_response_data),
@@ -313,6 +315,7 @@ module depth_unit (
         .request_write(ring_request_write),
         .request_address(ring_request_address),
         .request_data(ring_request_data),
+        .reset_seen(ring_reset_seen),
         .acknowledge(ring_acknowledge),
         .accepting(ring_accepting),
         .response_data(ring_response_data)

@@ -383,6 +383,14 @@ module l2_arbiter (
         out_data <= send_write ? {evict_half, low_half} : 256'd0;
     end
 
+    // Drop a beat for a slice whose read is granted but not yet on
+    // l2_req_*. The slice opens its read at the grant, a cycle before the
+    // request leaves, and rows 0 and 1 see a beat a cycle after rows 2 to 4,
+    // so the port drops a beat one cycle ahead of the request and the row
+    // stage one two cycles ahead.
+    wire fill_early = choice_read & (l2_fill_id == choice_slice);
+    wire fill_low_early = choice_read & (fill_slice == choice_slice);
+
     // L2 inputs, captured at the port. The L2 sends nothing before it sees
     // the link up, so the group runs from then on.
     clock_gate input_gate (
@@ -399,7 +407,7 @@ module l2_arbiter (
             fill_slice <= 3'd0;
         end else begin
             credit_in <= l2_req_credit;
-            fill_held <= l2_fill_valid;
+            fill_held <= l2_fill_valid & !fill_early;
             fill_slice <= l2_fill_id;
         end
     end
@@ -442,7 +450,7 @@ module l2_arbiter (
             fill_low_held <= 1'b0;
             fill_low_slice <= 3'd0;
         end else begin
-            fill_low_held <= fill_held;
+            fill_low_held <= fill_held & !fill_low_early;
             fill_low_slice <= fill_slice;
         end
     end

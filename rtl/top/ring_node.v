@@ -22,6 +22,7 @@ module ring_node (
     output wire        request_write,
     output wire [4:0]  request_address,
     output wire [31:0] request_data,
+    output wire        reset_seen,
     input  wire        acknowledge,
     input  wire        accepting,
     input  wire [31:0] response_data
@@ -36,6 +37,8 @@ module ring_node (
     reg         requesting;
     reg         responding;
     reg  [1:0]  status;
+    reg         accepting_before;
+    reg         reset_toggle;
     reg         held_write;
     reg  [11:0] held_address;
     reg  [31:0] held_data;
@@ -82,11 +85,16 @@ module ring_node (
     wire emit = responding & !ring_in_valid;
     wire waiting = holding & !requesting & !responding;
     wire mapped = (held_address[11:2] == 10'd0) | (held_address[11:4] == 8'd1);
+    wire core_down = !accepting_sync & !requesting;
+    wire core_up = accepting_sync & accepting_before;
 
-    // Handshake with the core
+    // Handshake with the core. Toggle reset_seen while the core is seen
+    // disarmed and no request is up, which arms the core. Start a request
+    // only on two armed samples in a row, so that it never rests on a sample
+    // taken before the core's last reset.
     clock_gate handshake_gate (
         .clk(ring_clk),
-        .enable(!reset_n | ring_in_valid | holding),
+        .enable(!reset_n | ring_in_valid | holding | !accepting_sync | !accepting_before),
         .test_enable(scan_en),
         .gated_clk(handshake_clock)
     );
@@ -97,7 +105,15 @@ module ring_node (
             requesting <= 1'b0;
             responding <= 1'b0;
             status <= STATUS_OK;
+            accepting_before <= 1'b0;
+            reset_toggle <= 1'b0;
         end else begin
+            accepting_before <= accepting_sync;
+
+            if (core_down) begin
+                reset_toggle <= !reset_toggle;
+            end
+
             if (take) begin
                 holding <= 1'b1;
             end
@@ -114,7 +130,7 @@ module ring_node (
                 end else if (!accepting_sync) begin
                     responding <= 1'b1;
                     status <= STATUS_RESET;
-                end else if (!acknowledge_sync) begin
+                end else if (core_up & !acknowledge_sync) begin
                     requesting <= 1'b1;
                 end
             end
@@ -200,6 +216,7 @@ module ring_node (
     assign ring_out_data = out_data;
     assign ring_out_status = out_status;
     assign request = requesting;
+    assign reset_seen = reset_toggle;
     assign request_write = held_write;
     assign request_address = held_address[4:0];
     assign request_data = held_data;
