@@ -117,3 +117,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 029_slice_tree_rebalanced_hold_repair_top_release_order,top,clock tree (t8 with the hold repair repeated; t8h),,,2.8,,,,
 029_slice_tree_rebalanced_hold_repair_top_release_order,top,clock tree (release order on routed s17; t9),-80.9,-20621.0,7.0,,,,
 029_slice_tree_rebalanced_hold_repair_top_release_order,top,global route (t9; 25 iterations; no repair),-1939.8,-268672.8,-85.4,1186,,,
+030_port_fixes_and_slice_rebuilt,slice,clock tree (rebuilt from synthesis; repeats s17; s30),,,,,,,
+030_port_fixes_and_slice_rebuilt,slice,global route (s30),-82.1,-534.0,20.0,0,,,
+030_port_fixes_and_slice_rebuilt,slice,detailed route (s30; 5 iterations),,,,,0,,
+030_port_fixes_and_slice_rebuilt,slice,sign-off (s30),-64.6,-3711,10.0,,0,10732.6,84475
+030_port_fixes_and_slice_rebuilt,top,clock tree (RTL 020aba2 on s30's tree-stage views; t10),-49.5,-20541.1,12.3,,,,
+030_port_fixes_and_slice_rebuilt,top,global route (t10; 25 iterations; no repair),-2018.3,-312465.5,-224.6,679,,,

@@ -136,6 +136,29 @@ the release order on the routed slice:
 - `make arbiter-miter` compares the arbiter with its frozen copy by
   transactions and passes.
 
+Runs record 030 started on a replaced machine and mended two defects at the
+block's ports, both in the top's RTL (commit 020aba2):
+
+- A ring write that reached the node during a short core reset could be
+  answered RESET and still be applied. The core now arms after its reset only
+  once the ring has shown, by a change of its `reset_seen` level, that it has
+  seen the reset, so an access answered RESET has no effect. An access that
+  reaches the node up to four ring cycles after `rst_n` rises can now be
+  answered RESET (33.4 ns measured after an 8-cycle reset, 15.2 ns before).
+- A fill beat that reached the L2 port one or two cycles before a slice's
+  read request left it was taken as read data. The arbiter now drops a beat
+  for the slice whose read is granted but not yet sent.
+- Two bench sweeps show both defects on the old RTL and none on the new
+  (`then=reset_write` after the DR-8 run, `then=early_fill` after the
+  encodings run). The block's lock, design, bench, coverage and mutant checks
+  pass on it.
+- The slice's RTL did not change. Rebuilt from synthesis (`s30`), it repeats
+  `s17`'s tree stage exactly and routes with no violation.
+  Its sign-off reads `s17`'s figures, so the committed flow rebuilds `s17`.
+- The top on the new RTL (`t10`, on `s30`'s tree-stage views) overflowed by
+  679 tracks at global route, in the same places as `t9`. It was not routed
+  in detail, so the mend has not been signed off at layout.
+
 The top was judged at global route only. With its L2 port registers spread
 over the spine above the notch's corner and the row channel there, the
 overflow fell from 7,109 to 2,962 tracks (865 with 25 router iterations),
@@ -151,7 +174,7 @@ item is in `signoff/pending`.
 | Hit rate | at least 128 samples/cycle | 128.00 | bench `test=workload` (RTL and both netlists) |
 | Hit rate at the clock | at least 140.8 Gsamples/s | 140.81 at 909 ps, once timing closes | run 024, sign-off |
 | Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` |
-| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -64.6 ps at SS, 240 endpoints (worst `pattern_data[3]` to `pattern_entry[5].offsets[3]`, through hold buffers); output setup -8.9 ps on `evict_data[110]`; met at TT and FF; hold met at every corner (miss) | run 029, sign-off of `s17` |
+| Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -64.6 ps at SS, 240 endpoints (worst `pattern_data[3]` to `pattern_entry[5].offsets[3]`, through hold buffers); output setup -8.9 ps on `evict_data[110]`; met at TT and FF; hold met at every corner (miss) | run 029, sign-off of `s17`; `s30`, rebuilt from synthesis, reads the same (run 030) |
 | Core clock, top | 909 ps | setup -646.7 ps, 1,244 endpoints; hold -186.4 ps at FF (miss); routed on the placed slice's abstract with 206 route violations | run 024, sign-off |
 | Slice cells | about 67,000 placed before the tree (first estimate 26,000); size check at most 78,000 synthesized logic cells (1.5 times the bar of 52,000) | size check pass; 64,811 logic, 1,929 clock tree, 11,911 hold repair, 1,979 setup repair and 3,845 port buffers routed | run 029, sign-off of `s17` and `make cell-classes` |
 | Top cells | about 26,000 placed before the tree (first estimate 15,000); size check at most 45,000 synthesized logic cells (1.5 times the bar of 30,000) | 17,861 logic cells in the size check (pass); 20,750 logic, 1,362 clock tree, 15,007 repair and 1,047 port buffers routed | run 024, sign-off and `make cell-classes` |
@@ -160,7 +183,7 @@ item is in `signoff/pending`.
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
-| Top congestion by region | under 60% | 1,186 tracks of overflow at global route in the release order on the routed slice `s17`'s views (trial t9, 25 iterations, no repair; by guides the spine at 133% and 138%, run 029) and 778 on `s8`'s (t8); 221 on the new RTL with the slice's tree-stage views (trial t7, run 028); 1,186 in the release order on the routed slice's views (t6a, run 027); by guides the spine at 131% to 136%, the west strip at 111% and the row channels at 43% to 114% of their usable tracks (miss) | runs 027, 028, 029 |
+| Top congestion by region | under 60% | 679 tracks of overflow at global route on the RTL of 020aba2 with `s30`'s tree-stage views (trial t10, 25 iterations, no repair; by guides the spine at 136% and 137%, run 030); 1,186 tracks of overflow at global route in the release order on the routed slice `s17`'s views (trial t9, 25 iterations, no repair; by guides the spine at 133% and 138%, run 029) and 778 on `s8`'s (t8); 221 on the new RTL with the slice's tree-stage views (trial t7, run 028); 1,186 in the release order on the routed slice's views (t6a, run 027); by guides the spine at 131% to 136%, the west strip at 111% and the row channels at 43% to 114% of their usable tracks (miss) | runs 027 to 030 |
 | SLVT share | 28% or less | slice 26.0% (run 029), top 11.2% (run 024) | runs 024, 029, `make vt-share` |
 | Core skew across the hierarchy | 100 ps | at the top's clock tree stage (trial `t9`, in the release order, wires estimated from placement) with the routed slice `s17`: 84.3 ps at SS, 73.5 ps at TT, 76.8 ps at FF (pass at the tree stage; run 029); with `t7` and `s8`: 140.0 ps at SS (run 028); 592.1 ps at SS on the last flat routed design, before the trunk (run 024); no top with the trunk has been routed | runs 024, 028, 029, `make hierarchy-skew-cts` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.33% on VDD and VSS (run 026, pass); top VDD 3.11%, VSS 3.41% (miss), 1.62%/1.57% on a copy of that route with only the new grid rebuilt (run 025) | runs 024, 025, 026, sign-off |
@@ -178,10 +201,10 @@ congestion comes from the flow at global route.
 The RTL was frozen at commit ed91407 for the runs up to runs record 024. A
 later RTL change needs a reason from a report, a review or a failing test,
 given in its commit message and run record. Runs records 025 and 026 changed it at
-the causes of setup misses, and the last row answers the worst path of runs record
-027, each with its path:
+the causes of setup misses, a later row answers the worst path of runs record
+027, and the last mends two port defects that failing tests showed:
 
-| Commit | Change | Path it answers |
+| Commit | Change | Path or test it answers |
 | --- | --- | --- |
 | dc14858 | slice registers its depth settings beside its pins | `cfg_func[2]` to `bank[0]` -163.1 ps |
 | c28b90b | slice drives the evict chain from an output register | `evict_data` output -131.8 ps |
@@ -190,12 +213,14 @@ the causes of setup misses, and the last row answers the worst path of runs reco
 | 28381b6 | fill broadcast registered once more for rows 0 and 1 | `fill_beat` to `slice_0` `fill_data` -330.6 ps |
 | e7252a5 | slice registers `rst_n` beside its pin, the top adds the matching reset stage | `rst_n` to `input_stage/input_gate` ENA -84.4 ps at the slice's tree stage (runs record 026) |
 | 559350a | fill valid and id a cycle ahead of the beat, and the slice's registered take alone opens its beat gate | `fill_id[0]` to `decoder/beat_gate/cell_clone_*/ENA` -135.2 ps at SS in the routed slice `s6` (runs record 027) |
+| 020aba2 | the core arms after a reset only once the ring has seen it; the arbiter drops a fill beat that comes before its read leaves the port | failing bench sweeps `then=reset_write` (49 violations in 182 writes) and `then=early_fill` (36 of 72 trials) on the RTL before it (runs record 030) |
 
 Hit latency is unchanged; a miss takes about 2 cycles longer, a dirty miss
 about 4, and since 559350a each L2 read takes one cycle more. The bench, the
 four-state simulation and the model's tests pass on the new RTL. The slice was
 routed on 559350a (`s8`, runs record 028), and the top built to its global
-route on it (`t7`).
+route on it (`t7`). 020aba2 changes only the top's RTL, and the top was built
+on it to its global route (`t10`, runs record 030).
 
 ## Tools you need
 
