@@ -173,6 +173,37 @@ views, so the two are not like for like, and the cause was not examined.
 
 Trial ``t10`` at global route (cells in blue, overflowing grid cells in red).
 
+``make hierarchy-skew-cts`` with ``t10``'s tree (wires estimated from
+placement) and the routed ``s30`` with its extracted wires, one corner a
+session (about 22 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Skew of clk, ``t10`` with ``s30``
+     - Spread of the levels' means
+     - Top port registers about their mean
+     - ``t9`` with ``s17`` (runs record 029)
+   * - SS
+     - 85.5 ps
+     - 7.0 ps
+     - -9.7 to +10.4 ps
+     - 84.3 ps
+   * - TT
+     - 75.5 ps
+     - 17.3 ps
+     - -10.6 to +12.4 ps
+     - 73.5 ps
+   * - FF
+     - 78.7 ps
+     - 21.4 ps
+     - -13.1 to +14.1 ps
+     - 76.8 ps
+
+All three are within 100 ps at the tree stage. The top's clock slew at its
+own registers reads 73.5 ps at SS (410 pins over 60 ps) and 48.7 ps at TT.
+
 
 Not run or not finished
 -----------------------

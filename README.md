@@ -156,8 +156,10 @@ block's ports, both in the top's RTL (commit 020aba2):
   `s17`'s tree stage exactly and routes with no violation.
   Its sign-off reads `s17`'s figures, so the committed flow rebuilds `s17`.
 - The top on the new RTL (`t10`, on `s30`'s tree-stage views) overflowed by
-  679 tracks at global route, in the same places as `t9`. It was not routed
-  in detail, so the mend has not been signed off at layout.
+  679 tracks at global route, in the same places as `t9`. At its tree stage
+  the skew across the hierarchy with the routed `s30` is 85.5 ps at SS,
+  75.5 ps at TT and 78.7 ps at FF. It was not routed in detail, so the mend
+  has not been signed off at layout.
 
 The top was judged at global route only. With its L2 port registers spread
 over the spine above the notch's corner and the row channel there, the
