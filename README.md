@@ -187,7 +187,7 @@ item is in `signoff/pending`.
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
 | Top congestion by region | under 60% | 679 tracks of overflow at global route on the RTL of 020aba2 with `s30`'s tree-stage views (trial t10, 25 iterations, no repair; by guides the spine at 136% and 137%, run 030); 1,186 tracks of overflow at global route in the release order on the routed slice `s17`'s views (trial t9, 25 iterations, no repair; by guides the spine at 133% and 138%, run 029) and 778 on `s8`'s (t8); 221 on the new RTL with the slice's tree-stage views (trial t7, run 028); 1,186 in the release order on the routed slice's views (t6a, run 027); by guides the spine at 131% to 136%, the west strip at 111% and the row channels at 43% to 114% of their usable tracks (miss) | runs 027 to 030 |
 | SLVT share | 28% or less | slice 26.0% (run 029), top 11.2% (run 024) | runs 024, 029, `make vt-share` |
-| Core skew across the hierarchy | 100 ps | at the top's clock tree stage (trial `t9`, in the release order, wires estimated from placement) with the routed slice `s17`: 84.3 ps at SS, 73.5 ps at TT, 76.8 ps at FF (pass at the tree stage; run 029); with `t7` and `s8`: 140.0 ps at SS (run 028); 592.1 ps at SS on the last flat routed design, before the trunk (run 024); no top with the trunk has been routed | runs 024, 028, 029, `make hierarchy-skew-cts` |
+| Core skew across the hierarchy | 100 ps | at the top's clock tree stage on the RTL of 020aba2 (trial `t10`, on `s30`'s tree-stage views) with the routed slice `s30`: 85.5 ps at SS, 75.5 ps at TT, 78.7 ps at FF (pass at the tree stage; run 030); at the top's clock tree stage (trial `t9`, in the release order, wires estimated from placement) with the routed slice `s17`: 84.3 ps at SS, 73.5 ps at TT, 76.8 ps at FF (pass at the tree stage; run 029); with `t7` and `s8`: 140.0 ps at SS (run 028); 592.1 ps at SS on the last flat routed design, before the trunk (run 024); no top with the trunk has been routed | runs 024, 028, 029, 030, `make hierarchy-skew-cts` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.33% on VDD and VSS (run 026, pass); top VDD 3.11%, VSS 3.41% (miss), 1.62%/1.57% on a copy of that route with only the new grid rebuilt (run 025) | runs 024, 025, 026, sign-off |
 | Power | about 0.5 W for the block | 310.8 mW for the block on the workload at TT, 37.66 mW of it each slice | run 024, sign-off |
 | Scan shift, every chain | every chain shifts | all 4 chains of the routed slice `s17`, and all 39 top chains on `t9`'s tree-stage database with it (run 029); all chains on both routed final databases of run 024 | runs 024, 029 |
