@@ -115,7 +115,8 @@ whose cover has not run yet says so.
        it has seen the reset, and the ring starts a request only after two
        samples of the core armed and the acknowledge low.
      - Bench run ``test=dr8`` with its reset write sweep
-       (``then=reset_write``). The crossings check needs the final netlist
+       (``then=reset_write``), and the ring handshake model with its broken
+       variants (``make model``). The crossings check needs the final netlist
        (not run yet)
    * - DR-9
      - A repeater stage added on the east lanes after the slice is frozen

@@ -300,9 +300,13 @@ Ring write during traffic                    Applied between two quads: every qu
 Ring write to a register during a core reset Status RESET, no effect
 Ring reset during a held core write          Applied completely or not at all. The response is
                                              lost. A read-back shows which
-Core reset during a ring access              Status RESET and no effect, or OK if the core
-                                             captured it before the reset. A reset then
-                                             returns every register to 0
+Core reset during a ring access              Status OK if the ring saw the core's acknowledge
+                                             before the reset, else RESET. The reset then
+                                             returns every register to 0. A write captured
+                                             just before the reset can be answered RESET
+                                             although a flush or invalidate it started has
+                                             already begun, and a command answered OK can be
+                                             dropped before it runs
 Two slices missing in one cycle              Round-robin at the L2 arbiter, order free
 Flush of a slice with several dirty tiles    Written back in any order
 ============================================ ==================================================

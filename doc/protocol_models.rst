@@ -1,14 +1,16 @@
 Protocol models
 ===============
 
-Two Murphi models check the protocols that the depth unit must get right before
-its RTL is written. ``model/murphi/l2_exchange.m`` models the miss, evict and
-fill exchange between two slices, ``l2_arbiter`` and the L2 over the
-credit-based request port. ``model/murphi/rmw_pipeline.m`` models one slice's
-read-modify-write pipeline cycle by cycle, from issue in S1 to the bank write
-in S7, with its tag store, bypasses, miss sequencer and plane-fit state. Both
-are checked exhaustively by rumur at the smallest size at which requests
-collide.
+Three Murphi models check the protocols that the depth unit must get right.
+``model/murphi/l2_exchange.m`` models the miss, evict and fill exchange between
+two slices, ``l2_arbiter`` and the L2 over the credit-based request port.
+``model/murphi/rmw_pipeline.m`` models one slice's read-modify-write pipeline
+cycle by cycle, from issue in S1 to the bank write in S7, with its tag store,
+bypasses, miss sequencer and plane-fit state. These two were written before the
+RTL. ``model/murphi/ring_handshake.m`` models the request and acknowledge
+handshake between ``ring_node`` and ``config_regs`` edge by edge across core
+and ring resets, as the RTL implements it. Each is checked exhaustively by
+rumur at the smallest size at which requests collide.
 
 Running the models
 ------------------
@@ -154,20 +156,75 @@ every issue stall), ``EVAL_LANES`` = 8, the eight cycles of a pattern load,
 flush, invalidate and the core reset, the base-delta encoding, and the first
 evict pass, whose reads are merged with the second.
 
+Ring handshake model
+--------------------
+
+The model holds the handshake registers of ``ring_node`` (``holding``,
+``requesting``, ``responding``, ``accepting_before``, ``reset_toggle`` and the
+held packet's write bit) and of ``config_regs`` (``acknowledged``, ``armed``,
+``reset_seen_level`` and ``hold_valid``), with the two-flop synchronizers
+between them: ``acknowledge`` and ``accepting`` into the ring domain, the
+request and ``reset_seen`` into the core domain. Each rule is one edge of
+``clk`` or ``ring_clk``, at which that side's registers and synchronizer
+stages are updated from their values before the edge, as the RTL updates
+them. The synchronizers take no reset. The two clocks interleave freely,
+except that ``ring_clk`` has at least two ``clk`` edges between its own edges.
+A synchronizer stage that samples a changing signal takes the old or the new
+value, depending on which edge comes first.
+
+``rst_n`` and ``ring_rst_n`` can each be asserted at any time and any number
+of times. The reset synchronizer and the reset pipeline hold ``config_regs`` in
+reset for at least five ``clk`` edges, and the ring's reset synchronizer holds
+the node in reset for at least two ``ring_clk`` edges, however short the pulse
+on the pin. Both sides start in reset with their registers cleared.
+
+A read or a write for the node can arrive at any ``ring_clk`` edge at which the
+node holds no packet and is out of reset. A packet that passes the node, or a
+BUSY reply, delays the response by a cycle. A captured write is held and takes
+effect at a ``clk`` edge chosen freely after its capture, which stands for the
+drain, the flush and invalidate pulses and the register update at FINISH. A
+read, like a write to STATUS, is captured and not held.
+
+The model checks these properties:
+
+=========================== ====================================================
+Property                    Check
+=========================== ====================================================
+Status OK                   A request answered OK was captured by the core
+Status RESET                A write answered RESET leaves no effect: it is not
+                            applied after the latest core reset, before the
+                            answer or after it
+Deadlock                    From every state the handshake can return to rest:
+                            both sides out of reset, the core armed, no packet
+                            at the node, no write held and the acknowledge low
+=========================== ====================================================
+
+The RESET property excuses a write that took effect before the core reset that
+led to the answer, because that reset returns every register that the write can
+set to 0. The covers show that case and the others at the edge of the rules
+(see Decisions and gaps).
+
+The model leaves out the packet fields, the address decode and the ERROR
+status, the read data, the states and waits of the state change sequencer
+(the free choice of the edge at which a write takes effect stands for them),
+scan and test mode, and any upper limit on the number of ``clk`` edges in a
+ring cycle, so the ring can be arbitrarily slow.
+
 Results
 -------
 
 The runs were made with rumur 2025.02.02 on two threads. The times are for
 checking alone and vary with the load on the machine. Compiling adds about ten
-seconds to each, and ``make model`` takes about three minutes in all. The
-broken variants take about two and a half minutes on one thread.
+seconds to each, and ``make model`` takes about two and a half minutes in all.
+The broken variants take about two and a half minutes on one thread.
 
 ====================== ========== ============ ======= ======
 Model                  States     Rules fired  Time    Result
 ====================== ========== ============ ======= ======
-``l2_exchange``        1,597,725  5,877,216    29 s    pass
-``rmw_pipeline``       2,330,520  13,535,832   92 s    pass
-``rmw_pipeline_quads`` 712,680    4,159,856    25 s    pass
+``l2_exchange``        1,597,725  5,877,216    27 s    pass
+``rmw_pipeline``       2,330,520  13,535,832   70 s    pass
+``rmw_pipeline_quads`` 712,680    4,159,856    18 s    pass
+``ring_handshake``     34,224     96,795       1 s     pass
 ====================== ========== ============ ======= ======
 
 Every cover was reached. In the L2 model a read waits in the L2 buffer behind a
@@ -175,7 +232,12 @@ write of its own tile, both slices request together, the L2 waits for
 ``l2_link_up``, and the block is up before the L2 leaves reset. In the pipeline
 model the forward and both bypasses are taken, a plane tile is rebuilt under
 another pattern than the one that wrote it, and a replayed quad follows an
-internal quad on its word.
+internal quad on its word. In the ring handshake model a write is held at the
+node while the core is in reset, a write is answered RESET, a request that
+the core captured is answered RESET, a write that took effect just before a
+core reset is answered RESET, a write is answered OK after a core reset
+dropped it from the holding register, and a ring reset drops a request that
+the core captured.
 
 Broken variants
 ---------------
@@ -220,6 +282,15 @@ a case for the top testbench.
    * - ``rebuild_tracks_plane_fit``: the internal quads of a rebuild record the plane-fit state
      - A plane tile encoded under uniform pattern 0 is refilled under uniform pattern 1. Its internal quads fill the mask, one quad is written again with the same plane, and the evict chooses plane with pattern 1's offsets (905,979 states).
      - Evict a plane tile under uniform pattern 0, switch to uniform pattern 1, refill it, write one quad with the same plane, evict, refill and check every sample.
+   * - ``arm_on_request_low``: after its reset the core arms once it sees the request low, the rule before the ``reset_seen`` handshake
+     - A write reaches the node while the core is in reset. The ring starts its request on two armed samples taken before the reset. The core leaves reset while the request is still low in its synchronizer, arms, then captures and applies the write, and the ring, which now sees the core disarmed, answers RESET (8,479 states).
+     - The bench's reset write sweep (``then=reset_write``), which fails on the RTL with this rule.
+   * - ``request_on_one_sample``: the ring starts a request on one armed sample
+     - The core arms after a first reset and a second reset starts. The ring's last toggle of ``reset_seen``, made while it still saw the first reset, reaches the core after the second one and arms it. The ring starts a write's request on one armed sample taken before the second reset, the core captures and applies the write, and the ring then sees the second reset and answers RESET (8,052 states).
+     - Two core resets a few ring cycles apart, the second starting as the core arms after the first, with a write reaching the node during the second. A write answered RESET must read back 0. The bench does not run this case yet.
+   * - ``short_core_reset``: ``config_regs`` is in reset for two ``clk`` edges
+     - A toggle of ``reset_seen`` that is still in the core's synchronizer at the last reset edge arrives after the reset and arms the core, although the ring has not seen that reset. A write is then captured, applied and answered RESET as above (7,091 states).
+     - None in the bench, because the reset pipeline gives ``config_regs`` at least five reset edges. Three are enough, so a change that shortens that pipeline must keep at least three.
 
 Decisions and gaps
 ------------------
@@ -233,11 +304,11 @@ the specification and the interface document should state it.
   (``grant_during_burst``).
 * The link-up rule of the interface document, section L2 fill and evict port,
   keeps credits only if the block and the L2 are in reset together for at
-  least one cycle. Because the block's reset reaches ``l2_link_up`` through the
-  reset pipeline, a short core reset can let the L2 leave reset while
-  ``l2_link_up`` is still high from before (``resets_apart``). The core reset
-  must therefore last longer than the difference between the two sides' reset
-  delays, or the L2 must wait for ``l2_link_up`` to fall after its own reset.
+  least one cycle. An L2 that left reset while ``l2_link_up`` was still high
+  from before would grant credits that the block then drops
+  (``resets_apart``). ``l2_link_up`` falls at the first rising edge of ``clk``
+  after ``rst_n`` falls, and the interface sets a minimum length of ``rst_n``
+  so that the L2, which shares it, is in reset while ``l2_link_up`` is low.
   The model assumes that both sides are in reset together.
 * With the resets overlapping, no fill beat can reach a slice that has no read
   outstanding, so the interface's rule that such a beat is ignored is never
@@ -265,3 +336,27 @@ the specification and the interface document should state it.
 * Internal quads take part in the forward and the bypasses like other quads,
   so a replayed quad right behind the rebuild of its word reads the rebuilt
   depth.
+* The OK property of the ring handshake model holds only if ``clk`` has at
+  least two edges in a ring cycle (at 1.1 GHz and 100 MHz it has eleven).
+  With one, an acknowledge left over from a request that a ring reset cut off
+  answers the next request OK, although the core never captured it.
+* A request that the core captured just before a core reset is answered RESET
+  when no ``ring_clk`` edge samples the acknowledge before the reset clears
+  it. The reset drops the held write, so the write has no effect, but the
+  interface document, section Cache and ordering, gives OK for an access that
+  the core captured before the reset. The exact rule is OK when the ring saw
+  the acknowledge before the reset.
+* A write can even take effect and still be answered RESET. In the RTL the
+  core captures a request at the third ``clk`` edge after it rises at the
+  earliest, and a write that needs no flush or invalidate reaches FINISH seven
+  edges later, so the capture, the update at FINISH and the first edge of a
+  core reset fit in one ring cycle of eleven ``clk`` edges. The reset then
+  returns the register to 0, so a read-back cannot tell, but for a cycle or
+  two the new state applied. A COMMAND or DEPTH_BASE write can also have sent
+  its flush or invalidate pulse. The status table's "the access had no effect"
+  holds only for the state after the reset.
+* A write answered OK can still be dropped by a core reset that comes before
+  FINISH. The interface allows it, because the reset returns every register
+  to 0, but a COMMAND flush answered OK may then never run, and the reset
+  drops the dirty tiles without writing them back. OK means that the core
+  captured the write, not that it completed.

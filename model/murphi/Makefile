@@ -11,12 +11,13 @@ SHELL := /bin/bash
 .NOTPARALLEL:
 .DELETE_ON_ERROR:
 
-MODELS := l2_exchange rmw_pipeline rmw_pipeline_quads
+MODELS := l2_exchange rmw_pipeline rmw_pipeline_quads ring_handshake
 
 FAULTS := credit_before_link_up grant_during_burst resets_apart \
           no_distance_1_forward no_distance_2_bypass no_distance_3_bypass \
           bypass_ignores_slot drain_ignores_s7 pattern_keeps_plane_fit \
-          rebuild_tracks_plane_fit
+          rebuild_tracks_plane_fit arm_on_request_low request_on_one_sample \
+          short_core_reset
 
 .PHONY: all model faults clean tool $(MODELS:%=check-%) $(FAULTS:%=fault-%)
 
@@ -68,6 +69,9 @@ $(BUILD)/rmw_pipeline_quads.m: rmw_pipeline.m | $(BUILD) tool
 	    -e 's/^  QUADS: 1;/  QUADS: 2;/' $< > $@
 	@[ $$(grep -c -E '^  (SLOTS: 1|TILES: 2|QUADS: 2);' $@) -eq 3 ] || { echo "$@: sizes not set"; exit 1; }
 
+$(BUILD)/ring_handshake.m: ring_handshake.m | $(BUILD) tool
+	cp $< $@
+
 $(MODELS:%=check-%): check-%: $(BUILD)/%.m
 	$(call verify,$*,$(THREADS))
 	@grep -q "No error found" $(BUILD)/$*.log || { echo "$*: FAIL"; exit 1; }
@@ -116,6 +120,18 @@ $(BUILD)/fault_pattern_keeps_plane_fit.m: $(BUILD)/rmw_pipeline_quads.m
 
 $(BUILD)/fault_rebuild_tracks_plane_fit.m: $(BUILD)/rmw_pipeline_quads.m
 	sed 's/depth := header.plane ^ header.offset;/& track_fit(s, header.plane);/' $< > $@
+	@$(call changed,$<,$@)
+
+$(BUILD)/fault_arm_on_request_low.m: $(BUILD)/ring_handshake.m
+	sed 's/armed := armed | (reset_answered & !request_sync);/armed := armed | !request_sync;/' $< > $@
+	@$(call changed,$<,$@)
+
+$(BUILD)/fault_request_on_one_sample.m: $(BUILD)/ring_handshake.m
+	sed 's/core_up := accepting_sync & accepting_before;/core_up := accepting_sync;/' $< > $@
+	@$(call changed,$<,$@)
+
+$(BUILD)/fault_short_core_reset.m: $(BUILD)/ring_handshake.m
+	sed 's/^  CORE_RESET_EDGES: 5;/  CORE_RESET_EDGES: 2;/' $< > $@
 	@$(call changed,$<,$@)
 
 # Check each variant on one thread, so that its counterexample is the

@@ -193,7 +193,7 @@ item is in `signoff/pending`.
 | Scan shift, every chain | every chain shifts | all 4 chains of the routed slice `s17`, and all 39 top chains on `t9`'s tree-stage database with it (run 029); all chains on both routed final databases of run 024 | runs 024, 029 |
 | Line and branch coverage | 90% | 99.75% lines, 98.85% branches | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 control | block: 29 of 30 and 18 of 20; slice: 28 of 30 and 20 of 20; the block's survivors proved equivalent by `make mutant-proofs`, the slice's caught outside the check (listed in `signoff/pending`) | run 025, `--only mutants` |
-| Protocol models | no counterexample | both pass, each broken variant fails | `make model` |
+| Protocol models | no counterexample | all three pass (L2 exchange, read-modify-write pipeline, ring handshake), each broken variant fails | `make model` |
 
 The sign-off figures are on each level's extracted wires; the top's
 congestion comes from the flow at global route.
@@ -280,7 +280,7 @@ passed it in 23 minutes on 8 threads with an empty HOME.
 | `make drc-regions` | The top's detailed-route violations by region, type and layer, and those just past the slices' M6 bands |
 | `make check-floorplan` | Floorplan and scan targets of both placed levels |
 | `make early` | Early sign-off on both placed levels |
-| `make model` | Both Murphi models, under five minutes each |
+| `make model` | The three Murphi models, under five minutes each |
 | `make fourstate` | Four-state reset simulation in Icarus |
 | `make arbiter-miter` | Random miter of the L2 arbiter against its copy at the RTL freeze (commit ed91407) |
 | `make ci` | The CI run |
