@@ -79,11 +79,15 @@ slice-eco:
 	$(SLICE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_FROM=$(VARIANT)
 	$(SLICE) FLOW_VARIANT=$(ECO_VARIANT) finish
 
+# The top's ECO routes every net globally again, with few overflow iterations, and keeps the untouched nets' wires
+TOP_ECO_GRT_ITERATIONS ?= 5
+TOP_ECO_SETUP_ITERATIONS ?= 1000
 top-eco:
 	mkdir -p $(BUILD)/top/results/asap7/depth_unit/$(ECO_VARIANT)
 	cp -a $(TOP_RESULTS)/. $(BUILD)/top/results/asap7/depth_unit/$(ECO_VARIANT)/
 	rm -f $(BUILD)/top/results/asap7/depth_unit/$(ECO_VARIANT)/6_* $(BUILD)/top/results/asap7/depth_unit/$(ECO_VARIANT)/depth_unit*
-	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_FROM=$(VARIANT)
+	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_FROM=$(VARIANT) \
+		ECO_TOP_ROUTE=1 ECO_KEEP_WIRES=1 ECO_GRT_ITERATIONS=$(TOP_ECO_GRT_ITERATIONS) ECO_SETUP_ITERATIONS=$(TOP_ECO_SETUP_ITERATIONS)
 	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) finish
 
 # Slice clock tree at the tree stage: register spread, port registers, SRAM clock pins and clock slew at each corner

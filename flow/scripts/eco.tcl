@@ -33,16 +33,42 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew and capacitance, then setup and hold, on wires estimated from the guides. Repair on the extracted
-# wires stopped on a segmentation fault after its first resizing moves.
+# wires stopped on a segmentation fault after its first resizing moves. The top repairs without the incremental
+# router, which stopped there on GRT-0183 and, in the top's congestion, took minutes for each few hundred drivers;
+# its changed nets are routed globally once the repair is done.
 set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
+set top_route [expr {[info exists ::env(ECO_TOP_ROUTE)] && $::env(ECO_TOP_ROUTE)}]
+if {$top_route} {
+    source [file join [file dirname [info script]] top_route_setup.tcl]
+} else {
+    global_route -start_incremental
+}
 estimate_parasitics -global_routing
 repair_design -verbose
 
 # Keep the buffers in place, because removing one merges two nets, which the incremental router could not follow
 # (GRT-0013 after 1,700 moves on the slice)
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set limits {}
+if {[info exists ::env(REPAIR_BUFFER_PERCENT)]} {
+    set limits [list -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT)]
+}
+# ECO_SETUP_ITERATIONS bounds the setup repair, which went on at about 60 moves a minute on the top's routes
+set bound {}
+if {[info exists ::env(ECO_SETUP_ITERATIONS)]} {
+    set bound [list -max_iterations $::env(ECO_SETUP_ITERATIONS)]
+}
+# Repair setup with the test inputs held low, as in functional mode. Shift paths run at the shift clock's 10 ns,
+# and the worst flow endpoint of the top's routes was a scan input of a slice.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal {*}$limits {*}$bound -verbose
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$limits -verbose
+source [file join [file dirname [info script]] repair_hold.tcl]
+repair_hold_again {*}$limits
+puts "eco: after repair on the guides"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 detailed_placement
 
 # Take the wires off every signal net whose cells were added, removed, resized or moved
@@ -106,8 +132,19 @@ set rerouted [destroy_signal_wires [lmap name [dict keys $touched] {$block findN
 puts "eco: $rerouted nets to route again"
 
 # Accept the guides' congestion, because the detailed router finds room around it; the slice's first ECO stopped
-# here on GRT-0116 with 4,057 nets to route
-global_route -end_incremental -allow_congestion
+# here on GRT-0116 with 4,057 nets to route. The top routes every net globally again with its own setup
+# (flow/scripts/top_grt.tcl), and its detailed route keeps the wires of the nets that the repair left alone.
+if {$top_route} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    lassign [slices_on_route_abstract] slices master route_library
+    moat_off_grid $slices
+    pin_access
+    global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
+        -congestion_iterations $::env(ECO_GRT_ITERATIONS) -allow_congestion -verbose
+    slices_on_real_abstract $slices $master $route_library
+} else {
+    global_route -end_incremental -allow_congestion
+}
 
 # Take the wires off every other signal net as well and route the whole level on its guides. With the other wires
 # kept, the slice's detailed route broke untouched nets (checkConnectivity on dirty_slot and quad_data) and crashed.
@@ -117,7 +154,11 @@ if {![info exists ::env(ECO_KEEP_WIRES)] || !$::env(ECO_KEEP_WIRES)} {
 }
 
 # Route what changed, then fill and join the supplies again
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -6,62 +6,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-# Block the slice's top signal layer over each slice with a blockage of the top's own. The top reads the slice's
-# abstract without that layer's obstruction, because the global router closes a layer over a block obstructed on the
-# layer below it; with the blockage here the layers above it stay open over the slices.
+# Route on a copy of the slice's abstract without its obstruction on the layer below the slice's top layer, which
+# becomes a blockage of the top's own over each slice
+source [file join [file dirname [info script]] top_route_setup.tcl]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 set slice_layer [$tech findLayer $::env(SLICE_TOP_LAYER)]
-set master [[ord::get_db] findMaster depth_slice]
-foreach box [$master getObstructions] {
-    if {[[$box getTechLayer] getRoutingLevel] >= [$slice_layer getRoutingLevel]} {
-        error "top_grt: the slice abstract obstructs $::env(SLICE_TOP_LAYER), which closes the layers above it over the slices; read depth_slice_parent.lef"
-    }
-}
-set slices {}
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $master} {
-        lappend slices $inst
-    }
-}
-
-# Route on a copy of the abstract without its obstruction on the layer below, which becomes a blockage of the top's
-# own too. The router keeps only about 40% of the tracks of the layer just above a block's highest obstruction: M6
-# in the bands had 2.8 tracks a grid cell where its wires have 7.3. The copy takes the master's name in a library
-# of its own, so that the timer keeps the slice's timing view, and the slices go back onto the real abstract before
-# the database is written.
 set below_layer [$tech findRoutingLayer [expr {[$slice_layer getRoutingLevel] - 1}]]
-set abstract ""
-foreach file $::env(ADDITIONAL_LEFS) {
-    set stream [open $file]
-    set text [read $stream]
-    close $stream
-    if {[regexp {\nMACRO depth_slice\s} $text]} {
-        set abstract $file
-        break
-    }
-}
-if {$abstract eq ""} {
-    error "top_grt: no file of ADDITIONAL_LEFS defines depth_slice"
-}
-set start [string first "\n  OBS" $text]
-set end [string first "\n  END" $text $start]
-set obstructions [string range $text $start $end]
-set removed [regsub -all "\n *LAYER [$below_layer getName] ;(\n *RECT\[^\n\]*)+" $obstructions "" obstructions]
-if {$start < 0 || $end < 0 || $removed != 1} {
-    error "top_grt: found $removed obstructions on [$below_layer getName] in $abstract, expected one"
-}
-file mkdir $::env(OBJECTS_DIR)
-set route_abstract $::env(OBJECTS_DIR)/depth_slice_route.lef
-set stream [open $route_abstract w]
-puts -nonewline $stream [string replace $text $start $end $obstructions]
-close $stream
-read_lef $route_abstract
-set route_library [[ord::get_db] findLib depth_slice_route]
-set route_master [$route_library findMaster depth_slice]
+lassign [slices_on_route_abstract] slices master route_library
 foreach inst $slices {
-    $inst swapMaster $route_master
     set box [$inst getBBox]
     odb::dbObstruction_create $block $below_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
@@ -100,27 +54,7 @@ foreach inst $slices {
 }
 puts "top_grt: $::env(SLICE_TOP_LAYER) [lmap layer $above_band {$layer getName}] blocked over [llength $slices] slices, a band of [expr {$band / double($units)}] um open at each pin edge"
 
-# Take the layer above the band off the global router's grid over a strip of SLICE_BAND_MOAT um past the band's
-# inner edge. Wires that climb there cross the band's inner edge on the blocked layer, which the router counts as
-# no worse than any other overflow; they overflowed there at zero capacity and left the detailed route's shorts with
-# the blockage (runs records 021 to 024). The detailed router may still use the strip.
-set moat [expr {[info exists ::env(SLICE_BAND_MOAT)] ? round($::env(SLICE_BAND_MOAT) * $units) : 0}]
-if {$moat > 0} {
-    set above_layer [$tech findRoutingLayer [expr {[$slice_layer getRoutingLevel] + 1}]]
-    foreach inst $slices {
-        set box [$inst getBBox]
-        if {[$inst getOrient] eq "R0"} {
-            set x1 [expr {[$box xMax] - $band}]
-            set x0 [expr {$x1 - $moat}]
-        } else {
-            set x0 [expr {[$box xMin] + $band}]
-            set x1 [expr {$x0 + $moat}]
-        }
-        set_global_routing_region_adjustment [lmap value [list $x0 [$box yMin] $x1 [$box yMax]] {expr {$value / double($units)}}] \
-            -layer [$above_layer getName] -adjustment 1.0
-    }
-    puts "top_grt: [$above_layer getName] taken off the router's grid over [expr {$moat / double($units)}] um past each band"
-}
+moat_off_grid $slices
 
 # Buffer in the nearest channel every net whose pins lie within one slice row on both sides of a slice. The router
 # starts such a net straight through the slice, where it has no horizontal track, and its few overflow iterations
@@ -227,11 +161,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Put the slices back onto the real abstract
-foreach inst $slices {
-    $inst swapMaster $master
-}
-odb::dbLib_destroy $route_library
+slices_on_real_abstract $slices $master $route_library
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
