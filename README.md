@@ -161,7 +161,27 @@ block's ports, both in the top's RTL (commit 020aba2):
   75.5 ps at TT and 78.7 ps at FF. It was not routed in detail, so the mend
   has not been signed off at layout.
 
-The top was judged at global route only. With its L2 port registers spread
+Runs record 031 routed that top (`t10`) in detail and read why its global
+routes miss timing:
+
+- Its detailed route (8 threads) had 265 violations after 27 of its 30
+  iterations, 5 h 23 min in, and had written no database when this landed,
+  so the top on 020aba2 has not been finished or signed off.
+- Its global routes, which the stage did not repair, estimate setup at
+  -2,018.3 ps and hold at -224.6 ps. Long signal wires keep the placement's
+  buffering (900 slew violations), and one clock tap net into the west
+  column, `clock_tap_4_west_4_1`, is routed around the full row channel with
+  6.4 times its placed wire capacitance, so the registers behind it are
+  clocked about 325 ps late at FF. The hold misses are those registers.
+- The top's timing ECO (`make top-eco`) now repairs without the incremental
+  router, which stopped on GRT-0183 there. On a copy of the global routes its
+  slew repair took 10 minutes, but its hold repair could not make up for the
+  late clock branch, so it was not run on the routed top.
+- The ring handshake's Murphi model is in `make model`. It fails on the
+  arming rule before 020aba2, and it showed two edge cases at a core reset
+  that the interface now states.
+
+The top was judged at global route only until runs record 031. With its L2 port registers spread
 over the spine above the notch's corner and the row channel there, the
 overflow fell from 7,109 to 2,962 tracks (865 with 25 router iterations),
 still above the 60% track budget in the spine and row channels. No top has
@@ -222,7 +242,12 @@ about 4, and since 559350a each L2 read takes one cycle more. The bench, the
 four-state simulation and the model's tests pass on the new RTL. The slice was
 routed on 559350a (`s8`, runs record 028), and the top built to its global
 route on it (`t7`). 020aba2 changes only the top's RTL, and the top was built
-on it to its global route (`t10`, runs record 030).
+on it to its global route (`t10`, runs record 030) and routed in detail
+(runs record 031).
+
+The revision's ECO scripts and patches (`eco/`, `flow/scripts/revision_eco.tcl`)
+last ran at commit df8c71c, on the base of runs record 024 (runs record 025).
+They stay in the tree for a base on the current RTL, on which they have not run.
 
 ## Tools you need
 
@@ -258,7 +283,7 @@ passed it in 23 minutes on 8 threads with an empty HOME.
 | `make slice-place`, `top-place` | One level, with its placed-design checks |
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-final` | The slice through that stage; `slice-final` gives its GDS |
 | `make top-cts`, `top-grt`, `top-route`, `top-final` | The same for the top, on the slice views |
-| `make slice-eco`, `top-eco` | Timing repair on a routed level with extracted wires, into variant `eco` |
+| `make slice-eco`, `top-eco` | Timing repair on a routed level on the guides' estimate, into variant `eco`; the top's routes every net globally again and keeps the untouched nets' wires (run on a copy of a global route only, runs record 031) |
 | `make slice-abstract` | Slice views for the top, one corner a session (`ABSTRACT_STAGE=6_final` for the routed slice) |
 | `make handoff` | Hand-off views of both levels under `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make scan-shift-slice`, `scan-shift-top` | Shift a pattern through every scan chain of a database (`DB=...`) |
