@@ -104,9 +104,9 @@ end of each iteration::
 
     30,366  7,549  5,806  1,643  1,233  1,111  973  937  908  854
     640  537  474  436  400  374  331  407  344  328
-    301  293  291  282  276  296  265
+    301  293  291  282  276  296  265  263
 
-The route had 265 violations after its 27th iteration (0 to 26), at 06:50,
+The route had 263 violations after its 28th iteration (0 to 27), at 07:03,
 with a router peak of about 20 GB. The flow's limit is 30 iterations, so it
 was still running when this record was written, and the session's stop ends
 it. The route wrote no database, so its violations were not read by region

@@ -123,5 +123,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 030_port_fixes_and_slice_rebuilt,slice,sign-off (s30),-64.6,-3711,10.0,,0,10732.6,84475
 030_port_fixes_and_slice_rebuilt,top,clock tree (RTL 020aba2 on s30's tree-stage views; t10),-49.5,-20541.1,12.3,,,,
 030_port_fixes_and_slice_rebuilt,top,global route (t10; 25 iterations; no repair),-2018.3,-312465.5,-224.6,679,,,
-031_top_routed_on_mended_rtl,top,detailed route (t10; 27 of 30 iterations; stopped by the session's end),,,,,265,,
+031_top_routed_on_mended_rtl,top,detailed route (t10; 28 of 30 iterations; stopped by the session's end),,,,,263,,
 031_top_routed_on_mended_rtl,top,ECO repair_design on a copy of the global route (t10; s30 tree-stage views),-903.3,-130955.2,-224.6,,,,

@@ -164,8 +164,8 @@ block's ports, both in the top's RTL (commit 020aba2):
 Runs record 031 routed that top (`t10`) in detail and read why its global
 routes miss timing:
 
-- Its detailed route (8 threads) had 265 violations after 27 of its 30
-  iterations, 5 h 23 min in, and had written no database when this landed,
+- Its detailed route (8 threads) had 263 violations after 28 of its 30
+  iterations, 5 h 36 min in, and had written no database when this landed,
   so the top on 020aba2 has not been finished or signed off.
 - Its global routes, which the stage did not repair, estimate setup at
   -2,018.3 ps and hold at -224.6 ps. Long signal wires keep the placement's
