@@ -176,7 +176,8 @@ answered at once with status BUSY.
 Status  Name    Meaning
 ======= ======= ===============================================================
 0       OK      Access done. A write has been captured by the core
-1       RESET   The core was in reset. The access had no effect, reads give 0
+1       RESET   The core was in reset or had just left it (section Resets). No
+                register changed, reads give 0
 2       ERROR   No register at this address, also during a core reset. No
                 effect, reads give 0
 3       BUSY    The node held another request. No effect, reads give 0
@@ -350,9 +351,9 @@ at the first rising edge of ``clk`` after ``rst_n`` falls and stay low while
 the reset lasts. After it the block loads the active pattern into every slice
 before ``rast_ready`` rises. The ring keeps running and answers an access to a
 register with status RESET. The core takes ring accesses again only once the
-ring has seen its reset, so an access that reaches the node up to four cycles
-of ``ring_clk`` after ``rst_n`` rises (40 ns at 10 ns) can still be answered
-RESET, with no effect.
+ring has seen its reset, so an access that reaches the node up to five cycles
+of ``ring_clk`` after ``rst_n`` rises, or after ``ring_rst_n`` rises if that is
+later (50 ns at 10 ns), can still be answered RESET, with no effect.
 
 A ring reset clears the ring node's state and its side of the handshake. The
 core keeps its registers. A request that the core captured is applied, and

@@ -353,7 +353,7 @@ the specification and the interface document should state it.
   core reset fit in one ring cycle of eleven ``clk`` edges. The reset then
   returns the register to 0, so a read-back cannot tell, but for a cycle or
   two the new state applied. A COMMAND or DEPTH_BASE write can also have sent
-  its flush or invalidate pulse. The status table's "the access had no effect"
+  its flush or invalidate pulse. The status table's "no register changed"
   holds only for the state after the reset.
 * A write answered OK can still be dropped by a core reset that comes before
   FINISH. The interface allows it, because the reset returns every register

@@ -143,8 +143,8 @@ block's ports, both in the top's RTL (commit 020aba2):
   answered RESET and still be applied. The core now arms after its reset only
   once the ring has shown, by a change of its `reset_seen` level, that it has
   seen the reset, so an access answered RESET has no effect. An access that
-  reaches the node up to four ring cycles after `rst_n` rises can now be
-  answered RESET (33.4 ns measured after an 8-cycle reset, 15.2 ns before).
+  reaches the node in the first ring cycles after the reset can now be
+  answered RESET (interface document, section Resets).
 - A fill beat that reached the L2 port one or two cycles before a slice's
   read request left it was taken as read data. The arbiter now drops a beat
   for the slice whose read is granted but not yet sent.
