@@ -287,7 +287,7 @@ a case for the top testbench.
      - The bench's reset write sweep (``then=reset_write``), which fails on the RTL with this rule.
    * - ``request_on_one_sample``: the ring starts a request on one armed sample
      - The core arms after a first reset and a second reset starts. The ring's last toggle of ``reset_seen``, made while it still saw the first reset, reaches the core after the second one and arms it. The ring starts a write's request on one armed sample taken before the second reset, the core captures and applies the write, and the ring then sees the second reset and answers RESET (8,052 states).
-     - Two core resets a few ring cycles apart, the second starting as the core arms after the first, with a write reaching the node during the second. A write answered RESET must read back 0. The bench does not run this case yet.
+     - Two core resets a few ring cycles apart, the second starting as the core arms after the first, with a write reaching the node during the second. A write answered RESET must read back 0. The bench's reset write sweep (``then=reset_write``) runs it with pairs of 8-cycle resets, and fails on the RTL with this rule.
    * - ``short_core_reset``: ``config_regs`` is in reset for two ``clk`` edges
      - A toggle of ``reset_seen`` that is still in the core's synchronizer at the last reset edge arrives after the reset and arms the core, although the ring has not seen that reset. A write is then captured, applied and answered RESET as above (7,091 states).
      - None in the bench, because the reset pipeline gives ``config_regs`` at least five reset edges. Three are enough, so a change that shortens that pipeline must keep at least three.

@@ -40,7 +40,7 @@ that passes the cycle limit given in its program.
 Runs
 ----
 
-The twelve runs together take about 180,000 core cycles and 20 to 30 s of RTL
+The twelve runs together take about 200,000 core cycles and 20 to 30 s of RTL
 simulation. The sign-off allows twelve runs at most, so the two directed tests
 follow the programs of the encodings and DR-8 runs.
 
@@ -167,17 +167,27 @@ Reset write sweep (``reset_write``)
   A DEPTH_BASE, SAMPLE_PATTERN (0x012) and COMMAND (flush and invalidate)
   write in turn is sent to reach the node at a planned ``ring_clk`` edge,
   and ``rst_n`` falls at a chosen time before or after that edge, clear of the
-  rising edge of ``clk``, for 8, 13, 27 or 68 cycles. The 182 writes reach the
-  node from 40 cycles before ``rst_n`` falls to 60 cycles after it rises,
-  every 0.25 cycles through an 8-cycle reset and the 6 cycles after it, so
-  that a DEPTH_BASE write of 0x00c16f18 reaches it 7 cycles into an 8-cycle
-  reset. After the response and the reset, the register is read back, or
-  STATUS once ``busy`` is 0. A write answered RESET must leave the register
-  at 0 (STATUS at 0 for COMMAND). A write answered OK must have taken effect
-  (STATUS 0x6 for COMMAND), or, if it reached the node before ``rst_n`` fell,
-  may read 0 because the reset followed its capture. Any other status, or a
-  read-back that is not answered OK, is a violation too. The sweep takes about 38,000
-  cycles.
+  rising edge of ``clk``. For 182 writes ``rst_n`` stays low for 8, 13, 27
+  or 68 cycles, and the writes reach the node from 40 cycles before it falls
+  to 60 cycles after it rises, every 0.25 cycles through an 8-cycle reset and
+  the 6 cycles after it, so that a DEPTH_BASE write of 0x00c16f18 reaches it 7
+  cycles into an 8-cycle reset. For the other 79, ``rst_n`` is low for 8
+  cycles, high for 10 to 60 and low for 8 again, and the writes reach the node
+  from 3 cycles before the second fall to 60 cycles after the second rise.
+  Gaps of 23 to 38 cycles make the second reset fall as the core arms again
+  after the first, so that the ring may see the core armed at a single ring
+  edge. With these gaps the writes reach the node every 0.25 cycles from 10 to
+  12 cycles after the second fall, at the next ring edge, where a ring that
+  starts its request on one armed sample has the write applied and answers
+  RESET (variant ``request_on_one_sample`` in the Protocol models document,
+  section Broken variants). After the response and the reset, the register is
+  read back, or STATUS once ``busy`` is 0. A write answered RESET must leave
+  the register at 0 (STATUS at 0 for COMMAND). A write answered OK must have
+  taken effect (STATUS 0x6 for COMMAND), or, if it reached the node before
+  ``rst_n`` fell (the second time, for a pair), may read 0 because the reset
+  followed its capture. Any other status, or a read-back that is not answered
+  OK, is a violation too. The sweep takes about 56,000 cycles, 18,000 of them
+  for the pairs.
 
 Early fill (``early_fill``)
   Every lane misses on a tile of its own, one at a time, on an idle block

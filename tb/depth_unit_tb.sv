@@ -1972,13 +1972,24 @@ module depth_unit_tb;
 
   localparam int SWEEP_REGISTERS = 3;
   localparam int SWEEP_COMMAND = 2;
-  localparam int SWEEP_PLAN_DEPTH = 256;
-  localparam int SWEEP_STRETCHES = 13;
-  int sweep_length [SWEEP_STRETCHES] = '{8, 8, 8, 8, 13, 13, 27, 27, 27, 68, 68, 68, 68};
-  bit sweep_after_rise [SWEEP_STRETCHES] = '{0, 0, 1, 1, 0, 1, 0, 1, 1, 0, 1, 1, 1};
-  real sweep_from [SWEEP_STRETCHES] = '{-40.0, -2.0, 6.75, 24.0, -2.0, 7.0, -2.0, -3.0, 7.5, -2.0, -3.0, 7.5, 25.0};
-  real sweep_to [SWEEP_STRETCHES] = '{-5.0, 14.0, 22.0, 60.0, 19.0, 22.0, 12.0, 6.0, 22.0, 12.0, 6.0, 22.0, 60.0};
-  real sweep_step [SWEEP_STRETCHES] = '{7.0, 0.25, 1.5, 3.0, 1.0, 1.5, 1.5, 1.5, 2.5, 1.5, 1.5, 2.5, 5.0};
+  localparam int SWEEP_PLAN_DEPTH = 320;
+  localparam int SWEEP_STRETCHES = 23;
+  localparam int SWEEP_FIRST_LENGTH = 8;
+
+  // Plan single resets, then pairs. Gaps of 23 to 38 cycles make the second reset fall as the core arms again
+  // after the first.
+  int sweep_length [SWEEP_STRETCHES] = '{8, 8, 8, 8, 13, 13, 27, 27, 27, 68, 68, 68, 68,
+                                         8, 8, 8, 8, 8, 8, 8, 8, 8, 8};
+  int sweep_gap [SWEEP_STRETCHES] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                      10, 31, 31, 60, 23, 26, 29, 32, 35, 38};
+  bit sweep_after_rise [SWEEP_STRETCHES] = '{0, 0, 1, 1, 0, 1, 0, 1, 1, 0, 1, 1, 1,
+                                             0, 0, 1, 0, 0, 0, 0, 0, 0, 0};
+  real sweep_from [SWEEP_STRETCHES] = '{-40.0, -2.0, 6.75, 24.0, -2.0, 7.0, -2.0, -3.0, 7.5, -2.0, -3.0, 7.5, 25.0,
+                                        -3.0, -3.0, 25.0, -3.0, 10.0, 10.0, 10.0, 10.0, 10.0, 10.0};
+  real sweep_to [SWEEP_STRETCHES] = '{-5.0, 14.0, 22.0, 60.0, 19.0, 22.0, 12.0, 6.0, 22.0, 12.0, 6.0, 22.0, 60.0,
+                                      21.0, 24.0, 60.0, 21.0, 12.0, 12.0, 12.0, 12.0, 12.0, 12.0};
+  real sweep_step [SWEEP_STRETCHES] = '{7.0, 0.25, 1.5, 3.0, 1.0, 1.5, 1.5, 1.5, 2.5, 1.5, 1.5, 2.5, 5.0,
+                                        6.0, 3.0, 7.0, 8.0, 0.25, 0.25, 0.25, 0.25, 0.25, 0.25};
   logic [11:0] sweep_address [SWEEP_REGISTERS] = '{ADDRESS_BASE, ADDRESS_PATTERN + 12'd2, ADDRESS_COMMAND};
   logic [31:0] sweep_data [SWEEP_REGISTERS] = '{32'h00C16F18, 32'h5A3C96E1, 32'h00000003};
   string sweep_name [SWEEP_REGISTERS] = '{"DEPTH_BASE", "SAMPLE_PATTERN", "COMMAND"};
@@ -2004,12 +2015,15 @@ module depth_unit_tb;
     l2_active = 1;
   endtask
 
-  // Send one write that reaches the node "arrival" core cycles after rst_n falls, then read it back
-  task automatic reset_write_trial(int length, real arrival, int kind);
+  // Send one write that reaches the node "arrival" core cycles after rst_n falls, then read it back. A gap above 0
+  // adds an earlier reset of SWEEP_FIRST_LENGTH cycles, released "gap" cycles before that fall.
+  task automatic reset_write_trial(int length, real arrival, int kind, int gap);
     real clock_rise;
     real start;
+    real lead;
     real edge_time;
     real fall_time;
+    real first_fall;
     real offset;
     real reached;
     int ticket;
@@ -2022,6 +2036,7 @@ module depth_unit_tb;
     string answer;
     string source;
     string note;
+    string resets;
 
     barrier();
 
@@ -2035,10 +2050,12 @@ module depth_unit_tb;
     clock_rise = $realtime;
     @(posedge ring_clk);
     start = $realtime;
-    edge_time = start + 10.0 * (1.0 + $ceil(((arrival > 0.0 ? arrival : 0.0) * clock_period + 1.0) / 10.0));
+    lead = (arrival > 0.0 ? arrival : 0.0) + (gap > 0 ? real'(SWEEP_FIRST_LENGTH + gap) : 0.0);
+    edge_time = start + 10.0 * (1.0 + $ceil((lead * clock_period + 1.0) / 10.0));
     fall_time = edge_time - arrival * clock_period;
 
-    // Keep both reset edges clear of the rising edge of clk, so the bench's own sampling has no race
+    // Keep every reset edge clear of the rising edge of clk, so the bench's own sampling has no race. Lengths and
+    // gap are whole cycles, so the edges of a first reset share the phase of the fall.
     offset = (fall_time - clock_rise) / clock_period;
     offset = offset - $floor(offset);
     if (offset < 0.1) begin
@@ -2047,9 +2064,16 @@ module depth_unit_tb;
       fall_time = fall_time - 0.15 * clock_period;
     end
     reached = (edge_time - fall_time) / clock_period;
+    first_fall = fall_time - (SWEEP_FIRST_LENGTH + gap) * clock_period;
 
     fork
       begin
+        if (gap > 0) begin
+          #(first_fall - $realtime);
+          assert_core_reset();
+          #(SWEEP_FIRST_LENGTH * clock_period);
+          release_core_reset_now();
+        end
         #(fall_time - $realtime);
         assert_core_reset();
         #(length * clock_period);
@@ -2117,21 +2141,28 @@ module depth_unit_tb;
     if (verdict != "") begin
       note = ", a violation";
     end
-    $display("[%0d] rst_n low %0d cycles, %s write reaches the node %0.2f cycles after rst_n fell: %s, %s reads %08x%s", cycle,
-             length, sweep_name[kind], reached, answer, source, value, note);
+    resets = $sformatf("rst_n low %0d cycles", length);
+    if (gap > 0) begin
+      resets = $sformatf("rst_n low %0d cycles, high %0d, low %0d cycles", SWEEP_FIRST_LENGTH, gap, length);
+    end
+    $display("[%0d] %s, %s write reaches the node %0.2f cycles after rst_n fell%s: %s, %s reads %08x%s", cycle, resets,
+             sweep_name[kind], reached, gap > 0 ? " again" : "", answer, source, value, note);
     if (verdict != "") begin
       sweep_violations++;
-      report_error($sformatf("MISMATCH run %s: %s write of %08x reached the node %0.2f cycles after rst_n fell (low %0d cycles), %s, %s reads %08x",
-                             test_name, sweep_name[kind], sweep_data[kind], reached, length, verdict, source, value));
+      report_error($sformatf("MISMATCH run %s: %s write of %08x reached the node %0.2f cycles after rst_n fell%s (%s), %s, %s reads %08x",
+                             test_name, sweep_name[kind], sweep_data[kind], reached, gap > 0 ? " again" : "", resets, verdict,
+                             source, value));
     end
   endtask
 
   task automatic reset_write_test();
     real rise;
     int count;
+    int pairs;
     real arrival;
     real last;
     int plan_length [SWEEP_PLAN_DEPTH];
+    int plan_gap [SWEEP_PLAN_DEPTH];
     real plan_arrival [SWEEP_PLAN_DEPTH];
 
     sweeping = 1;
@@ -2143,25 +2174,29 @@ module depth_unit_tb;
     rise = $realtime;
     @(posedge clk);
     clock_period = $realtime - rise;
-    $display("[%0d] reset write sweep: rst_n low 8, 13, 27 and 68 cycles, with DEPTH_BASE, SAMPLE_PATTERN and COMMAND writes in turn", cycle);
+    $display("[%0d] reset write sweep: rst_n low 8, 13, 27 and 68 cycles, and low twice for 8 cycles 10 to 60 cycles apart, with DEPTH_BASE, SAMPLE_PATTERN and COMMAND writes in turn",
+             cycle);
 
     // Plan each stretch of arrivals, counted from the fall or, for the later ones, from the rise of rst_n
     count = 0;
+    pairs = 0;
     for (int i = 0; i < SWEEP_STRETCHES; i++) begin
       arrival = sweep_from[i] + (sweep_after_rise[i] ? sweep_length[i] : 0.0);
       last = sweep_to[i] + (sweep_after_rise[i] ? sweep_length[i] : 0.0);
       while (arrival < last + 0.001 && count < SWEEP_PLAN_DEPTH) begin
         plan_length[count] = sweep_length[i];
+        plan_gap[count] = sweep_gap[i];
         plan_arrival[count] = arrival;
+        pairs += sweep_gap[i] > 0 ? 1 : 0;
         count++;
         arrival = arrival + sweep_step[i];
       end
     end
 
-    $display("[%0d] %0d writes reaching the node from 40 cycles before rst_n falls to 60 cycles after it rises, every 0.25 cycles in an 8-cycle reset",
-             cycle, count);
+    $display("[%0d] %0d writes reaching the node from 40 cycles before rst_n falls to 60 cycles after it rises, every 0.25 cycles in an 8-cycle reset, %0d of them around the second reset of a pair",
+             cycle, count, pairs);
     for (int index = 0; index < count; index++) begin
-      reset_write_trial(plan_length[index], plan_arrival[index], index % SWEEP_REGISTERS);
+      reset_write_trial(plan_length[index], plan_arrival[index], index % SWEEP_REGISTERS, plan_gap[index]);
     end
 
     $display("[%0d] reset write sweep: %0d writes, %0d answered OK, %0d answered RESET, %0d violations", cycle, sweep_writes, sweep_ok,
