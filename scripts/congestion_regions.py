@@ -32,6 +32,19 @@ def region_of(x, y, slices, west_edge, east_edge, notch):
     return "row channels"
 
 
+def die_notch(definition, units):
+    """The notch of a DEF's DIEAREA, None for a rectangle; ValueError without an outline or for one that is
+    neither a rectangle nor an L"""
+    match = re.search(r"DIEAREA((?: \( -?\d+ -?\d+ \))+) ;", definition)
+    if not match:
+        raise ValueError("no DIEAREA")
+    points = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", match.group(1))]
+    notch = notch_of(points)
+    if len(points) > 2 and notch is None:
+        raise ValueError(f"the outline {points} is neither a rectangle nor an L")
+    return notch
+
+
 def notch_of(points):
     """The box cut out of the die's bounding box: from the outline's inner corner to the box corner that is not a
     vertex of the outline; None for a rectangle"""
@@ -168,14 +181,10 @@ def main():
 
     # Read the outline. The router's grid covers the die's bounding box, and the notch of an L has no capacity but
     # still takes wires that cut the corner, which count apart from the strips beside it.
-    match = re.search(r"DIEAREA((?: \( -?\d+ -?\d+ \))+) ;", definition)
-    if not match:
-        print(f"congestion_regions: FAIL no DIEAREA in {arguments.def_file}")
-        return 1
-    points = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", match.group(1))]
-    notch = notch_of(points)
-    if len(points) > 2 and notch is None:
-        print(f"congestion_regions: FAIL the outline {points} is neither a rectangle nor an L")
+    try:
+        notch = die_notch(definition, units)
+    except ValueError as error:
+        print(f"congestion_regions: FAIL {error} in {arguments.def_file}")
         return 1
 
     # Read every overflowing cell of the report

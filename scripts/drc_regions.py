@@ -7,7 +7,7 @@ import collections
 import re
 import sys
 
-from congestion_regions import region_of
+from congestion_regions import die_notch, region_of
 
 SLICE_WIDTH = 204.12
 SLICE_HEIGHT = 107.46
@@ -35,6 +35,11 @@ def main():
     if match is None or len(slices) != 8:
         print(f"drc_regions: FAIL expected 8 slices in {arguments.def_file}, found {len(slices)}")
         return 1
+    try:
+        notch = die_notch(definition, float(match.group(1)))
+    except ValueError as error:
+        print(f"drc_regions: FAIL {error} in {arguments.def_file}")
+        return 1
     boxes = [(x, y, x + SLICE_WIDTH, y + SLICE_HEIGHT) for _, x, y, _ in slices]
     west_edge = min(box[2] for box in boxes)
     east_edge = max(box[0] for box in boxes)
@@ -57,7 +62,7 @@ def main():
             x0, y0, x1, y1 = (float(value) for value in box.groups()[:4])
             layer = box.group(5)
             x, y = (x0 + x1) / 2, (y0 + y1) / 2
-            region = region_of(x, y, boxes, west_edge, east_edge)
+            region = region_of(x, y, boxes, west_edge, east_edge, notch)
             if region == "over slices":
                 for name, sx, sy, orient in slices:
                     if sx <= x < sx + SLICE_WIDTH and sy <= y < sy + SLICE_HEIGHT:
