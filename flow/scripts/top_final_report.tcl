@@ -13,3 +13,18 @@ if {[info commands ::odb::dbObstruction_destroy_all] eq ""} {
         ::odb::dbObstruction_destroy_all $obstruction
     }
 }
+
+# Tie the supply pins of don't-touch cells too. global_connect skips a don't-touch cell (ODB-0383), and every
+# buffer of the clock trunk is one, so their VDD and VSS pins stayed on no net.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend kept $inst
+    }
+}
+global_connect
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+puts "top_final_report: supply pins tied on [llength $kept] don't-touch cells"
