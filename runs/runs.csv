@@ -125,3 +125,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 030_port_fixes_and_slice_rebuilt,top,global route (t10; 25 iterations; no repair),-2018.3,-312465.5,-224.6,679,,,
 031_top_routed_on_mended_rtl,top,detailed route (t10; 28 of 30 iterations; stopped by the session's end),,,,,263,,
 031_top_routed_on_mended_rtl,top,ECO repair_design on a copy of the global route (t10; s30 tree-stage views),-903.3,-130955.2,-224.6,,,,
+032_top_finished_on_mended_rtl,top,detailed route (t10; 30 iterations; 14 threads),,,,,231,,
+032_top_finished_on_mended_rtl,top,sign-off (t10 with s30; drc lvs ir gatesim routing not reported),-1633.7,-348400,-236.7,,,,39473
+032_top_finished_on_mended_rtl,top,flat timing (t10 with s30; func at SS; hold at FF),-2249.0,,-245.7,,,,

@@ -164,9 +164,8 @@ block's ports, both in the top's RTL (commit 020aba2):
 Runs record 031 routed that top (`t10`) in detail and read why its global
 routes miss timing:
 
-- Its detailed route (8 threads) had 263 violations after 28 of its 30
-  iterations, 5 h 36 min in, and had written no database when this landed,
-  so the top on 020aba2 has not been finished or signed off.
+- Its detailed route (8 threads) was stopped by the session's end after 28
+  of its 30 iterations, at 263 violations.
 - Its global routes, which the stage did not repair, estimate setup at
   -2,018.3 ps and hold at -224.6 ps. Long signal wires keep the placement's
   buffering (900 slew violations), and one clock tap net into the west
@@ -181,15 +180,32 @@ routes miss timing:
   arming rule before 020aba2, and it showed two edge cases at a core reset
   that the interface now states.
 
-The top was judged at global route only until runs record 031. With its L2 port registers spread
-over the spine above the notch's corner and the row channel there, the
-overflow fell from 7,109 to 2,962 tracks (865 with 25 router iterations),
-still above the 60% track budget in the spine and row channels. No top has
-been routed in detail since runs record 024. The release run (`make signoff`), which
-builds the slice, its ECO, the top on the routed slice's views and the
-revision from a clean checkout, has not run to its end. The figures below
-come from runs record 024 unless the table names a later record. Every open
-item is in `signoff/pending`.
+Runs record 032 routed `t10` in detail again (14 threads, the same
+iterations as on 8) and finished it on the routed `s30`:
+
+- The route ended at its limit of 30 iterations with 231 violations, most of
+  them M6 shorts over the slices just past the M6 bands, where the global
+  route overflowed.
+- The final stage now ties the supply pins of the clock trunk's don't-touch
+  buffers, which `global_connect` skips; the grid check failed on them
+  before.
+- The top's sign-off on it is OPEN, far from closure: setup -1,633.7 ps at
+  SS, hold -236.7 ps at FF, the port registers' clocks spread over 264.1 ps,
+  slew over the limit on 2,453 pins, and the skew across the hierarchy is
+  351.6 ps at SS. The causes are those that runs record 031 read on the
+  global routes: the stage ran without its repair, and the clock tap's route
+  detours. Seventeen checks pass. The session ended before the drc, lvs, ir,
+  gatesim and routing checks reported, and the next started on a replaced
+  machine, so they have no result on `t10`, and no ECO ran on it.
+- The bench's reset write sweep adds pairs of close core resets, which catch
+  a ring that requests on one armed sample.
+
+The top's overflow at global route is still above the 60% track budget in
+the spine and row channels (679 tracks for `t10`). The release run (`make
+signoff`), which builds the slice, its ECO, the top on the routed slice's
+views and the revision from a clean checkout, has not run to its end. The
+figures below come from runs record 024 unless the table names a later
+record. Every open item is in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -197,20 +213,20 @@ item is in `signoff/pending`.
 | Hit rate at the clock | at least 140.8 Gsamples/s | 140.81 at 909 ps, once timing closes | run 024, sign-off |
 | Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` |
 | Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -64.6 ps at SS, 240 endpoints (worst `pattern_data[3]` to `pattern_entry[5].offsets[3]`, through hold buffers); output setup -8.9 ps on `evict_data[110]`; met at TT and FF; hold met at every corner (miss) | run 029, sign-off of `s17`; `s30`, rebuilt from synthesis, reads the same (run 030) |
-| Core clock, top | 909 ps | setup -646.7 ps, 1,244 endpoints; hold -186.4 ps at FF (miss); routed on the placed slice's abstract with 206 route violations | run 024, sign-off |
+| Core clock, top | 909 ps | setup -1,633.7 ps at SS, 1,786 endpoints; hold -236.7 ps at FF (miss), on `t10` with the routed `s30`, routed with 231 violations and without the global route's repair (run 032); setup -646.7 ps and hold -186.4 ps on the top of run 024 | runs 024, 032, sign-off |
 | Slice cells | about 67,000 placed before the tree (first estimate 26,000); size check at most 78,000 synthesized logic cells (1.5 times the bar of 52,000) | size check pass; 64,811 logic, 1,929 clock tree, 11,911 hold repair, 1,979 setup repair and 3,845 port buffers routed | run 029, sign-off of `s17` and `make cell-classes` |
-| Top cells | about 26,000 placed before the tree (first estimate 15,000); size check at most 45,000 synthesized logic cells (1.5 times the bar of 30,000) | 17,861 logic cells in the size check (pass); 20,750 logic, 1,362 clock tree, 15,007 repair and 1,047 port buffers routed | run 024, sign-off and `make cell-classes` |
-| Route violations | none at either level | slice 0 after 5 iterations (run 029, pass); top 206 at the iteration limit, and 997 DRC markers on 612 of its 3,060 windows (run 024) (miss) | runs 024, 029 |
-| Flat timing across the hierarchy | 909 ps at every corner and mode | func SS setup -646.7 ps (-528.7 ps across the hierarchy), hold -115.4 ps; FF hold -186.4 ps; shift hold -23.7 to -110.1 ps (miss) | run 024, `make flat-timing` |
+| Top cells | about 26,000 placed before the tree (first estimate 15,000); size check at most 45,000 synthesized logic cells (1.5 times the bar of 30,000) | size check pass; 22,448 logic, 1,284 clock tree, 9,414 hold repair, 5,520 setup repair and 807 port buffers routed, 39,473 placed (`t10`) | run 032, sign-off and `make cell-classes` |
+| Route violations | none at either level | slice 0 after 5 iterations (run 029, pass; `s30` the same, run 030); top `t10` 231 at the iteration limit (run 032); the top of run 024 206, with 997 DRC markers on 612 of its 3,060 windows (miss) | runs 024, 029, 030, 032 |
+| Flat timing across the hierarchy | 909 ps at every corner and mode | `t10` with `s30`: func SS setup -2,249.0 ps, FF hold -245.7 ps; shift SS setup -481.0 ps, FF hold -41.3 ps (miss) | run 032, `make flat-timing` |
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
 | Top congestion by region | under 60% | 679 tracks of overflow at global route on the RTL of 020aba2 with `s30`'s tree-stage views (trial t10, 25 iterations, no repair; by guides the spine at 136% and 137%, run 030); 1,186 tracks of overflow at global route in the release order on the routed slice `s17`'s views (trial t9, 25 iterations, no repair; by guides the spine at 133% and 138%, run 029) and 778 on `s8`'s (t8); 221 on the new RTL with the slice's tree-stage views (trial t7, run 028); 1,186 in the release order on the routed slice's views (t6a, run 027); by guides the spine at 131% to 136%, the west strip at 111% and the row channels at 43% to 114% of their usable tracks (miss) | runs 027 to 030 |
-| SLVT share | 28% or less | slice 26.0% (run 029), top 11.2% (run 024) | runs 024, 029, `make vt-share` |
-| Core skew across the hierarchy | 100 ps | at the top's clock tree stage on the RTL of 020aba2 (trial `t10`, on `s30`'s tree-stage views) with the routed slice `s30`: 85.5 ps at SS, 75.5 ps at TT, 78.7 ps at FF (pass at the tree stage; run 030); at the top's clock tree stage (trial `t9`, in the release order, wires estimated from placement) with the routed slice `s17`: 84.3 ps at SS, 73.5 ps at TT, 76.8 ps at FF (pass at the tree stage; run 029); with `t7` and `s8`: 140.0 ps at SS (run 028); 592.1 ps at SS on the last flat routed design, before the trunk (run 024); no top with the trunk has been routed | runs 024, 028, 029, 030, `make hierarchy-skew-cts` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.33% on VDD and VSS (run 026, pass); top VDD 3.11%, VSS 3.41% (miss), 1.62%/1.57% on a copy of that route with only the new grid rebuilt (run 025) | runs 024, 025, 026, sign-off |
+| SLVT share | 28% or less | slice 26.0% (`s30`), top 8.8% (`t10`) | run 032, `make vt-share` |
+| Core skew across the hierarchy | 100 ps | at the top's clock tree stage on the RTL of 020aba2 (trial `t10`, on `s30`'s tree-stage views) with the routed slice `s30`: 85.5 ps at SS, 75.5 ps at TT, 78.7 ps at FF (pass at the tree stage; run 030); at the top's clock tree stage (trial `t9`, in the release order, wires estimated from placement) with the routed slice `s17`: 84.3 ps at SS, 73.5 ps at TT, 76.8 ps at FF (pass at the tree stage; run 029); with `t7` and `s8`: 140.0 ps at SS (run 028); routed, `t10` with `s30`: 351.6 ps at SS, 320.4 ps at TT, 302.9 ps at FF (miss; run 032, `make hierarchy-skew`) | runs 028, 029, 030, 032, `make hierarchy-skew-cts` |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.33% on VDD and VSS (run 026, pass); top VDD 3.11%, VSS 3.41% (miss), 1.62%/1.57% on a copy of that route with only the new grid rebuilt (run 025); on `t10` the flow's own report reads 1.60% on VDD, and the sign-off's check did not report (run 032) | runs 024, 025, 026, 032, sign-off |
 | Power | about 0.5 W for the block | 310.8 mW for the block on the workload at TT, 37.66 mW of it each slice | run 024, sign-off |
-| Scan shift, every chain | every chain shifts | all 4 chains of the routed slice `s17`, and all 39 top chains on `t9`'s tree-stage database with it (run 029); all chains on both routed final databases of run 024 | runs 024, 029 |
+| Scan shift, every chain | every chain shifts | all 4 chains of the routed slice `s17`, and all 39 top chains on `t9`'s tree-stage database with it (run 029); all chains on both routed final databases of run 024; on the routed `t10` the run was cut off with its session (run 032) | runs 024, 029, 032 |
 | Line and branch coverage | 90% | 99.75% lines, 98.85% branches | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 control | block: 29 of 30 and 18 of 20; slice: 28 of 30 and 20 of 20; the block's survivors proved equivalent by `make mutant-proofs`, the slice's caught outside the check (listed in `signoff/pending`) | run 025, `--only mutants` |
 | Protocol models | no counterexample | all three pass (L2 exchange, read-modify-write pipeline, ring handshake), each broken variant fails | `make model` |
@@ -242,8 +258,8 @@ about 4, and since 559350a each L2 read takes one cycle more. The bench, the
 four-state simulation and the model's tests pass on the new RTL. The slice was
 routed on 559350a (`s8`, runs record 028), and the top built to its global
 route on it (`t7`). 020aba2 changes only the top's RTL, and the top was built
-on it to its global route (`t10`, runs record 030) and routed in detail
-(runs record 031).
+on it to its global route (`t10`, runs record 030), routed in detail and
+finished (runs records 031 and 032).
 
 The revision's ECO scripts and patches (`eco/`, `flow/scripts/revision_eco.tcl`)
 last ran at commit df8c71c, on the base of runs record 024 (runs record 025).
