@@ -128,3 +128,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 032_top_finished_on_mended_rtl,top,detailed route (t10; 30 iterations; 14 threads),,,,,231,,
 032_top_finished_on_mended_rtl,top,sign-off (t10 with s30; drc lvs ir gatesim routing not reported),-1633.7,-348400,-236.7,,,,39473
 032_top_finished_on_mended_rtl,top,flat timing (t10 with s30; func at SS; hold at FF),-2249.0,,-245.7,,,,
+033_top_grt_repair_and_tap_detour,slice,detailed route (s30 rebuilt from synthesis; 10 iterations),,,,,0,,
+033_top_grt_repair_and_tap_detour,slice,sign-off (s30 rebuilt),-64.6,-3711,,,0,,
+033_top_grt_repair_and_tap_detour,top,global route (t10 rebuilt; 25 iterations; no repair),-2018.3,-312465.5,-224.6,679,,,
+033_top_grt_repair_and_tap_detour,top,first global route (t11; 10 iterations),-684.5,-116382.3,-96.4,4344,,,
+033_top_grt_repair_and_tap_detour,top,after repair on the first route (t11),-294.3,-27956.1,-103.7,,,,
+033_top_grt_repair_and_tap_detour,top,final global route after repair (t11; 25 iterations),-1977.7,-172019.1,-67.6,914,,,

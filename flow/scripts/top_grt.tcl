@@ -123,34 +123,56 @@ pin_access
 # TOP_GRT_ITERATIONS sets the router's overflow iterations (10 unless set), TOP_GRT_ARGS adds options of its own
 set iterations [expr {[info exists ::env(TOP_GRT_ITERATIONS)] ? $::env(TOP_GRT_ITERATIONS) : 10}]
 set extra [expr {[info exists ::env(TOP_GRT_ARGS)] ? $::env(TOP_GRT_ARGS) : ""}]
+# With the repair, the first route's congestion report is kept apart and congestion.rpt is the final route's
+set repair [expr {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR)}]
+set first_report [expr {$repair ? "congestion_before_repair.rpt" : "congestion.rpt"}]
 puts "top_grt: global_route with $iterations overflow iterations $extra"
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations $iterations \
+global_route -congestion_report_file $::env(REPORTS_DIR)/$first_report -congestion_iterations $iterations \
     -allow_congestion -verbose {*}$extra
 
-# Repair slew, capacitance, setup and hold on the global routes, as the stock stage does, with the congestion allowed.
-# Without it the long wires of the spine kept the placement's buffering, and the route signed off with 1,222 slew
-# misses and up to 1 ns of input slew on the arbiter's paths (runs record 024). TOP_GRT_REPAIR=0 skips it, for
-# trials that are judged on the global route alone.
+# Repair slew, capacitance and setup on the global routes, as the stock stage does, with the congestion allowed.
+# Without it the long wires of the spine kept the placement's buffering: the route of runs record 024 signed off with
+# 1,222 slew misses, and t10's global routes estimate setup at -2,018.3 ps with 900 slew misses (runs record 031).
+# The repair runs without the incremental router, which took minutes for each few hundred drivers in the top's
+# congestion (runs record 029) and stopped on GRT-0183 in the timing ECO (runs record 031), and every net is then
+# routed globally once more, with TOP_GRT_FINAL_ITERATIONS overflow iterations (TOP_GRT_ITERATIONS unless set).
+# Setup repair holds the test inputs low, as functional mode does, and stops after TOP_GRT_SETUP_ITERATIONS moves
+# (1,000 unless set). Hold is repaired after the tree; the global routes' hold misses come from a clock tap's detour,
+# which buffers cannot make up (runs record 031). TOP_GRT_REPAIR=0 skips the repair, for trials that are judged on
+# the global route alone.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-if {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR)} {
+if {$repair} {
+    puts "top_grt: before repair"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
     set_dont_use $::env(DONT_USE_CELLS)
     repair_design_helper
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-    estimate_parasitics -global_routing
     set limits {}
     if {[info exists ::env(REPAIR_BUFFER_PERCENT)]} {
         set limits [list -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT)]
     }
-    repair_timing_helper {*}$limits
-    source [file join [file dirname [info script]] repair_hold.tcl]
-    repair_hold_again {*}$limits
-    global_route -start_incremental
+    set moves [expr {[info exists ::env(TOP_GRT_SETUP_ITERATIONS)] ? $::env(TOP_GRT_SETUP_ITERATIONS) : 1000}]
+    # No gate cloning, as after the tree, so that no clone falls out of the hang's alignment (floorplan document,
+    # section Clocking); TOP_GRT_GATE_CLONING=1 allows it, as trial t11 ran (runs record 033)
+    if {![info exists ::env(TOP_GRT_GATE_CLONING)] || !$::env(TOP_GRT_GATE_CLONING)} {
+        lappend limits -skip_gate_cloning
+    }
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -max_iterations $moves {*}$limits -verbose
+    unset_case_analysis [get_ports {scan_en test_mode}]
     detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
     check_placement
+    puts "top_grt: after repair on the first global routes"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    pin_access
+    set final [expr {[info exists ::env(TOP_GRT_FINAL_ITERATIONS)] ? $::env(TOP_GRT_FINAL_ITERATIONS) : $iterations}]
+    puts "top_grt: global_route again with $final overflow iterations $extra"
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations $final \
+        -allow_congestion -verbose {*}$extra
 } else {
     puts "top_grt: repair skipped (TOP_GRT_REPAIR=0)"
 }

@@ -200,6 +200,25 @@ iterations as on 8) and finished it on the routed `s30`:
 - The bench's reset write sweep adds pairs of close core resets, which catch
   a ring that requests on one armed sample.
 
+Runs record 033 started on a replaced machine and rebuilt `s30` and `t10`
+from synthesis. The rebuilt slice's sign-off reads `s30`'s figures (OPEN on
+slack, clocks and electrical), and `t10`'s global route repeats its figures
+exactly.
+
+- The top's global route stage now repairs slew, capacitance and setup on
+  the first route's estimate without the incremental router, then routes
+  every net globally again. On the rebuilt `t10` (trial `t11`) the repair took
+  setup from -684.5 to -294.3 ps on a first route of 10 iterations. The final
+  route of 25 iterations gave most of that back (-1,977.7 ps against
+  -2,018.3 ps without the repair, TNS -172.0 against -312.5 ns, hold -67.6
+  against -224.6 ps). So the congestion's detours, not the buffering, set
+  the top's setup.
+- The clock tap that detours runs its chain through the W3/W4 row channel,
+  where the floorplan puts the L2 port registers. Their local wires fill the
+  channel, and the router took the tap over `slice_4` and back. The fix is
+  to keep the trunk's chains and those registers apart. It has not been
+  built.
+
 The top's overflow at global route is still above the 60% track budget in
 the spine and row channels (679 tracks for `t10`). The release run (`make
 signoff`), which builds the slice, its ECO, the top on the routed slice's
