@@ -210,6 +210,7 @@ signoff:
 	$(MAKE) hierarchy-skew SLICE_NETLIST=$(ECO_SLICE)/6_final.v SLICE_SPEF=$(ECO_SLICE)/6_final.spef || status=1; \
 	$(MAKE) flat-timing SLICE_NETLIST=$(ECO_SLICE)/6_final.v SLICE_SPEF=$(ECO_SLICE)/6_final.spef || status=1; \
 	$(MAKE) congestion-regions || status=1; \
+	$(MAKE) clock-detours || status=1; \
 	$(MAKE) drc-regions || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) fourstate || status=1; \
@@ -231,6 +232,18 @@ scan-shift-slice:
 scan-shift-top:
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh top --db $(or $(DB),$(TOP_RESULTS)/3_place.odb) \
 		--slice-db $(or $(SLICE_DB),$(SLICE_RESULTS)/$(notdir $(or $(DB),3_place.odb)))
+
+# Worst setup and hold paths of the top on its global routes (log grt_paths.log of the variant)
+.PHONY: top-grt-paths
+top-grt-paths:
+	$(TOP) run RUN_SCRIPT=$(PROJECT)/scripts/grt_paths.tcl RUN_LOG_NAME_STEM=grt_paths
+
+# Clock nets that the top's global route detours (route longer than 1.5 times the pins' half perimeter plus 50 um)
+.PHONY: clock-detours
+clock-detours:
+	mkdir -p build/congestion
+	DETOUR_DB=$(TOP_RESULTS)/5_1_grt.odb DETOUR_GUIDES=$(TOP_RESULTS)/route.guide DETOUR_OUT=build/congestion/clock_detours.csv \
+		openroad -no_init -exit scripts/clock_detours.tcl
 
 # Overflow of the top's global route by region of the floorplan
 .PHONY: congestion-regions

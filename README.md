@@ -337,6 +337,8 @@ passed it in 23 minutes on 8 threads with an empty HOME.
 | `make signoff-revision` | The revision's release steps: ECO, sign-off, disturbance, hand-off and the project's checks |
 | `make cell-classes` | Cells of the routed levels by class: logic, clock tree, hold and setup repair, port buffers |
 | `make congestion-regions` | Overflow of the top's global route by region of the floorplan, and the nets that cross each region against its usable tracks from the route guides |
+| `make top-grt-paths` | The top's worst setup and hold paths on its global routes, in functional mode, into the variant's `grt_paths.log` |
+| `make clock-detours` | Clock nets of the top's global route that are longer than 1.5 times their pins' half perimeter plus 50 um; fails when it lists any |
 | `make drc-regions` | The top's detailed-route violations by region, type and layer, and those just past the slices' M6 bands |
 | `make check-floorplan` | Floorplan and scan targets of both placed levels |
 | `make early` | Early sign-off on both placed levels |
