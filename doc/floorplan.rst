@@ -430,10 +430,17 @@ clones) and the few ungated flops, grouped by the nearest row, by side (west
 of the middle of the west column, or the spine side) and ungated flops apart,
 and each group split in two until its sinks spread over no more than
 ``CLOCK_TAP_SPAN`` (120 um, width plus height). A west chain runs along the
-corridor nearest to its tap (the south strip, a row channel or the north
-strip). Every chain steps at most ``CLOCK_TAP_STEP`` (60 um), like the fold,
-so that the share of wire in its delay, which does not scale with the corner,
-stays as small as in the trunk. The tap buffer stands at the centre of its
+corridor nearest to its tap: the south strip, a row channel, or the north
+strip, whose corridor runs as far above the top slice as the south strip's
+runs below the bottom one. The chains leave out the row channel above the
+west slice beside the notch's inner corner, which holds the L2 port
+registers: their local wires fill it, and a chain along it detoured over
+the slice above it and back. A tap that stands in that channel is reached
+from the corridor on the other side of the slice next to it, by one step of
+the trunk's length (``CLOCK_TRUNK_SEGMENT``) across the slice, where no cell
+can stand. Every other chain step is at most ``CLOCK_TAP_STEP`` (60 um),
+like the fold, so that the share of wire in its delay, which does not scale
+with the corner, stays as small as in the trunk. The tap buffer stands at the centre of its
 sinks, moved out of any slice. On the placement of variant ``pdnm6w``, after
 the gates are split into 609 (trial ``clk7``), there are 34 taps:
 
@@ -453,7 +460,9 @@ Row Side  Taps Sinks (gates, ungated flops) Chain buffers
 === ===== ==== ============================ =============
 
 The taps of row 4 include the north strip's, which its chains reach along the
-north strip corridor. The trunk and its chains hold 137 buffers before the
+north strip corridor. On the RTL of 020aba2 (trial ``t14``, runs record 034) the
+five west taps of row 4 take 6 to 8 chain buffers, against 3 to 5 along the
+L2 port registers' channel (trial ``t10``). The trunk and its chains hold 137 buffers before the
 tree, and the hang adds 838 stages.
 
 The tree builder then grows a tree below each tap, whose sinks are the clock

@@ -159,8 +159,9 @@ proc trunk_buffer {name x y input} {
     return $output
 }
 
-# Place buffers at equal steps along a path of points, no step longer than a segment (um), and return the last net
-proc trunk_chain {name input points segment} {
+# Place buffers at equal steps along a path of points, no step longer than a segment (um), and return the last net;
+# the buffers are numbered from first
+proc trunk_chain {name input points segment {first 1}} {
     set length 0.0
     set legs {}
     foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
@@ -174,6 +175,7 @@ proc trunk_chain {name input points segment} {
     set net $input
     for {set step 1} {$step <= $steps} {incr step} {
         set along [expr {$length * $step / $steps}]
+        set number [expr {$first + $step - 1}]
         foreach leg $legs {
             lassign $leg x0 y0 x1 y1 size
             if {$along <= $size + 1e-6} {
@@ -182,7 +184,7 @@ proc trunk_chain {name input points segment} {
             set along [expr {$along - $size}]
         }
         set fraction [expr {$size > 0 ? $along / $size : 1.0}]
-        set net [trunk_buffer "${name}_$step" [expr {$x0 + ($x1 - $x0) * $fraction}] \
+        set net [trunk_buffer "${name}_$number" [expr {$x0 + ($x1 - $x0) * $fraction}] \
             [expr {$y0 + ($y1 - $y0) * $fraction}] $net]
     }
     return $net
@@ -296,14 +298,39 @@ proc clock_trunk_build {} {
     puts [format "clock_trunk: %d rows from %.2f um at a pitch of %.3f um, spine at x = %.3f um, %d slices, %d top sinks" \
         $rows $first $pitch $spine [llength $slices] [llength $sinks]]
 
-    # Corridors across the west column: the south strip, the row channels and the north strip
+    # Corridors across the west column: the south strip, the row channels and the north strip. The north strip is
+    # 87 um tall beside the notch, so its corridor runs as far above the slice's edge as the south strip's runs below
+    # its slice, not in its middle.
     set corridors {}
-    set below [expr {[[$block getCoreArea] yMin] / $units}]
+    set core_y0 [expr {[[$block getCoreArea] yMin] / $units}]
+    set below $core_y0
     foreach box $west_boxes {
         lappend corridors [expr {($below + [lindex $box 1]) / 2.0}]
         set below [lindex $box 3]
     }
-    lappend corridors [expr {($below + [[$block getCoreArea] yMax] / $units) / 2.0}]
+    set north [expr {($below + [[$block getCoreArea] yMax] / $units) / 2.0}]
+    set south_half [expr {([lindex $west_boxes 0 1] - $core_y0) / 2.0}]
+    lappend corridors [expr {min($north, $below + $south_half)}]
+
+    # The row channel above the west slice beside the notch's inner corner holds the L2 port registers
+    # (top_port_registers.tcl), whose local wires fill it: a chain along it detoured over the slice above and back,
+    # about 430 um of route for 65 um (runs record 033). West chains take the nearest other corridor.
+    lassign $::env(TOP_OUTLINE) - - - - - notch_y
+    set l2_corridor -1
+    set index 0
+    foreach box $west_boxes {
+        incr index
+        if {$notch_y >= [lindex $box 1] && $notch_y < [lindex $box 3]} {
+            set l2_corridor $index
+        }
+    }
+    if {$l2_corridor < 0} {
+        error "clock_trunk: no west slice beside the notch's inner corner at y = $notch_y um"
+    }
+    set chain_corridors [lreplace $corridors $l2_corridor $l2_corridor]
+    set column_x0 [lindex $west_boxes 0 0]
+    puts [format "clock_trunk: west corridors at %s um, the L2 port registers' channel at %.1f um left out" \
+        [join [lmap y $chain_corridors {format %.1f $y}] ", "] [lindex $corridors $l2_corridor]]
 
     # Take every sink off the root net
     foreach entry [concat $slices $sinks] {
@@ -393,13 +420,31 @@ proc clock_trunk_build {} {
         lassign [trunk_outside [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $boxes] tap_x tap_y
         set level [expr {$first + $pitch * $row + 1.0}]
         set path [list [list $spine $level]]
+        # A west chain turns off the spine into its corridor. A tap in the west strip, or in that corridor, is
+        # reached along it. A tap in the channel that the chains leave out is reached from the corridor on the
+        # other side of the slice between them, by one step of the trunk's length across the slice, since no cell
+        # stands there. Reached from the west strip along its own channel, such a tap came 37 ps after the slices'
+        # registers before any delay was added.
+        set name clock_tap_${row}_${side}_$part
+        set input [dict get $::clock_trunk top_nets $row]
+        set step $::env(CLOCK_TAP_STEP)
         if {[string match west* $side]} {
-            set corridor [lindex [lsort -command [list trunk_nearer $tap_y] $corridors] 0]
+            set corridor [lindex [lsort -command [list trunk_nearer $tap_y] $chain_corridors] 0]
             lappend path [list $spine $corridor] [list $tap_x $corridor]
+            if {$tap_x >= $column_x0 && abs($tap_y - $corridor) > 6.0} {
+                set input [trunk_chain $name $input $path $step]
+                regexp {_(\d+)$} [$input getName] -> crossed
+                set path [list [list $tap_x $corridor]]
+                set step $::env(CLOCK_TRUNK_SEGMENT)
+                if {abs($tap_y - $corridor) > $step} {
+                    error [format "clock_trunk: %s would cross %.1f um of slice, more than a trunk step" $name \
+                        [expr {abs($tap_y - $corridor)}]]
+                }
+            }
         }
         lappend path [list $tap_x $tap_y]
-        set net [trunk_chain clock_tap_${row}_${side}_$part [dict get $::clock_trunk top_nets $row] $path \
-            $::env(CLOCK_TAP_STEP)]
+        set net [trunk_chain $name $input $path $step [expr {[info exists crossed] ? $crossed + 1 : 1}]]
+        unset -nocomplain crossed
         foreach entry $members {
             [lindex $entry 0] connect $net
         }
