@@ -325,7 +325,12 @@ whose cover has not run yet says so.
      - low
      - Not adopted yet: the trunk nets are to keep a double-spacing rule and
        be exempt from the clearing of clock rules before global route.
-     - Open: the trunk has not been routed
+     - Open: ``make clock-detours`` lists two to five of the trunk's nets
+       in the spine in every global route so far, up to 387.6 um for a
+       half perimeter of 120.5 um (trials t10 to t17, runs record 034); the chains to the taps no longer run through the L2 port
+       registers' channel, and none of them is listed in t15 (10 final
+       iterations), but with 25 (t14, t16) three that now run down the
+       spine beside slice_3 are
    * - C-14
      - The trunk placer checked only for other trunk cells, and legalization
        then moved logic up to 55 um.

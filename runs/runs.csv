@@ -134,3 +134,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 033_top_grt_repair_and_tap_detour,top,first global route (t11; 10 iterations),-684.5,-116382.3,-96.4,4344,,,
 033_top_grt_repair_and_tap_detour,top,after repair on the first route (t11),-294.3,-27956.1,-103.7,,,,
 033_top_grt_repair_and_tap_detour,top,final global route after repair (t11; 25 iterations),-1977.7,-172019.1,-67.6,914,,,
+034_top_clock_corridor_and_detours,top,tree stage (t14; clock chains out of the L2 port registers' channel; hold at FF after repair),,,11.6,,,,
+034_top_clock_corridor_and_detours,top,final global route (t12; -critical_nets_percentage 10; 25 iterations),-2099.4,-248294.7,-61.1,902,,,
+034_top_clock_corridor_and_detours,top,final global route (t13; -critical_nets_percentage 10 -resistance_aware; 25 iterations),-1951.0,-151088.9,-61.7,1080,,,
+034_top_clock_corridor_and_detours,top,final global route (t14; 25 iterations),-2401.8,-383359.0,-73.4,1059,,,
+034_top_clock_corridor_and_detours,top,final global route (t15; 10 iterations),-268.6,-32597.6,-132.6,3703,,,
+034_top_clock_corridor_and_detours,top,final global route (t16; -resistance_aware; 25 iterations),-1854.7,-211221.9,-46.1,1011,,,
+034_top_clock_corridor_and_detours,top,final global route (t17; -resistance_aware; 10 iterations),-324.4,-54357.6,-101.0,3878,,,

@@ -215,9 +215,31 @@ exactly.
   the top's setup.
 - The clock tap that detours runs its chain through the W3/W4 row channel,
   where the floorplan puts the L2 port registers. Their local wires fill the
-  channel, and the router took the tap over `slice_4` and back. The fix is
-  to keep the trunk's chains and those registers apart. It has not been
-  built.
+  channel, and the router took the tap over `slice_4` and back.
+
+Runs record 034 built that fix and read what sets the top's setup at global
+route:
+
+- The trunk's west chains now leave out the row channel that holds the L2
+  port registers (trial `t14`). At the tree stage the top's registers stay
+  within 10 ps of their target, and the skew across the hierarchy with the
+  routed `s30` repeats `t10`'s 85.5 ps at SS. At global route with the
+  stage's 10 final iterations no tap chain detours (`make clock-detours`);
+  with 25, three chains that now run down the spine beside `slice_3` do.
+  Two to five of the trunk's own nets in the spine detour in every route
+  (design review row C-13).
+- `make top-grt-paths` reads the worst paths on a global route. On `t11`'s
+  final route they are single nets that the congestion iterations detoured,
+  such as a net of 128 um in the spine beside `slice_3` routed 1,166 um with
+  1.57 ns of wire delay. A final route of 10 iterations (`t15`) keeps the
+  repair, -268.6 ps, but overflows by 3,703 tracks; with 25 iterations the
+  trials read -1.85 to -2.40 ns at 902 to 1,080 tracks. So the congestion in the
+  spine beside `slice_3` and in the W3/W4 channel is what has to go before
+  the top is routed in detail.
+- The router's `-critical_nets_percentage` changed nothing, and
+  `-resistance_aware` took the repair to -163.4 ps (from -294.3 ps) but
+  not the final route (-324.4 ps with 10 iterations), so the stage keeps
+  its options.
 
 The top's overflow at global route is still above the 60% track budget in
 the spine and row channels (679 tracks for `t10`). The release run (`make
@@ -232,7 +254,7 @@ record. Every open item is in `signoff/pending`.
 | Hit rate at the clock | at least 140.8 Gsamples/s | 140.81 at 909 ps, once timing closes | run 024, sign-off |
 | Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` |
 | Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -64.6 ps at SS, 240 endpoints (worst `pattern_data[3]` to `pattern_entry[5].offsets[3]`, through hold buffers); output setup -8.9 ps on `evict_data[110]`; met at TT and FF; hold met at every corner (miss) | run 029, sign-off of `s17`; `s30`, rebuilt from synthesis, reads the same (run 030) |
-| Core clock, top | 909 ps | setup -1,633.7 ps at SS, 1,786 endpoints; hold -236.7 ps at FF (miss), on `t10` with the routed `s30`, routed with 231 violations and without the global route's repair (run 032); setup -646.7 ps and hold -186.4 ps on the top of run 024 | runs 024, 032, sign-off |
+| Core clock, top | 909 ps | at global route with the clock fix and the stage's repair, setup -268.6 ps and hold -132.6 ps with a final route of 10 iterations (t15, 3,703 tracks of overflow), -2,401.8 ps and -73.4 ps with 25 (t14) (run 034, `make top-grt-paths`); setup -1,633.7 ps at SS, 1,786 endpoints; hold -236.7 ps at FF (miss), on `t10` with the routed `s30`, routed with 231 violations and without the global route's repair (run 032); setup -646.7 ps and hold -186.4 ps on the top of run 024 | runs 024, 032, 034, sign-off |
 | Slice cells | about 67,000 placed before the tree (first estimate 26,000); size check at most 78,000 synthesized logic cells (1.5 times the bar of 52,000) | size check pass; 64,811 logic, 1,929 clock tree, 11,911 hold repair, 1,979 setup repair and 3,845 port buffers routed | run 029, sign-off of `s17` and `make cell-classes` |
 | Top cells | about 26,000 placed before the tree (first estimate 15,000); size check at most 45,000 synthesized logic cells (1.5 times the bar of 30,000) | size check pass; 22,448 logic, 1,284 clock tree, 9,414 hold repair, 5,520 setup repair and 807 port buffers routed, 39,473 placed (`t10`) | run 032, sign-off and `make cell-classes` |
 | Route violations | none at either level | slice 0 after 5 iterations (run 029, pass; `s30` the same, run 030); top `t10` 231 at the iteration limit (run 032); the top of run 024 206, with 997 DRC markers on 612 of its 3,060 windows (miss) | runs 024, 029, 030, 032 |
@@ -240,9 +262,9 @@ record. Every open item is in `signoff/pending`.
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
-| Top congestion by region | under 60% | 679 tracks of overflow at global route on the RTL of 020aba2 with `s30`'s tree-stage views (trial t10, 25 iterations, no repair; by guides the spine at 136% and 137%, run 030); 1,186 tracks of overflow at global route in the release order on the routed slice `s17`'s views (trial t9, 25 iterations, no repair; by guides the spine at 133% and 138%, run 029) and 778 on `s8`'s (t8); 221 on the new RTL with the slice's tree-stage views (trial t7, run 028); 1,186 in the release order on the routed slice's views (t6a, run 027); by guides the spine at 131% to 136%, the west strip at 111% and the row channels at 43% to 114% of their usable tracks (miss) | runs 027 to 030 |
+| Top congestion by region | under 60% | 3,703 tracks of overflow at the stage's final global route of 10 iterations after its repair, with the clock fix (trial t15), and 1,059 with 25 iterations (t14), over `slice_3` and `slice_4` west of their bands, in the W3/W4 channel and at the notch's inner corner (run 034); 679 tracks of overflow at global route on the RTL of 020aba2 with `s30`'s tree-stage views (trial t10, 25 iterations, no repair; by guides the spine at 136% and 137%, run 030); 1,186 tracks of overflow at global route in the release order on the routed slice `s17`'s views (trial t9, 25 iterations, no repair; by guides the spine at 133% and 138%, run 029) and 778 on `s8`'s (t8); 221 on the new RTL with the slice's tree-stage views (trial t7, run 028); 1,186 in the release order on the routed slice's views (t6a, run 027); by guides the spine at 131% to 136%, the west strip at 111% and the row channels at 43% to 114% of their usable tracks (miss) | runs 027 to 030, 034 |
 | SLVT share | 28% or less | slice 26.0% (`s30`), top 8.8% (`t10`) | run 032, `make vt-share` |
-| Core skew across the hierarchy | 100 ps | at the top's clock tree stage on the RTL of 020aba2 (trial `t10`, on `s30`'s tree-stage views) with the routed slice `s30`: 85.5 ps at SS, 75.5 ps at TT, 78.7 ps at FF (pass at the tree stage; run 030); at the top's clock tree stage (trial `t9`, in the release order, wires estimated from placement) with the routed slice `s17`: 84.3 ps at SS, 73.5 ps at TT, 76.8 ps at FF (pass at the tree stage; run 029); with `t7` and `s8`: 140.0 ps at SS (run 028); routed, `t10` with `s30`: 351.6 ps at SS, 320.4 ps at TT, 302.9 ps at FF (miss; run 032, `make hierarchy-skew`) | runs 028, 029, 030, 032, `make hierarchy-skew-cts` |
+| Core skew across the hierarchy | 100 ps | at the top's clock tree stage with the clock fix (trial `t14`) and the routed slice `s30`: 85.5 ps at SS, 75.5 ps at TT, 78.7 ps at FF, `t10`'s figures (pass at the tree stage; run 034); at the top's clock tree stage on the RTL of 020aba2 (trial `t10`, on `s30`'s tree-stage views) with the routed slice `s30`: 85.5 ps at SS, 75.5 ps at TT, 78.7 ps at FF (pass at the tree stage; run 030); at the top's clock tree stage (trial `t9`, in the release order, wires estimated from placement) with the routed slice `s17`: 84.3 ps at SS, 73.5 ps at TT, 76.8 ps at FF (pass at the tree stage; run 029); with `t7` and `s8`: 140.0 ps at SS (run 028); routed, `t10` with `s30`: 351.6 ps at SS, 320.4 ps at TT, 302.9 ps at FF (miss; run 032, `make hierarchy-skew`) | runs 028, 029, 030, 032, 034, `make hierarchy-skew-cts` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.33% on VDD and VSS (run 026, pass); top VDD 3.11%, VSS 3.41% (miss), 1.62%/1.57% on a copy of that route with only the new grid rebuilt (run 025); on `t10` the flow's own report reads 1.60% on VDD, and the sign-off's check did not report (run 032) | runs 024, 025, 026, 032, sign-off |
 | Power | about 0.5 W for the block | 310.8 mW for the block on the workload at TT, 37.66 mW of it each slice | run 024, sign-off |
 | Scan shift, every chain | every chain shifts | all 4 chains of the routed slice `s17`, and all 39 top chains on `t9`'s tree-stage database with it (run 029); all chains on both routed final databases of run 024; on the routed `t10` the run was cut off with its session (run 032) | runs 024, 029, 032 |
