@@ -230,6 +230,16 @@ The spine beside ``slice_3``, between the notch's inner corner and the
 channel that holds the L2 port registers, is full, and its nets leave it
 along both channels and over the slice.
 
+In ``t15``'s guides 599 nets cross the spine beside ``slice_3`` (the cut at
+y = 420 um, x = 220 to 232 um, on M3, M5 and M7). Followed through their
+buffers to the cells and pins they join, 191 are the fill broadcast from the
+arbiter to the slices' ``fill_data``, 146 are the arbiter's own, about 130
+the mask merge's (``masks``, 14 of them to the ``rop_mask`` outputs), 28 the
+``l2_fill_data`` inputs and 14 the evict data. The plan keeps the fill
+broadcast on M7 over the columns beside the spine and budgets about 200
+wires for the spine itself (floorplan document, section Track budget);
+the router puts the broadcast in the spine.
+
 .. image:: img/top_grt_t15.png
 
 Trial ``t15`` at its final global route, 10 iterations (cells in blue,
