@@ -10,8 +10,10 @@ third review, of the clock distribution alone, in which a reviewer who saw
 only the requirements, the plan and the proposed clock sections of the
 specification and the floorplan document broke the design before it was
 built. Row T-1 comes from the routed slice's sign-off timing, not from a
-review, and changes the fill interface between the top and the slices. A row
-whose cover has not run yet says so.
+review, and changes the fill interface between the top and the slices. Row
+T-2 comes from the top's global routes, not from a review, and moves the L2
+port registers away from the place that the plan gives them. A row whose
+cover has not run yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +198,9 @@ whose cover has not run yet says so.
        base had put its L2 port registers at the north edge; with the
        registers held at the notch's inner corner the base itself
        overflows by 7,109 tracks (3,215 in the notch-south strip, runs
-       record 025); open while the global route overflows there.
+       record 025); open while the global route overflows there. The base
+       now holds them in the north strip (row T-2), so the revision's L2
+       wires climb the spine beside the notch again.
    * - R2-4
      - A ring reset clears the address and data of a write that the core is
        about to capture, so the core applies zeros or a torn word.
@@ -361,3 +365,21 @@ whose cover has not run yet says so.
        record 028) misses setup by 52.8 ps at SS, worst from
        ``sequencer/victim[2]``, and no path into the beat gate's enable
        is among the worst paths of its setup report
+   * - T-2
+     - The L2 port registers held near the notch's inner corner, as the plan
+       places them for both revisions, draw the L2 arbiter's packing logic
+       into the 10 um W3/W4 row channel. Its local wires fill the channel and
+       spill over ``slice_3`` and ``slice_4`` on M6: the top's first global
+       route after the tree (trial t14) overflows by 4,293 tracks, and every
+       final route either overflows by 900 tracks or more or detours single
+       nets up to nine times their length.
+     - high
+     - The base holds the registers in the north strip below their pins
+       (floorplan document, section L2 port registers): the first global
+       route overflows by 566 tracks, setup -268.6 ps against -741.6 ps
+       (trial t19, runs record 035). The revision's east-edge pins then
+       reach the registers only up the spine beside the notch, the case that
+       overflowed by 24,178 tracks in runs record 025; no fix for the
+       revision yet.
+     - Trials t14, t19 to t23 (runs record 035). Open for the revision:
+       its ECO has not been placed on the new base

@@ -287,19 +287,44 @@ sides of the plan and of ``scripts/check_floorplan.tcl`` changed first.
 L2 port registers
 ~~~~~~~~~~~~~~~~~
 
-The L2 port registers serve both revisions' pins, on the north edge and on
-the east edge below the notch, so they stand near the notch's inner corner.
-``flow/scripts/top_port_registers.tcl`` holds them in the spine beside the
-notch, from its inner corner up to the row channel above the slice there,
-and in 120 um of that channel west of the spine, ordered by their north-edge
-pins, so that the base's L2 wires climb onto M7 over the west column from
-the channel. Any cut of the spine between the corner and the north edge
-carries the base's 559 L2 wires and the upper slices' fill broadcast
-wherever the registers stand: in trial t5bi of runs record 026, 598 nets
-crossed it beside the notch against 438 usable tracks. Held as one block on
-the notch-south strip, the registers' north-bound wires cut the corner
-through the notch, where the router has no tracks, and the global route
-overflowed by 7,109 tracks instead of 2,962.
+The base's L2 pins are on the north edge, and
+``flow/scripts/top_port_registers.tcl`` holds the L2 port registers in the
+north strip below them (``TOP_L2_REGISTERS = north`` in
+``flow/top/config.mk``): each register stands at its pin's x within 20 um
+of the north edge, and neighbours along the edge stand in different rows.
+The L2 arbiter's logic follows them into the north strip, whose 87 um have
+tracks to spare in both directions, and the fill broadcast, the evict chain
+and the slices' requests run between it and the spine.
+
+The plan held the registers near the notch's inner corner, so that the
+revised floorplan's east-edge pins reach them too. Spread over the spine
+beside the notch and 120 um of the W3/W4 row channel, they drew the
+arbiter's packing logic (about 1,400 cells) into that 10 um channel, whose
+local wires filled it and spilled over ``slice_3`` and ``slice_4`` on M6.
+The first global routes (10 iterations, after the tree) of runs record 035
+compare the places on the same RTL, trunk and slice views:
+
+=================================== ========= ============== =============
+L2 port registers                   Overflow  Setup at SS    TNS
+=================================== ========= ============== =============
+Near the corner (trial t14)         4,293     -741.6 ps      -136.2 ns
+Spine beside the notch and 100 um   19,874    -824.7 ps      -120.9 ns
+of the notch-south strip (t21)
+Left to the placer (t20)            746       -366.1 ps      -172.9 ns
+North strip below the pins (t19)    566       -268.6 ps      -25.6 ns
+The same, pins from x = 100 um      1,255     -324.3 ps      -40.9 ns
+only (t23)
+=================================== ========= ============== =============
+
+What overflows in t19 is the spine at the notch's inner corner (y = 375 to
+425 um), where the slices of rows 0 to 3 and the notch-south strip reach
+north: by the guides of its final route ``make congestion-regions`` counts
+623 nets across the spine beside the notch against 438 usable tracks, and
+of the 654 nets with guides on its vertical layers at y = 397 um, 226 are
+the evict chain's, 169 the fill broadcast's and 152 the pass masks'.
+The revision now needs its L2 wires carried from the east edge up the spine
+beside the notch to the north strip, the case that overflowed in runs
+record 025; design review row T-2 keeps it open.
 
 M6 bands at the slices' pin edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

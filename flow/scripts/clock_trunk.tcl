@@ -312,9 +312,10 @@ proc clock_trunk_build {} {
     set south_half [expr {([lindex $west_boxes 0 1] - $core_y0) / 2.0}]
     lappend corridors [expr {min($north, $below + $south_half)}]
 
-    # The row channel above the west slice beside the notch's inner corner holds the L2 port registers
-    # (top_port_registers.tcl), whose local wires fill it: a chain along it detoured over the slice above and back,
-    # about 430 um of route for 65 um (runs record 033). West chains take the nearest other corridor.
+    # The row channel above the west slice beside the notch's inner corner held the L2 port registers, whose local
+    # wires filled it: a chain along it detoured over the slice above and back, about 430 um of route for 65 um (runs
+    # record 033). With the registers in the north strip it still holds part of the L2 arbiter's logic (runs record
+    # 035). West chains take the nearest other corridor.
     lassign $::env(TOP_OUTLINE) - - - - - notch_y
     set l2_corridor -1
     set index 0
@@ -329,7 +330,7 @@ proc clock_trunk_build {} {
     }
     set chain_corridors [lreplace $corridors $l2_corridor $l2_corridor]
     set column_x0 [lindex $west_boxes 0 0]
-    puts [format "clock_trunk: west corridors at %s um, the L2 port registers' channel at %.1f um left out" \
+    puts [format "clock_trunk: west corridors at %s um, the row channel beside the notch's corner at %.1f um left out" \
         [join [lmap y $chain_corridors {format %.1f $y}] ", "] [lindex $corridors $l2_corridor]]
 
     # Take every sink off the root net

@@ -169,10 +169,22 @@ if {$repair} {
     report_worst_slack -min -digits 1
     report_tns -digits 1
     pin_access
+    # The router keeps the first route's congestion markers in the block and writes them again as the final route's
+    # report when that route has no overflow (t22 of runs record 035), so they are dropped first, and a final route
+    # that writes no report leaves an empty one
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    file delete $::env(REPORTS_DIR)/congestion.rpt
     set final [expr {[info exists ::env(TOP_GRT_FINAL_ITERATIONS)] ? $::env(TOP_GRT_FINAL_ITERATIONS) : $iterations}]
     puts "top_grt: global_route again with $final overflow iterations $extra"
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations $final \
         -allow_congestion -verbose {*}$extra
+    if {![file exists $::env(REPORTS_DIR)/congestion.rpt]} {
+        close [open $::env(REPORTS_DIR)/congestion.rpt w]
+        puts "top_grt: the final route wrote no congestion report, so congestion.rpt is empty"
+    }
 } else {
     puts "top_grt: repair skipped (TOP_GRT_REPAIR=0)"
 }

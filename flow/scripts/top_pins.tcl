@@ -65,12 +65,14 @@ set plane [concat rast_plane_valid rast_plane_ready [bits rast_plane_index 0 1] 
 lassign [lindex $rows 3] low high
 place_stretch $plane west 0 $low [expr {($low + $high) / 2}]
 
-# Pass masks on the inner edges of the notch: lanes 0 to 4 on its west edge, lanes 5 to 7 on its south edge
+# Pass masks on the inner edges of the notch: the lanes of TOP_ROP_WEST_LANES (0 to 4 unless set) on its west edge,
+# the others on its south edge, each edge in lane order from the notch's inner corner
+set west_lanes [expr {[info exists ::env(TOP_ROP_WEST_LANES)] ? $::env(TOP_ROP_WEST_LANES) : {0 1 2 3 4}}]
 set notch_west {}
 set notch_south {}
 for {set lane 0} {$lane < 8} {incr lane} {
     set names [concat "rop_valid\[$lane\]" "rop_ready\[$lane\]" [bits rop_mask [expr {22 * $lane}] [expr {22 * $lane + 21}]]]
-    if {$lane < 5} {
+    if {$lane in $west_lanes} {
         lappend notch_west {*}$names
     } else {
         lappend notch_south {*}$names
@@ -79,10 +81,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
 place_stretch $notch_west notch_west $notch_x $notch_y $north
 place_stretch $notch_south notch_south $notch_y $notch_x $east
 
-# L2 port on the north edge
+# L2 port on the north edge, from TOP_L2_PINS_FROM um (0 unless set) to the notch
 set l2 [concat l2_link_up l2_req_valid l2_req_write [bits l2_req_addr 0 29] [bits l2_req_len 0 5] [bits l2_req_id 0 2] \
     [bits l2_req_data 0 255] l2_req_credit l2_fill_valid [bits l2_fill_id 0 2] [bits l2_fill_data 0 255]]
-place_stretch $l2 north $north 0 $notch_x
+place_stretch $l2 north $north [expr {[info exists ::env(TOP_L2_PINS_FROM)] ? $::env(TOP_L2_PINS_FROM) : 0}] $notch_x
 
 # Clock at the foot of the spine, ring and scan beside it on the south edge
 set spine_middle [expr {$notch_x - 6.0}]

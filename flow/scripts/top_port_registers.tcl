@@ -1,9 +1,11 @@
 # Port registers beside their pins
 # The raster and pass-mask paths meet the revised budgets only with their registers at the pins. Left to the placer,
 # the pass-mask registers spread along the spine between the slices and the notch (runs record 024), and the L2 port
-# registers went to the north edge, from where the revised floorplan's east-edge pins are out of reach (runs record
-# 025), so they are held near the notch's inner corner instead. The registers are held through global placement and
-# then left to the detailed placer to legalize.
+# registers went to the north edge. The L2 port registers are held in the north strip below their pins
+# (TOP_L2_REGISTERS, flow/top/config.mk): held near the notch's inner corner, where the revised floorplan's east-edge
+# pins would reach them (runs record 025), they drew the L2 arbiter's logic into the row channel above the slice there
+# and the base's global route overflowed by 4,293 tracks, against 566 in the north strip (runs record 035). The
+# registers are held through global placement and then left to the detailed placer to legalize.
 
 proc port_register_is_register {inst} {
     return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
@@ -48,7 +50,7 @@ proc port_register_chain {bterm} {
 # notch-south strip, the registers gave 7,109 tracks of global-route overflow (t4 of runs record 025), over half of
 # it where the router cut through the notch; spread here on the same floorplan, 5,390. The registers of the westmost
 # north-edge pins take the westmost places in the channel, from where their wires climb onto M7 over the west column.
-proc port_registers_spread_l2 {registers} {
+proc port_registers_spread_l2 {registers {mode corner}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
@@ -88,7 +90,14 @@ proc port_registers_spread_l2 {registers} {
     set channel_y0 [expr {$channel_y0 + $margin}]
     set channel_y1 [expr {$channel_y1 - $margin}]
     set areas [list [list [expr {$spine_x0 + $margin}] [expr {$notch_y + $margin}] [expr {$spine_x1 - $margin}] $channel_y1]]
-    if {$moat > 0} {
+    if {$mode eq "strip"} {
+        # The spine beside the notch below the row channel, and 100 um of the notch-south strip east of the spine
+        set strip_y0 [tcl::mathfunc::max {*}[lmap box $east {lindex $box 3}]]
+        set areas [list [list [expr {$spine_x0 + $margin}] [expr {$notch_y + $margin}] [expr {$spine_x1 - $margin}] \
+            [expr {$channel_y0 - 2 * $margin}]] \
+            [list [expr {$spine_x1 + $margin}] [expr {$strip_y0 + $margin}] [expr {$spine_x1 + round(100.0 * $units)}] \
+            [expr {$notch_y - $margin}]]]
+    } elseif {$moat > 0} {
         set moat_x1 [expr {$spine_x0 - $band}]
         set moat_x0 [expr {$moat_x1 - $moat}]
         lappend areas [list [expr {$spine_x0 - $channel_length - $moat}] $channel_y0 [expr {$moat_x0 - $margin}] $channel_y1]
@@ -139,6 +148,43 @@ proc port_registers_spread_l2 {registers} {
     }
     puts "top_port_registers: spread $count L2 port registers over [format %.0f [expr {$area / $units / $units}]] um2\
         of the spine beside the notch and the row channel above it, every $rows rows and $sites sites"
+}
+
+# Spread the L2 port registers over the north strip below their pins, in the same order along the edge, over the
+# strip's rows within TOP_L2_NORTH_DEPTH um (20 unless set) of the north edge. Each register stands at its pin's x,
+# in the row given by its rank modulo the rows, so that neighbours along the edge stand in different rows.
+proc port_registers_north_l2 {registers} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    lassign $::env(TOP_OUTLINE) - - - - - notch_y notch_x
+    set notch_x [expr {round($notch_x * $units)}]
+    set margin [expr {round(1.0 * $units)}]
+    set north_y [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "depth_slice" ? [[$inst getBBox] yMax] : 0}}]]
+    set depth [expr {round(([info exists ::env(TOP_L2_NORTH_DEPTH)] ? $::env(TOP_L2_NORTH_DEPTH) : 20.0) * $units)}]
+    set x0 [expr {[$core xMin] + $margin}]
+    set x1 [expr {$notch_x - $margin - round(1.5 * $units)}]
+    set y1 [expr {[$core yMax] - $margin}]
+    set y0 [expr {max($north_y + $margin, $y1 - $depth)}]
+    set count [llength $registers]
+    set rows [expr {($y1 - $y0) / $row_height}]
+    set index 0
+    foreach item [lsort -real -index 0 $registers] {
+        lassign $item pin_x register
+        set x [expr {min($x1, max($x0, round($pin_x)))}]
+        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+        set row [expr {$index % $rows}]
+        set y [expr {[$core yMin] + (($y1 - [$core yMin]) / $row_height - 1 - $row) * $row_height}]
+        $register setLocation $x $y
+        $register setPlacementStatus FIRM
+        lappend ::port_register_insts $register
+        incr index
+    }
+    puts "top_port_registers: spread $count L2 port registers below their pins over the north strip's $rows rows\
+        nearest the north edge"
 }
 
 # Keep cells out of the row channels where they face the moat, the strip past each band's inner edge where the global
@@ -282,7 +328,17 @@ proc port_registers_hold {} {
     }
     puts "top_port_registers: held [llength $::port_register_insts] cells on the paths of\
         [expr {$ports - [llength $l2_registers]}] raster and pass-mask ports beside their pins"
-    port_registers_spread_l2 $l2_registers
+    # TOP_L2_REGISTERS: north (unless set) holds the L2 port registers below their pins in the north strip, corner
+    # spreads them near the notch's inner corner, strip over the spine beside the notch and the notch-south strip,
+    # free leaves them to the placer (trials of runs record 035)
+    set where [expr {[info exists ::env(TOP_L2_REGISTERS)] ? $::env(TOP_L2_REGISTERS) : "north"}]
+    switch $where {
+        corner { port_registers_spread_l2 $l2_registers }
+        strip { port_registers_spread_l2 $l2_registers strip }
+        north { port_registers_north_l2 $l2_registers }
+        free { puts "top_port_registers: [llength $l2_registers] L2 port registers left to the placer" }
+        default { error "top_port_registers: TOP_L2_REGISTERS is $where, not corner, strip, north or free" }
+    }
     if {[llength $missed] > 0} {
         puts "top_port_registers: [llength $missed] raster, pass-mask or L2 ports reach no single register: $missed"
     }

@@ -72,7 +72,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Raster and pass-mask port registers held beside their pins through global placement
+# Raster and pass-mask port registers held beside their pins through global placement, and the L2 port registers
+# below their pins in the north strip. Held near the notch's inner corner instead (TOP_L2_REGISTERS = corner), they
+# drew the L2 arbiter's logic into the W3/W4 row channel, and the first global route overflowed by 4,293 tracks
+# (t14) against 566 (t19, runs record 035); left to the placer (free), 746.
+export TOP_L2_REGISTERS = north
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/top_port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/top_port_registers.tcl
 
