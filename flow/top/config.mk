@@ -91,6 +91,9 @@ export CLOCK_NDR_OFF = 1
 # climbed to M7 just past the band crossed the edge on the blocked M6: on the tree with held port registers that
 # was 1,627 of 1,941 tracks of overflow, and 496 of 1,205 with the strip taken off.
 export SLICE_BAND_MOAT = 20
+# The stage's final global route, after its repair, runs 25 overflow iterations: with the L2 port registers in the
+# north strip it then ends without overflow (t22, 35 minutes), against 677 tracks after 10 (t19, runs record 035)
+export TOP_GRT_FINAL_ITERATIONS = 25
 
 # Detailed routing, stopped after 30 iterations so that a route that does not converge still ends with its
 # violations listed
