@@ -334,7 +334,11 @@ cover has not run yet says so.
        half perimeter of 120.5 um (trials t10 to t17, runs record 034); the chains to the taps no longer run through the L2 port
        registers' channel, and none of them is listed in t15 (10 final
        iterations), but with 25 (t14, t16) three that now run down the
-       spine beside slice_3 are
+       spine beside slice_3 are. With the L2 port registers in the north
+       strip the final route has no overflow, and six trunk nets are still
+       detoured (t22, runs record 035); routed, the skew across the
+       hierarchy reads 231.4 ps at SS, with ``slice_3`` 80.4 ps after the
+       top's mean below the detoured ``clock_trunk_up_3``
    * - C-14
      - The trunk placer checked only for other trunk cells, and legalization
        then moved logic up to 55 um.

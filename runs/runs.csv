@@ -141,3 +141,14 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 034_top_clock_corridor_and_detours,top,final global route (t15; 10 iterations),-268.6,-32597.6,-132.6,3703,,,
 034_top_clock_corridor_and_detours,top,final global route (t16; -resistance_aware; 25 iterations),-1854.7,-211221.9,-46.1,1011,,,
 034_top_clock_corridor_and_detours,top,final global route (t17; -resistance_aware; 10 iterations),-324.4,-54357.6,-101.0,3878,,,
+035_top_l2_registers_north,top,first global route (t18; -use_cugr; stopped on GRT-0076),,,,,,,
+035_top_l2_registers_north,top,first global route (t21; L2 port registers strip; 10 iterations),-824.7,-120939.7,-28.3,19874,,,
+035_top_l2_registers_north,top,first global route (t20; L2 port registers free; 10 iterations),-366.1,-172855.4,-99.9,746,,,
+035_top_l2_registers_north,top,first global route (t19; L2 port registers north; 10 iterations),-268.6,-25637.7,-121.7,566,,,
+035_top_l2_registers_north,top,first global route (t23; north; L2 pins from x = 100 um; 10 iterations),-324.3,-40947.7,-121.1,1255,,,
+035_top_l2_registers_north,top,first global route (t24; north; pass-mask lanes 0 to 2 on the notch's south edge; 10 iterations),-473.0,-45870.4,-98.6,166,,,
+035_top_l2_registers_north,top,final global route after repair (t19; north; 10 iterations),-236.6,-11713.5,-71.2,677,,,
+035_top_l2_registers_north,top,final global route after repair (t22; north; 25 iterations),-345.5,-23854.0,-120.5,0,,,
+035_top_l2_registers_north,top,final global route after repair (t25; north; pass-mask lanes 0 to 2 on the notch's south edge; 25 iterations),-332.3,-28933.6,-131.1,0,,,
+035_top_l2_registers_north,top,detailed route (t22; 30 iterations),,,,,40,,
+035_top_l2_registers_north,top,sign-off parts on t22 with s30 (setup SS; hold FF),-302.9,-54890,-106.8,,40,,42446

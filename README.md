@@ -241,8 +241,25 @@ route:
   not the final route (-324.4 ps with 10 iterations), so the stage keeps
   its options.
 
-The top's overflow at global route is still above the 60% track budget in
-the spine and row channels (679 tracks for `t10`). The release run (`make
+Runs record 035 found what fills the W3/W4 channel and moved it:
+
+- The L2 port registers, held near the notch's inner corner, drew about
+  1,400 of the L2 arbiter's cells into that 10 um channel. The flow now
+  holds them in the north strip below their pins (`TOP_L2_REGISTERS`). On
+  the same RTL and trunk the first global route fell from 4,293 tracks of
+  overflow (`t14`) to 566 (`t19`), and with 25 final iterations the stage's
+  global route no longer overflows (`t22`: setup -345.5 ps, TNS -23.9 ns,
+  hold -120.5 ps, from nets over their slew limit on the final route).
+- With the pass-mask lanes 0 to 2 on the notch's south edge as well
+  (`TOP_ROP_WEST_LANES`, trial `t24`), the first route overflowed by 166
+  tracks.
+- The skew across the hierarchy at `t19`'s tree stage with the routed `s30`
+  reads 83.9 ps at SS (pass).
+- The revision's east-edge L2 pins now reach the registers only up the
+  spine beside the notch (design review row T-2).
+
+By guides the spine, the west strip and some row channels still read over
+the 60% track budget (`t22`: spine 131% and 128%, west strip 110%). The release run (`make
 signoff`), which builds the slice, its ECO, the top on the routed slice's
 views and the revision from a clean checkout, has not run to its end. The
 figures below come from runs record 024 unless the table names a later
@@ -254,20 +271,20 @@ record. Every open item is in `signoff/pending`.
 | Hit rate at the clock | at least 140.8 Gsamples/s | 140.81 at 909 ps, once timing closes | run 024, sign-off |
 | Hit latency | at most 12 cycles | 10 on lanes 0 to 4, 11 on lanes 5 to 7, measured on every lane | bench `test=workload` |
 | Core clock, slice | 909 ps at SS, 0.63 V, 100 C | setup -64.6 ps at SS, 240 endpoints (worst `pattern_data[3]` to `pattern_entry[5].offsets[3]`, through hold buffers); output setup -8.9 ps on `evict_data[110]`; met at TT and FF; hold met at every corner (miss) | run 029, sign-off of `s17`; `s30`, rebuilt from synthesis, reads the same (run 030) |
-| Core clock, top | 909 ps | at global route with the clock fix and the stage's repair, setup -268.6 ps and hold -132.6 ps with a final route of 10 iterations (t15, 3,703 tracks of overflow), -2,401.8 ps and -73.4 ps with 25 (t14) (run 034, `make top-grt-paths`); setup -1,633.7 ps at SS, 1,786 endpoints; hold -236.7 ps at FF (miss), on `t10` with the routed `s30`, routed with 231 violations and without the global route's repair (run 032); setup -646.7 ps and hold -186.4 ps on the top of run 024 | runs 024, 032, 034, sign-off |
+| Core clock, top | 909 ps | routed `t22` (L2 port registers in the north strip) with the routed `s30`: setup -302.9 ps at SS on 1,174 endpoints (worst `arbiter/granted[6]` to `arbiter/choice_slice[0]`), -89.8 ps at TT, met at FF; output setup -152.3 ps at SS (`scan_out[18]`); hold -106.8 ps at FF on the raster plane inputs (miss; run 035, sign-off); `t10` read setup -1,633.7 ps and hold -236.7 ps (run 032) | runs 024, 032, 035, sign-off |
 | Slice cells | about 67,000 placed before the tree (first estimate 26,000); size check at most 78,000 synthesized logic cells (1.5 times the bar of 52,000) | size check pass; 64,811 logic, 1,929 clock tree, 11,911 hold repair, 1,979 setup repair and 3,845 port buffers routed | run 029, sign-off of `s17` and `make cell-classes` |
-| Top cells | about 26,000 placed before the tree (first estimate 15,000); size check at most 45,000 synthesized logic cells (1.5 times the bar of 30,000) | size check pass; 22,448 logic, 1,284 clock tree, 9,414 hold repair, 5,520 setup repair and 807 port buffers routed, 39,473 placed (`t10`) | run 032, sign-off and `make cell-classes` |
-| Route violations | none at either level | slice 0 after 5 iterations (run 029, pass; `s30` the same, run 030); top `t10` 231 at the iteration limit (run 032); the top of run 024 206, with 997 DRC markers on 612 of its 3,060 windows (miss) | runs 024, 029, 030, 032 |
+| Top cells | about 26,000 placed before the tree (first estimate 15,000); size check at most 45,000 synthesized logic cells (1.5 times the bar of 30,000) | size check pass; 22,936 logic, 1,416 clock tree, 11,704 hold repair, 5,072 setup repair and 1,318 port buffers routed, 42,446 placed (`t22`) | run 035, sign-off and `make cell-classes` |
+| Route violations | none at either level | slice 0 after 5 iterations (run 029, pass; `s30` the same, run 030); top `t22` 40 at the iteration limit of 30, 38 of them on M6 over the slices, and 12 shorts in the sign-off's traced nets (run 035); `t10` 231 (run 032) (miss) | runs 029, 030, 032, 035 |
 | Flat timing across the hierarchy | 909 ps at every corner and mode | `t10` with `s30`: func SS setup -2,249.0 ps, FF hold -245.7 ps; shift SS setup -481.0 ps, FF hold -41.3 ps (miss) | run 032, `make flat-timing` |
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
-| Top congestion by region | under 60% | 3,703 tracks of overflow at the stage's final global route of 10 iterations after its repair, with the clock fix (trial t15), and 1,059 with 25 iterations (t14), over `slice_3` and `slice_4` west of their bands, in the W3/W4 channel and at the notch's inner corner (run 034); 679 tracks of overflow at global route on the RTL of 020aba2 with `s30`'s tree-stage views (trial t10, 25 iterations, no repair; by guides the spine at 136% and 137%, run 030); 1,186 tracks of overflow at global route in the release order on the routed slice `s17`'s views (trial t9, 25 iterations, no repair; by guides the spine at 133% and 138%, run 029) and 778 on `s8`'s (t8); 221 on the new RTL with the slice's tree-stage views (trial t7, run 028); 1,186 in the release order on the routed slice's views (t6a, run 027); by guides the spine at 131% to 136%, the west strip at 111% and the row channels at 43% to 114% of their usable tracks (miss) | runs 027 to 030, 034 |
-| SLVT share | 28% or less | slice 26.0% (`s30`), top 8.8% (`t10`) | run 032, `make vt-share` |
-| Core skew across the hierarchy | 100 ps | at the top's clock tree stage with the clock fix (trial `t14`) and the routed slice `s30`: 85.5 ps at SS, 75.5 ps at TT, 78.7 ps at FF, `t10`'s figures (pass at the tree stage; run 034); at the top's clock tree stage on the RTL of 020aba2 (trial `t10`, on `s30`'s tree-stage views) with the routed slice `s30`: 85.5 ps at SS, 75.5 ps at TT, 78.7 ps at FF (pass at the tree stage; run 030); at the top's clock tree stage (trial `t9`, in the release order, wires estimated from placement) with the routed slice `s17`: 84.3 ps at SS, 73.5 ps at TT, 76.8 ps at FF (pass at the tree stage; run 029); with `t7` and `s8`: 140.0 ps at SS (run 028); routed, `t10` with `s30`: 351.6 ps at SS, 320.4 ps at TT, 302.9 ps at FF (miss; run 032, `make hierarchy-skew`) | runs 028, 029, 030, 032, 034, `make hierarchy-skew-cts` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.33% on VDD and VSS (run 026, pass); top VDD 3.11%, VSS 3.41% (miss), 1.62%/1.57% on a copy of that route with only the new grid rebuilt (run 025); on `t10` the flow's own report reads 1.60% on VDD, and the sign-off's check did not report (run 032) | runs 024, 025, 026, 032, sign-off |
+| Top congestion by region | under 60% | no overflow at the stage's final global route of 25 iterations with the L2 port registers in the north strip (`t22`), 677 tracks with 10 (`t19`); by guides the spine at 131% below and 128% beside the notch, the west strip at 110% and the row channels at 58% to 112% of their usable tracks (`t22`, miss); with the pass-mask lanes 0 to 2 on the notch's south edge the first route overflowed by 166 tracks (`t24`) against 566 (`t19`) and 4,293 with the registers near the notch's corner (`t14`) (run 035) | runs 034, 035 |
+| SLVT share | 28% or less | slice 26.0% (`s30`), top 11.7% (`t22`) | runs 032, 035, `make vt-share` |
+| Core skew across the hierarchy | 100 ps | routed `t22` with the routed `s30`: 231.4 ps at SS and 199.7 ps at FF, `slice_3` 80.4 ps after the top's mean, below the trunk's detoured branch (miss; run 035, `make hierarchy-skew`; design review C-13); at `t19`'s clock tree stage: 83.9 ps at SS, 74.5 ps at TT, 77.9 ps at FF (pass at the tree stage; run 035, `make hierarchy-skew-cts`); routed `t10`: 351.6 ps at SS (run 032) | runs 032, 035 |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.33% on VDD and VSS (run 026, pass); top `t22` 1.59% on VDD and 1.62% on VSS (pass; run 035, sign-off) | runs 026, 035, sign-off |
 | Power | about 0.5 W for the block | 310.8 mW for the block on the workload at TT, 37.66 mW of it each slice | run 024, sign-off |
-| Scan shift, every chain | every chain shifts | all 4 chains of the routed slice `s17`, and all 39 top chains on `t9`'s tree-stage database with it (run 029); all chains on both routed final databases of run 024; on the routed `t10` the run was cut off with its session (run 032) | runs 024, 029, 032 |
+| Scan shift, every chain | every chain shifts | all 39 top chains on the routed `t22` with the routed `s30` (run 035); all 4 chains of the routed slice `s17` (run 029) | runs 029, 035, `make scan-shift-top` |
 | Line and branch coverage | 90% | 99.75% lines, 98.85% branches | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 control | block: 29 of 30 and 18 of 20; slice: 28 of 30 and 20 of 20; the block's survivors proved equivalent by `make mutant-proofs`, the slice's caught outside the check (listed in `signoff/pending`) | run 025, `--only mutants` |
 | Protocol models | no counterexample | all three pass (L2 exchange, read-modify-write pipeline, ring handshake), each broken variant fails | `make model` |
