@@ -7,6 +7,22 @@
 # and the base's global route overflowed by 4,293 tracks, against 566 in the north strip (runs record 035). The
 # registers are held through global placement and then left to the detailed placer to legalize.
 
+# Set the caller's block, units, core, site_width and row_height, and the notch's inner corner notch_x and notch_y,
+# in database units
+proc port_register_frame {} {
+    uplevel 1 {
+        set block [ord::get_db_block]
+        set units [$block getDbUnitsPerMicron]
+        set core [$block getCoreArea]
+        set site [[lindex [$block getRows] 0] getSite]
+        set site_width [$site getWidth]
+        set row_height [$site getHeight]
+        lassign $::env(TOP_OUTLINE) - - - - - notch_y notch_x
+        set notch_x [expr {round($notch_x * $units)}]
+        set notch_y [expr {round($notch_y * $units)}]
+    }
+}
+
 proc port_register_is_register {inst} {
     return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
@@ -51,15 +67,7 @@ proc port_register_chain {bterm} {
 # it where the router cut through the notch; spread here on the same floorplan, 5,390. The registers of the westmost
 # north-edge pins take the westmost places in the channel, from where their wires climb onto M7 over the west column.
 proc port_registers_spread_l2 {registers {mode corner}} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set site [[lindex [$block getRows] 0] getSite]
-    set site_width [$site getWidth]
-    set row_height [$site getHeight]
-    lassign $::env(TOP_OUTLINE) - - - - - notch_y notch_x
-    set notch_x [expr {round($notch_x * $units)}]
-    set notch_y [expr {round($notch_y * $units)}]
+    port_register_frame
     set margin [expr {round(1.0 * $units)}]
 
     # Find the spine and the row channel above the slice beside the corner from the slices
@@ -154,14 +162,7 @@ proc port_registers_spread_l2 {registers {mode corner}} {
 # strip's rows within TOP_L2_NORTH_DEPTH um (20 unless set) of the north edge. Each register stands at its pin's x,
 # in the row given by its rank modulo the rows, so that neighbours along the edge stand in different rows.
 proc port_registers_north_l2 {registers} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set site [[lindex [$block getRows] 0] getSite]
-    set site_width [$site getWidth]
-    set row_height [$site getHeight]
-    lassign $::env(TOP_OUTLINE) - - - - - notch_y notch_x
-    set notch_x [expr {round($notch_x * $units)}]
+    port_register_frame
     set margin [expr {round(1.0 * $units)}]
     set north_y [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "depth_slice" ? [[$inst getBBox] yMax] : 0}}]]
     set depth [expr {round(([info exists ::env(TOP_L2_NORTH_DEPTH)] ? $::env(TOP_L2_NORTH_DEPTH) : 20.0) * $units)}]
@@ -267,15 +268,7 @@ proc port_registers_block_moat {} {
 
 # Hold each chain on the sites inward from its pin
 proc port_registers_hold {} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set site [[lindex [$block getRows] 0] getSite]
-    set site_width [$site getWidth]
-    set row_height [$site getHeight]
-    lassign $::env(TOP_OUTLINE) - - - - - notch_y notch_x
-    set notch_x [expr {round($notch_x * $units)}]
-    set notch_y [expr {round($notch_y * $units)}]
+    port_register_frame
     set gap [expr {round(1.0 * $units)}]
     set ::port_register_insts {}
     set ports 0
