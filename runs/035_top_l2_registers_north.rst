@@ -313,6 +313,34 @@ trunk's branch to row 3 is one of the detoured nets (``clock_trunk_up_3``,
 354.0 um for 119.7 um), and the skew at the tree stage was 83.9 ps (``t19``),
 so the detours of C-13 set the skew across the hierarchy.
 
+``make flat-timing VARIANT=t22`` with the routed ``s30``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (endpoints)
+     - Hold WNS (endpoints)
+   * - func SS
+     - -525.0 ps (2,789; 1,119 across the slices' boundaries)
+     - -97.6 ps (512)
+   * - func TT
+     - -249.6 ps (129)
+     - -109.4 ps (651)
+   * - func FF
+     - -103.6 ps (7)
+     - -113.1 ps (1,081)
+   * - shift SS
+     - -20.5 ps (3)
+     - -108.4 ps (27)
+   * - shift TT, FF
+     - met
+     - -112.2 ps (75), -117.2 ps (122)
+
+The routed ``t10`` read func setup -2,249.0 ps at SS (runs record 032).
+``make scan-shift-top`` on the routed ``t22`` with the routed ``s30`` shifts
+all 39 chains (PASS).
+
 What failed or was not checked
 ------------------------------
 

@@ -275,7 +275,7 @@ record. Every open item is in `signoff/pending`.
 | Slice cells | about 67,000 placed before the tree (first estimate 26,000); size check at most 78,000 synthesized logic cells (1.5 times the bar of 52,000) | size check pass; 64,811 logic, 1,929 clock tree, 11,911 hold repair, 1,979 setup repair and 3,845 port buffers routed | run 029, sign-off of `s17` and `make cell-classes` |
 | Top cells | about 26,000 placed before the tree (first estimate 15,000); size check at most 45,000 synthesized logic cells (1.5 times the bar of 30,000) | size check pass; 22,936 logic, 1,416 clock tree, 11,704 hold repair, 5,072 setup repair and 1,318 port buffers routed, 42,446 placed (`t22`) | run 035, sign-off and `make cell-classes` |
 | Route violations | none at either level | slice 0 after 5 iterations (run 029, pass; `s30` the same, run 030); top `t22` 40 at the iteration limit of 30, 38 of them on M6 over the slices, and 12 shorts in the sign-off's traced nets (run 035); `t10` 231 (run 032) (miss) | runs 029, 030, 032, 035 |
-| Flat timing across the hierarchy | 909 ps at every corner and mode | `t10` with `s30`: func SS setup -2,249.0 ps, FF hold -245.7 ps; shift SS setup -481.0 ps, FF hold -41.3 ps (miss) | run 032, `make flat-timing` |
+| Flat timing across the hierarchy | 909 ps at every corner and mode | `t22` with `s30`: func SS setup -525.0 ps, FF hold -113.1 ps; shift SS setup -20.5 ps, FF hold -117.2 ps (miss) | run 035, `make flat-timing` |
 | Slice utilization | 54% | 53.9% placed, 54.3% of the free area routed | runs 008, 013 |
 | Channels between slices | 12 um or less | 11.99 um spine, 9.996 um rows | run 012 |
 | Notch | a fifth of the bounding box | 0.200 | run 014 |
