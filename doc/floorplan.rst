@@ -487,8 +487,10 @@ Row Side  Taps Sinks (gates, ungated flops) Chain buffers
 The taps of row 4 include the north strip's, which its chains reach along the
 north strip corridor. On the RTL of 020aba2 (trial ``t14``, runs record 034) the
 five west taps of row 4 take 6 to 8 chain buffers, against 3 to 5 along the
-L2 port registers' channel (trial ``t10``). The trunk and its chains hold 137 buffers before the
-tree, and the hang adds 838 stages.
+W3/W4 channel (trial ``t10``), which the chains leave out because it held the
+L2 port registers and still holds part of the L2 arbiter's logic. The trunk
+and its chains hold 137 buffers before the tree, and the hang adds 838
+stages.
 
 The tree builder then grows a tree below each tap, whose sinks are the clock
 gates and the ungated flops. After it, ``clock_trunk_hang`` (called from
