@@ -353,8 +353,15 @@ What failed or was not checked
   that no longer had a miss under it.
 - ``t22`` was routed on the slice's tree-stage views (``s30c``) and finished
   on the routed ones, not in the release order.
-- No timing ECO ran on ``t22``: the worst setup paths, the 953 slew misses
-  and the 40 route violations are its remaining work.
+- No timing ECO finished on ``t22``. The ECO stage's script
+  (flow/scripts/eco.tcl, with the settings of ``make top-eco``, as variant
+  ``t22e`` on ``s30c``'s views) timed ``t22`` at -46.7 ps of setup and
+  -59.5 ps of hold on its own extraction, against the sign-off's -302.9 ps
+  at SS; why the two differ was not looked into. Its repair inserted 508
+  buffers for 410 slew misses, ended its setup repair at -127.5 ps on the
+  guides' estimate, and was stopped after 40 minutes in its hold repair,
+  before any route. The worst setup paths, the 953 slew misses and the 40
+  route violations are its remaining work.
 - ``make clock-detours`` fails on every route of this record (C-13), and
   the skew across the hierarchy of the routed ``t22`` comes from those
   detours.
