@@ -10,8 +10,8 @@ L2 port registers (``TOP_L2_REGISTERS``), of the L2 pins
 (``TOP_L2_PINS_FROM``) and of the pass-mask lanes (``TOP_ROP_WEST_LANES``)
 of flow/scripts/top_port_registers.tcl and flow/scripts/top_pins.tcl of the
 commit of this record, with the value named in each row; the global route
-stage flow/scripts/top_grt.tcl of 334cdcd. Every trial starts from ``t14``'s
-synthesis and floorplan and is placed again (``make top-cts``, then ``make
+stage flow/scripts/top_grt.tcl of 334cdcd. Every trial but ``t18`` starts
+from ``t14``'s synthesis and floorplan and is placed again (``make top-cts``, then ``make
 top-grt`` with ``TOP_GRT_ITERATIONS=10``), on ``s30``'s tree-stage views
 (variant ``s30c``).
 
@@ -81,8 +81,8 @@ stage's repair; setup at SS on the flow's constraints:
 
 ``t21`` and ``t24`` were stopped after their first route, and ``t20`` and
 ``t23`` during the repair that follows it; ``t25`` ran ``t24``'s tree through
-the whole stage and repeated its first route exactly. In ``t19`` the arbiter has 2,420 cells in the
-north strip, 676 in the W3/W4 channel and 432 in the spine beside the notch
+the whole stage and repeated its first route exactly. In ``t19`` the
+arbiter has 2,420 cells in the north strip, 676 in the W3/W4 channel and 432 in the spine beside the notch
 (``t14``: 203, 1,442 and 1,423), and 184 nets cross x = 160 um between
 y = 440 and 520 um on its final route. The flow now holds the L2 port
 registers in the north strip (``TOP_L2_REGISTERS = north`` in
@@ -132,8 +132,9 @@ The whole stage on the north strip
      - -324.8 ps, -17.4 ns, -104.0 ps
      - **0**; -332.3 ps, -28.9 ns; -131.1 ps (18 minutes)
 
-``t22`` is the first global route of the top on this floorplan's line that
-does not overflow. By its guides (``make congestion-regions``) the regions
+``t22`` is the first global route of the top in the table of runs that ends
+without overflow (the least before was 24 tracks, after 40 iterations and
+3 h 14 min, in runs record 026). By its guides (``make congestion-regions``) the regions
 still read over the budget's 60%: the spine 131% below the notch and 128%
 beside it, the west strip 110%, and the west column's row channels 69% to
 112% (the W1/W2 channel at the west strip), the east column's W1/W2 channel
@@ -237,9 +238,11 @@ do-finish``, then ``do-gds``); its final report reads a static drop of
 1,416 clock tree, 11,704 hold repair, 5,072 setup repair and 1,318 port
 buffers, 42,446 placed; ``make vt-share``: SLVT 11.7% of the cells.
 
-``signoff run signoff/depth_unit.toml -D top=t22 -D slice=s30`` ran in three
-parts with ``--only``: ``timing`` (6 jobs), ``layout,logic,gatesim`` (3 jobs)
-and ``decks`` (2 jobs).
+``signoff run signoff/depth_unit.toml -D top=t22 -D slice=s30`` ran in parts
+with ``--only``: ``timing`` (6 jobs), ``layout,logic,gatesim`` (3 jobs) and
+``decks`` (2 jobs). The last was stopped after its lvs check had reported
+and 79 of the drc check's 213 windows had run, and ``drc`` was started
+again alone with 6 jobs.
 
 .. list-table::
    :header-rows: 1
