@@ -250,6 +250,14 @@ Runs record 035 found what fills the W3/W4 channel and moved it:
   overflow (`t14`) to 566 (`t19`), and with 25 final iterations the stage's
   global route no longer overflows (`t22`: setup -345.5 ps, TNS -23.9 ns,
   hold -120.5 ps, from nets over their slew limit on the final route).
+- `t22` routed in detail in 1 h 20 min to 40 violations, all but two on M6
+  at the slices' bands (`t10`: 4 h 12 min, 231). Finished on the routed
+  `s30` and signed off in parts, it reads setup -302.9 ps at SS (`t10`:
+  -1,633.7 ps), met at FF, hold -106.8 ps at FF on the raster plane inputs,
+  slew over on 953 pins and a static drop of 1.59% and 1.62% (pass). Its
+  39 scan chains shift. The skew across the hierarchy reads 231.4 ps at SS,
+  set by six trunk nets that the global route left detoured (design review
+  row C-13).
 - With the pass-mask lanes 0 to 2 on the notch's south edge as well
   (`TOP_ROP_WEST_LANES`, trial `t24`), the first route overflowed by 166
   tracks.
