@@ -303,6 +303,10 @@ again alone with 6 jobs.
    * - gatesim
      - pass (24 items)
      - not reported
+   * - drc
+     - no result: the run of ``drc`` alone had checked 252 of its 612
+       windows when this record was written, and a session's end stops it
+     - not reported
    * - frozen, antenna
      - N/A (nothing frozen; the kit has no antenna rules)
      - the same
@@ -348,7 +352,7 @@ What failed or was not checked
 ------------------------------
 
 - ``t22`` is not signed off: the sign-off parts above are OPEN on slack,
-  clocks, electrical, macros, routing and lvs. No whole run (without
+  clocks, electrical, macros, routing and lvs, and drc has no result. No whole run (without
   ``--only``) was made, so the record check did not run and
   ``runs/signoff.csv`` keeps the figures of earlier records.
 - The depth_unit:ir pending row was removed, because the ir check passes on
